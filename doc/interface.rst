@@ -1,0 +1,440 @@
+######################################
+Solofrana-RXBB Interface Specification
+######################################
+
+========
+1. Ports
+========
+
+The block takes energy samples from the ADC on its west edge, drives decisions,
+the reply trigger and reports on its east edge, and is configured over
+AXI4-Lite on its north edge. Every port is listed below. Budgets are delays
+outside the block, counted from the mean clock arrival at the port registers.
+
+===========  ===  =====  =============================================  ====================  =====
+Port         Dir  Width  Clock                                          Budget                Edge
+===========  ===  =====  =============================================  ====================  =====
+clk_core     in   1                                                                           west
+rst_core_n   in   1      asynchronous                                   max delay 8.333 ns    west
+adc_energy   in   48     clk_core                                       3.3 ns input          west
+adc_valid    in   1      clk_core                                       3.3 ns input          west
+adc_phase    out  5      clk_core                                       3.3 ns output         west
+dec_bit      out  1      clk_core                                       3.75 ns output        east
+dec_valid    out  1      clk_core                                       3.75 ns output        east
+tx_trigger   out  1      clk_core                                       3.75 ns output        east
+rpt_data     out  64     clk_core                                       3.75 ns output        east
+rpt_valid    out  1      clk_core                                       3.75 ns output        east
+rpt_ready    in   1      clk_core                                       3.75 ns input         east
+clk_cfg      in   1                                                                           north
+rst_cfg_n    in   1      asynchronous                                   max delay 8.333 ns    north
+axi_awvalid  in   1      clk_cfg                                        8.3 ns input          north
+axi_awready  out  1      clk_cfg                                        8.3 ns output         north
+axi_awaddr   in   16     clk_cfg                                        8.3 ns input          north
+axi_awprot   in   3      clk_cfg                                        8.3 ns input          north
+axi_wvalid   in   1      clk_cfg                                        8.3 ns input          north
+axi_wready   out  1      clk_cfg                                        8.3 ns output         north
+axi_wdata    in   32     clk_cfg                                        8.3 ns input          north
+axi_wstrb    in   4      clk_cfg                                        8.3 ns input          north
+axi_bvalid   out  1      clk_cfg                                        8.3 ns output         north
+axi_bready   in   1      clk_cfg                                        8.3 ns input          north
+axi_bresp    out  2      clk_cfg                                        8.3 ns output         north
+axi_arvalid  in   1      clk_cfg                                        8.3 ns input          north
+axi_arready  out  1      clk_cfg                                        8.3 ns output         north
+axi_araddr   in   16     clk_cfg                                        8.3 ns input          north
+axi_arprot   in   3      clk_cfg                                        8.3 ns input          north
+axi_rvalid   out  1      clk_cfg                                        8.3 ns output         north
+axi_rready   in   1      clk_cfg                                        8.3 ns input          north
+axi_rdata    out  32     clk_cfg                                        8.3 ns output         north
+axi_rresp    out  2      clk_cfg                                        8.3 ns output         north
+irq          out  1      clk_cfg                                        8.3 ns output         north
+scan_en      in   1      static in func, clk_core and clk_cfg in shift  10 ns input in shift  south
+scan_mode    in   1      static in func and shift                       10 ns input in shift  south
+scan_in      in   9      clk_core (bits 7:0), clk_cfg (bit 8), shift    10 ns input           south
+scan_out     out  9      clk_core (bits 7:0), clk_cfg (bit 8), shift    10 ns output          south
+===========  ===  =====  =============================================  ====================  =====
+
+Every output is driven from a flop. axi_awprot and axi_arprot are accepted and
+ignored. In functional mode scan_en and scan_mode are held at 0. The scan chains
+are stitched in the layout, so scan_out is 0 in RTL simulation. Drivers and
+loads assumed at the ports are given in the integration notes, section 4.
+
+================================
+2. Sample input and phase output
+================================
+
+adc_energy and adc_valid are registered at every rising edge of clk_core. Sample
+s of a cycle (s = 0 to 7, sample 0 earliest) is adc_energy[6s+5:6s]. The samples
+registered at the edge that begins cycle c are the samples of cycle c, and
+sample n = 8c + s. While adc_valid is low the eight samples count as zero energy
+and the time base keeps running.
+
+The cycle count c is 0 in the first cycle after the core reset ends and wraps at
+2^32. The samples of cycle 0 are zero, and the first samples taken are those
+registered at the edge that begins cycle 1, the third rising edge of clk_core
+after rst_core_n rises. While the core is in reset the samples are ignored.
+
+adc_phase is 0 after a core reset and is cleared at frame start. It changes only
+during acquisition with CTRL.loop_enable set, at the edges A + 256k + 254 given
+in the specification, section 2.4, and holds at all other times. The ADC must
+apply a new phase to the samples registered from the second rising edge after
+the edge at which adc_phase changed, as shown below for a change at edge E.
+
+=====  ========================  ==================================
+Edge   adc_phase after the edge  Samples registered at the edge use
+=====  ========================  ==================================
+E - 1  old                       old phase
+E      new                       old phase
+E + 1  new                       old phase
+E + 2  new                       new phase
+=====  ========================  ==================================
+
+During acquisition E + 2 = A + 256(k + 1), the first edge of the next symbol.
+
+========================
+3. Decisions and trigger
+========================
+
+dec_valid is high for one cycle for each payload decision, with the decision on
+dec_bit in the same cycle. dec_bit carries no meaning while dec_valid is low.
+For bit k with its last sample in cycle X = c_p + (k + 1)B - 1 (the
+specification, section 2.5), dec_valid is high in cycle X + 4, for every bit.
+Because B is at least 4, two dec_valid pulses are at least four cycles apart.
+
+tx_trigger is high for one cycle, TURNAROUND cycles after the cycle in which
+dec_valid carries the frame's last decision, or in that same cycle when
+TURNAROUND is 0. A frame without payload bits has no trigger.
+
+================
+4. Report stream
+================
+
+A word is transferred at a rising edge of clk_core with rpt_valid and rpt_ready
+both high. While rpt_valid is high and rpt_ready is low, rpt_data holds its
+value and rpt_valid stays high. Only a core reset can drop rpt_valid before the
+transfer, and the word is then lost.
+
+Every word carries its type in rpt_data[63:60]. The formats are listed below.
+Bits not named are 0, and signed values are two's complement.
+
+====  ============  ====================================================================
+Type  Word          Fields
+====  ============  ====================================================================
+1     detection     [59:52] detection searches in the frame including the successful one
+                    (saturating at 255), [34:24] detection peak lag, [23:0] detection
+                    peak value (signed)
+2     search        [47:32] search_total_cycles, [15:0] search_cycles
+3     peak          [58:48] peak lag, [47:24] peak value (signed), [23:0] noise
+4     timestamp     [58:48] first-path lag, [47:40] frame tag, [39:0] timestamp
+5     payload       [55:0] decisions 56w to 56w + 55 of the frame for the w-th payload
+                    word (w from 0), first decision in bit 0
+15    end of frame  [59] truncated, [58] aborted, [57] detection timeout, [47:36]
+                    flagged PPM decisions, [35:24] decisions, [15:0] dropped words
+====  ============  ====================================================================
+
+A frame gives the words in the order 1, 2, 3, 4, then its payload words, then
+15. The last payload word is sent even when partial, with zeros above the last
+decision. A frame without payload bits gives 1, 2, 3, 4 and 15. A frame that
+ends in a detection timeout gives only 15. An aborted frame gives the words it
+had produced and then 15 with the aborted flag.
+
+The FIFO has eight entries. A word on rpt_data occupies its entry until it is
+transferred. A full FIFO is handled as follows:
+
+* A word other than end of frame is accepted only while at least two entries are
+  free. Free entries are counted at the start of the cycle, so a word that
+  leaves in the same cycle does not make room for it.
+* A word that is not accepted is dropped and counted, and every later word of
+  the frame except the end-of-frame word is dropped and counted too.
+  STATUS.report_dropped is set.
+* The end-of-frame word is always accepted. It waits for a free entry if
+  needed, and the next frame does not start until it has been accepted. It
+  carries truncated = 1 and the count of dropped words when any word of the
+  frame was dropped.
+
+For example, take a frame with more than three payload words, the FIFO empty
+and rpt_ready held low from the start of the frame. Words 1 to 4 and the first
+three payload words are accepted, the remaining payload words are dropped, and
+the end-of-frame word fills the eighth entry with truncated = 1.
+
+A core reset empties the FIFO and drops rpt_valid, and the frame in progress
+gets no end-of-frame word. The next word after the reset is the first word of a
+new frame.
+
+==================
+5. AXI4-Lite slave
+==================
+
+The slave follows AXI4-Lite with a 16-bit byte address and 32-bit data. Address
+bits 1:0 are ignored. axi_wstrb selects the bytes written, for registers and
+memory windows alike. A write address and its data may arrive in either order.
+The responses are listed below.
+
+========  ====  ==========================================================
+Response  Code  When
+========  ====  ==========================================================
+OKAY      0     The access completed.
+SLVERR    2     A memory window access while STATUS.busy is 1, or a memory
+                window access cut by a core reset (section 9).
+DECERR    3     The address lies outside every window of section 7.
+========  ====  ==========================================================
+
+A read that ends with SLVERR or DECERR returns 0. A write that ends with DECERR,
+or with SLVERR because the sequencer is busy, has no effect.
+
+A register access is served on clk_cfg. A memory window access is passed to
+clk_core, where the unit that owns the memory answers within 1 to 8 clk_core
+cycles, and the response returns to clk_cfg. The number of clk_cfg cycles from
+acceptance to response, for each kind of access, is stated at RTL freeze.
+
+The order in which a read and a write that are in progress together take effect
+is free. A read issued after the response to a write has been received returns
+the written data.
+
+===============
+6. Register map
+===============
+
+The registers are 32 bits wide at word-aligned offsets from 0x0000. They are
+listed below with their fields. RW fields are configuration, RO fields are
+status or results, and W1C bits are sticky and cleared by writing 1. Unused bits
+read 0. Offsets in the register window that hold no register read 0 and ignore
+writes, with OKAY. Writes to RO fields are ignored.
+
+======  ================  =====  ===================  ======  ==========  ============================================
+Offset  Register          Bits   Field                Access  Reset       Description
+======  ================  =====  ===================  ======  ==========  ============================================
+0x00    ID                31:0   id                   RO      0x52584201  block identifier
+0x04    CTRL              0      rx_enable            RW      0           receive enable, a frame starts on a change
+                                                                          from 0 to 1
+0x04    CTRL              1      loop_enable          RW      0           timing loop on during acquisition
+0x04    CTRL              2      ook                  RW      0           0 PPM, 1 OOK
+0x08    STATUS            0      detected             W1C     0           detection succeeded
+0x08    STATUS            1      detect_timeout       W1C     0           detection gave up after det_tries searches
+0x08    STATUS            2      search_done          W1C     0           full search ended
+0x08    STATUS            3      first_path_done      W1C     0           first path, timestamp and log written
+0x08    STATUS            4      frame_done           W1C     0           frame ended normally, end-of-frame word
+                                                                          accepted
+0x08    STATUS            5      report_dropped       W1C     0           a report word was dropped
+0x08    STATUS            8      busy                 RO      0           sequencer not idle
+0x08    STATUS            11:9   state                RO      0           0 idle, 1 detect, 2 acquire, 3 search, 4
+                                                                          first path, 5 payload, 6 end
+0x0C    IRQ_MASK          5:0    mask                 RW      0           irq = OR(STATUS[5:0] & IRQ_MASK[5:0]),
+                                                                          registered
+0x10    DETECT            3:0    det_symbols          RW      3           coarse symbols a try, less 1 (1 to 16
+                                                                          symbols)
+0x10    DETECT            15:8   det_tries            RW      16          detection searches before timeout, 0 for no
+                                                                          limit
+0x14    DETECT_THRESHOLD  23:0   threshold            RW      0x000400    signed, compared with the detection peak
+                                                                          value
+0x18    ACQUIRE           9:0    acq_symbols          RW      63          acquisition symbols, less 1 (1 to 1,024
+                                                                          symbols)
+0x1C    CODE              6:0    code_index           RW      0           preamble code, 0 to 127
+0x20    FIRST_PATH        7:0    fraction             RW      26          c of the threshold, in 1/256
+0x20    FIRST_PATH        21:16  window               RW      28          search-back window, less 1 (1 to 64 lags)
+0x24    LOOP              3:0    kp                   RW      2           proportional gain shift
+0x24    LOOP              7:4    ki                   RW      6           integral gain shift
+0x28    PAYLOAD           7:0    bit_cycles           RW      32          cycles a bit, 4 to 255, even for PPM
+0x28    PAYLOAD           23:12  payload_bits         RW      0           bits a frame, 0 to 4,095
+0x28    PAYLOAD           27:24  start_symbols        RW      1           symbols from the base cycle to the first bit
+0x2C    WINDOW            10:0   window_start         RW      0           window start, in samples from the slot start
+0x2C    WINDOW            26:16  window_length        RW      8           window length in samples, 1 to 2,040
+0x30    SLICER            15:0   ppm_threshold        RW      16          PPM decisions closer than this are flagged
+0x30    SLICER            19:16  ook_shift            RW      3           OOK level smoothing shift
+0x34    OOK_LEVEL         17:0   ook_level            RW      256         initial OOK one level (zero level starts at
+                                                                          0)
+0x38    TURNAROUND        19:0   turnaround           RW      1000        cycles from the last decision to tx_trigger
+0x40    PEAK              10:0   peak_lag             RO      0           lag of the full-search peak
+0x40    PEAK              31     valid                RO      0           full search of this frame ended
+0x44    PEAK_VALUE        23:0   peak_value           RO      0           signed
+0x48    NOISE             23:0   noise                RO      0           mean magnitude of C
+0x4C    FIRST_PATH_LAG    10:0   fp_lag               RO      0           lag of the first path
+0x50    TIMESTAMP_LO      31:0   ts_lo                RO      0           timestamp bits 31:0
+0x54    TIMESTAMP_HI      7:0    ts_hi                RO      0           timestamp bits 39:32
+0x54    TIMESTAMP_HI      23:16  tag                  RO      0           frame tag of the timestamp
+0x58    DROPPED           15:0   dropped              RO      0           report words dropped in this frame
+0x5C    DETECT_LAG        10:0   detect_lag           RO      0           peak lag of the latest detection search
+0x60    DETECT_VALUE      23:0   detect_value         RO      0           peak value of the latest detection search,
+                                                                          signed
+0x64    FRAME             7:0    tag                  RO      0           frames started, modulo 256
+0x64    FRAME             19:8   decisions            RO      0           decisions made in this frame
+0x64    FRAME             31:20  flagged              RO      0           flagged PPM decisions in this frame
+0x68    SEARCH_CYCLES     15:0   search_cycles        RO      0           compute span of the last full search
+0x68    SEARCH_CYCLES     31:16  search_total_cycles  RO      0           search start to last result written
+======  ================  =====  ===================  ======  ==========  ============================================
+
+The RW fields and STATUS[5:0] are clk_cfg flops. A configuration reset returns
+them to the values above, and a core reset leaves them unchanged. When a status
+event and a write of 1 to its bit meet in one cycle, the bit stays set.
+
+The registers from 0x40 to 0x68, STATUS.busy and STATUS.state are clk_core flops
+read directly. A core reset returns them to 0, and a configuration reset leaves
+them unchanged. They change while a frame runs and are stable once the STATUS
+bit of their step is set. DETECT_LAG and DETECT_VALUE are stable from detected
+or detect_timeout, PEAK, PEAK_VALUE, NOISE and SEARCH_CYCLES from search_done,
+FIRST_PATH_LAG and the TIMESTAMP registers from first_path_done, and FRAME and
+DROPPED from frame_done. FRAME.tag, DROPPED and PEAK.valid are cleared or
+advanced at frame start.
+
+The configuration fields other than CTRL must be written only while
+STATUS.busy is 0. The outcome of changing one while a frame runs is not
+specified. CTRL may be written at any time.
+
+=============
+7. Memory map
+=============
+
+The AXI address space is 64 KiB. It holds the register window and a window on
+each memory, as listed below. Within a window the local word address is
+a = (address - base) >> 2.
+
+=============  ================  ====================  ====================================
+Window         Addresses         Memory                Local word address
+=============  ================  ====================  ====================================
+registers      0x0000 to 0x00FF  register file         offset of section 6
+profile        0x1000 to 0x1FFF  u_profile_bank0..3    a[9:8] bank, a[7:0] word
+code table     0x2000 to 0x27FF  u_code_table          a[8:1] entry, a[0] half
+results        0x4000 to 0x5FFF  u_result0, u_result1  a[10] memory, a[9:1] word, a[0] half
+timestamp log  0x6000 to 0x67FF  u_timestamp_log       a[8:1] entry, a[0] half
+=============  ================  ====================  ====================================
+
+Every other address gives DECERR. Every window can be read and written while
+STATUS.busy is 0, and axi_wstrb masks the bytes of a memory write. The memories
+have no reset, so their contents are undefined after power-up and are kept
+through either reset.
+
+Profile. Word w of bank k holds bin 8w + 2k in bits 15:0 and bin 8w + 2k + 1 in
+bits 31:16, as 16-bit unsigned sums. Bin b is therefore at address
+0x1000 + 4(256((b >> 1) & 3) + (b >> 3)), in the high half when b is odd. After
+a frame the profile holds the last accumulation, which is the coarse profile
+when the frame ended in detection.
+
+Code table. Code i occupies entries 2i (chips 0 to 31) and 2i + 1 (chips 32 to
+63). Chip j sits in bits 2(j mod 32) + 1 to 2(j mod 32) of its 64-bit entry, and
+half 0 of an entry is bits 31:0 and half 1 bits 63:32. The chip of code i is
+thus at address 0x2000 + 4(2(2i + (j >> 5)) + ((j >> 4) & 1)), bits
+2(j mod 16) + 1 to 2(j mod 16). The chip codes are listed below.
+
+====  ====
+Bits  Chip
+====  ====
+00    0
+01    +1
+11    -1
+10    0
+====  ====
+
+Results. The result of lag l is in memory l & 1, word (l >> 1) & 511, in half 0
+(bits 31:0) when l < 1024 and half 1 (bits 63:32) otherwise, sign-extended from
+24 to 32 bits. Its address is 0x4000 + 4(1024(l & 1) + 2((l >> 1) & 511) +
+(l >> 10)). The memories hold the results of the last full search. Detection
+searches do not write them.
+
+Timestamp log. The entry at the frame tag holds {tag[7:0], timestamp[39:0]}.
+Half 0 reads timestamp bits 31:0. Half 1 reads timestamp bits 39:32 in bits 7:0
+and the tag in bits 15:8, and bits 31:16 read 0. Writes to bits 31:16 of half 1
+are ignored.
+
+=========================
+8. Clock domain crossings
+=========================
+
+clk_cfg is divided from the clk_core source, and each of its rising edges
+coincides with every other rising edge of clk_core. Which of the two core edges
+it falls on is not fixed, and a testbench must not depend on that parity.
+
+A configuration field written at a clk_cfg edge is seen by the core logic from
+the next clk_core edge. Because a clk_cfg flop is seen in two consecutive
+clk_core cycles, the core side acts on a change of level or a toggle. A core
+event reaches clk_cfg as a pulse two clk_core cycles long or as a toggle, so a
+clk_cfg edge always sees it. The memory window handshake follows the same rule
+in both directions. irq follows STATUS and IRQ_MASK by one clk_cfg cycle. The
+number of cycles from a core event to its STATUS bit, and of each step of the
+memory handshake, is stated at RTL freeze.
+
+=========
+9. Resets
+=========
+
+Each reset port is asynchronous and active low and is synchronized on its own
+clock. A domain enters reset just after the second rising edge of its clock
+that follows the port's fall, and leaves it just after the second rising edge
+that follows the port's rise. Each port must be held low for at least two
+clk_cfg cycles, and both clocks must run while it is low. In shift mode the
+ports drive the resets directly. What each reset does, and the first cycle after
+it, is given below.
+
+=========================================  ============================================================================
+Case                                       Behavior at the ports and registers
+=========================================  ============================================================================
+Core reset alone, while asserted           dec_valid, tx_trigger and rpt_valid are low and adc_phase is 0. ADC samples
+                                           and rpt_ready are ignored. The report FIFO is empty, the sequencer is idle
+                                           and not armed, and the core-side registers (section 6) read 0. The clk_cfg
+                                           registers keep their values. awready, wready and arready are low, from a few
+                                           clk_cfg cycles after the core enters reset.
+Core reset alone, access in progress       A memory window access that was accepted and has not completed ends with
+                                           SLVERR, and a read returns 0. Whether a write cut this way reached the
+                                           memory is not specified. A register access completes with OKAY.
+Core reset alone, after release            The second rising edge after rst_core_n rises begins cycle 0, and the
+                                           samples of cycle 0 are zero. The sequencer is idle and not armed, so a frame
+                                           starts only after rx_enable has been seen at 0 and then set to 1. The AXI
+                                           slave accepts transfers again a few clk_cfg cycles later. An access whose
+                                           valid is held through the release is accepted then and completes normally.
+Configuration reset alone, while asserted  The registers hold their reset values, with rx_enable at 0 and irq low. A
+                                           running frame is aborted at the first clk_core edge after the domain enters
+                                           reset, and its end-of-frame word, flagged aborted, is written to the FIFO.
+                                           An AXI access in progress is abandoned without a response, so the AXI master
+                                           must be reset with the block. awready, wready, arready, bvalid and rvalid
+                                           are low.
+Configuration reset alone, after release   The registers hold their reset values. The slave accepts transfers from a
+                                           few clk_cfg cycles after the release, and an access whose valid is held
+                                           through the release is accepted then and completes normally.
+Both                                       Both of the above. Transfers are accepted once both domains are out of
+                                           reset.
+=========================================  ============================================================================
+
+The exact number of clk_cfg cycles between a release and the first accepted
+transfer is stated at RTL freeze.
+
+==============================
+10. Shared resources and order
+==============================
+
+The places where requests meet on one address or resource are listed below,
+with the outcome or the freedom of order at each.
+
+===========================  ==============================  ============================================================
+Resource                     Requests that meet              Outcome
+===========================  ==============================  ============================================================
+Every memory                 AXI window access and the       The datapath uses the memories only while STATUS.busy is 1,
+                             datapath                        and a window access while busy ends with SLVERR, read data 0
+                                                             and no effect. While the sequencer is idle AXI has the
+                                                             memories alone.
+Every memory                 a frame start and a window      The order is free. The access either completes with OKAY
+                             access at the same time         before the frame uses the memory or ends with SLVERR. The
+                                                             two never overlap on a memory.
+Profile bank, ports A and B  accumulator read and write,     The two ports are never on one address in the same cycle.
+                             AXI read and write              The accumulator writes two words behind its read, and AXI
+                                                             accesses are served one at a time while the accumulator is
+                                                             stopped.
+Profile bank, port A         accumulator, correlator column  The accumulator reads only while accumulating, the
+                             reads, AXI reads                correlator only while searching and AXI only while the
+                                                             sequencer is idle.
+Result memories              result writes and search-back   The search-back starts after the last result of the search
+                             reads                           is written.
+Report FIFO                  a push when fewer than two      Dropped, counted and followed by truncation of the frame.
+                             entries are free                The end-of-frame word uses the entry kept free (section 4).
+Report FIFO                  a push and a transfer in one    Free entries are counted before the transfer, so the
+                             cycle                           transfer does not make room for the push.
+Report FIFO                  an end-of-frame word after an   The sequencer is idle, the word is written when an entry
+                             abort with the FIFO full        frees, and the next frame waits for it.
+STATUS bit                   a status event and a write of   The bit stays set.
+                             1 in one cycle
+Any address                  an AXI read and an AXI write    The order is free. A read issued after the write response
+                             in progress together            returns the written data.
+Configuration fields         a write while a frame runs      Not allowed, except CTRL. Clearing rx_enable aborts the
+                                                             frame.
+Memory window                a core reset during an          SLVERR, read data 0. Whether a cut write reached the memory
+                             accepted access                 is not specified.
+AXI slave                    a configuration reset during    The access is abandoned without a response.
+                             an access
+===========================  ==============================  ============================================================
