@@ -1,0 +1,349 @@
+// ============================================================================
+// slicer.sv
+// Payload slot sums and OOK or PPM bit decisions
+// ============================================================================
+
+module slicer (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_en,
+
+    input  logic [47:0] sample,
+    input  logic [10:0] offset,
+    input  logic [10:0] fp_lag,
+    input  logic        pay_go,
+    input  logic        ook,
+    input  logic [7:0]  bit_cycles,
+    input  logic [11:0] payload_bits,
+    input  logic [3:0]  start_symbols,
+    input  logic [10:0] window_start,
+    input  logic [10:0] window_length,
+    input  logic [15:0] ppm_threshold,
+    input  logic [3:0]  ook_shift,
+    input  logic [17:0] ook_level,
+
+    output logic        dec_bit,
+    output logic        dec_valid,
+    output logic        last_bit,
+    output logic [11:0] decisions,
+    output logic [11:0] flagged,
+    output logic        pay_done
+);
+
+    // ========================================================================
+    // Cycle count, modulo one symbol
+    // ========================================================================
+
+    logic [7:0] cycle_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cycle_q <= '0;
+        end else begin
+            cycle_q <= cycle_q + 8'd1;
+        end
+    end
+
+    // ========================================================================
+    // Slicer clock
+    // ========================================================================
+
+    logic busy_q;
+    logic slicer_clk;
+    logic no_payload;
+
+    assign no_payload = (payload_bits == 12'd0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            busy_q <= 1'b0;
+        end else if (pay_go) begin
+            busy_q <= 1'b1;
+        end else if (pay_done) begin
+            busy_q <= 1'b0;
+        end
+    end
+
+    clock_gate u_slicer_gate (
+        .clk         (clk),
+        .enable      (pay_go | busy_q),
+        .test_enable (scan_en),
+        .gated_clk   (slicer_clk)
+    );
+
+    // ========================================================================
+    // Payload start
+    // ========================================================================
+
+    // The payload starts on the cycle whose first sample falls in the slot of
+    // the first path, start_symbols symbols after the first such cycle.
+    logic       seek_q;
+    logic [3:0] symbols_left_q;
+    logic       seeking;
+    logic [3:0] symbols_left;
+    logic       base_next;
+    logic       start_next;
+
+    assign seeking      = (pay_go & ~no_payload) | seek_q;
+    assign symbols_left = pay_go ? start_symbols : symbols_left_q;
+    assign base_next    = ((cycle_q + 8'd1 + offset[10:3]) == fp_lag[10:3]);
+    assign start_next   = seeking & base_next & (symbols_left == 4'd0);
+
+    always_ff @(posedge slicer_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            seek_q         <= 1'b0;
+            symbols_left_q <= '0;
+        end else begin
+            seek_q         <= seeking & ~start_next;
+            symbols_left_q <= (seeking & base_next) ? symbols_left - 4'd1 : symbols_left;
+        end
+    end
+
+    // ========================================================================
+    // Bit slots
+    // ========================================================================
+
+    logic        slot_active_q;
+    logic [7:0]  slot_cycle_q;
+    logic        half_q;
+    logic [11:0] bit_q;
+    logic [7:0]  mask_q;
+
+    logic [7:0]  period_last;
+    logic        slot_end;
+    logic        bit_end;
+    logic        final_bit;
+    logic        slot_active_d;
+    logic [7:0]  slot_cycle_d;
+    logic        half_d;
+    logic [11:0] bit_d;
+    logic [11:0] window_end;
+    logic [7:0]  mask_d;
+
+    // A PPM bit is two half slots of bit_cycles/2 cycles
+    assign period_last = (ook ? bit_cycles : {1'b0, bit_cycles[7:1]}) - 8'd1;
+    assign slot_end    = slot_active_q & (slot_cycle_q == period_last);
+    assign bit_end     = slot_end & (ook | half_q);
+    assign final_bit   = (bit_q == payload_bits - 12'd1);
+
+    always_comb begin
+        slot_active_d = slot_active_q;
+        slot_cycle_d  = slot_cycle_q + 8'd1;
+        half_d        = half_q;
+        bit_d         = bit_q;
+        if (start_next) begin
+            slot_active_d = 1'b1;
+            slot_cycle_d  = '0;
+            half_d        = 1'b0;
+            bit_d         = '0;
+        end else if (slot_end) begin
+            slot_cycle_d = '0;
+            if (ook | half_q) begin
+                half_d        = 1'b0;
+                bit_d         = bit_q + 12'd1;
+                slot_active_d = ~final_bit;
+            end else begin
+                half_d = 1'b1;
+            end
+        end
+    end
+
+    // Sample s of slot cycle j sits at u = 8j + s from the slot start.
+    assign window_end = {1'b0, window_start} + {1'b0, window_length};
+
+    always_comb begin
+        for (int s = 0; s < 8; s++) begin
+            mask_d[s] = ((slot_cycle_d > window_start[10:3])
+                         | ((slot_cycle_d == window_start[10:3]) & (3'(s) >= window_start[2:0])))
+                      & (({1'b0, slot_cycle_d} < window_end[11:3])
+                         | (({1'b0, slot_cycle_d} == window_end[11:3]) & (3'(s) < window_end[2:0])));
+        end
+    end
+
+    always_ff @(posedge slicer_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_active_q <= 1'b0;
+            slot_cycle_q  <= '0;
+            half_q        <= 1'b0;
+            bit_q         <= '0;
+            mask_q        <= '0;
+        end else begin
+            slot_active_q <= slot_active_d;
+            slot_cycle_q  <= slot_cycle_d;
+            half_q        <= half_d;
+            bit_q         <= bit_d;
+            mask_q        <= mask_d;
+        end
+    end
+
+    // ========================================================================
+    // Slot sum (E1)
+    // ========================================================================
+
+    logic [8:0]  cycle_sum;
+    logic [16:0] slot_sum_d;
+    logic [16:0] slot_sum_q;
+    logic [16:0] first_half_q;
+    logic        decide_q;
+    logic        decide_last_q;
+
+    always_comb begin
+        cycle_sum = '0;
+        for (int s = 0; s < 8; s++) begin
+            cycle_sum = cycle_sum + (mask_q[s] ? 9'(sample[6*s +: 6]) : 9'd0);
+        end
+    end
+
+    assign slot_sum_d = (slot_cycle_q == 8'd0) ? 17'(cycle_sum) : slot_sum_q + 17'(cycle_sum);
+
+    always_ff @(posedge slicer_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_sum_q    <= '0;
+            first_half_q  <= '0;
+            decide_q      <= 1'b0;
+            decide_last_q <= 1'b0;
+        end else begin
+            if (slot_active_q) begin
+                slot_sum_q <= slot_sum_d;
+            end
+            if (slot_end & ~ook & ~half_q) begin
+                first_half_q <= slot_sum_d;
+            end
+            decide_q      <= bit_end;
+            decide_last_q <= bit_end & final_bit;
+        end
+    end
+
+    // ========================================================================
+    // Decision (E2)
+    // ========================================================================
+
+    logic [17:0] threshold_q;
+    logic        ook_decision;
+    logic        ppm_decision;
+    logic        ppm_near;
+    logic        bit_e2_q;
+    logic        valid_e2_q;
+    logic        last_e2_q;
+    logic        flag_e2_q;
+    logic [16:0] sum_e2_q;
+
+    assign ook_decision = ({1'b0, slot_sum_q} > threshold_q);
+    assign ppm_decision = (slot_sum_q > first_half_q);
+    assign ppm_near     = ({1'b0, slot_sum_q} < {1'b0, first_half_q} + 18'(ppm_threshold))
+                        & ({1'b0, first_half_q} < {1'b0, slot_sum_q} + 18'(ppm_threshold));
+
+    always_ff @(posedge slicer_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bit_e2_q   <= 1'b0;
+            valid_e2_q <= 1'b0;
+            last_e2_q  <= 1'b0;
+            flag_e2_q  <= 1'b0;
+            sum_e2_q   <= '0;
+        end else begin
+            valid_e2_q <= decide_q;
+            last_e2_q  <= decide_last_q;
+            if (decide_q) begin
+                bit_e2_q  <= ook ? ook_decision : ppm_decision;
+                flag_e2_q <= ~ook & ppm_near;
+                sum_e2_q  <= slot_sum_q;
+            end
+        end
+    end
+
+    assign last_bit = last_e2_q;
+
+    // ========================================================================
+    // OOK levels
+    // ========================================================================
+
+    logic [17:0]        level_one_q;
+    logic [17:0]        level_zero_q;
+    logic [17:0]        level_old;
+    logic signed [18:0] level_step;
+    logic [17:0]        level_new;
+    logic [18:0]        level_total;
+
+    assign level_old   = bit_e2_q ? level_one_q : level_zero_q;
+    assign level_step  = ($signed({2'b00, sum_e2_q}) - $signed({1'b0, level_old})) >>> ook_shift;
+    assign level_new   = 18'($signed({1'b0, level_old}) + level_step);
+    assign level_total = {1'b0, level_one_q} + {1'b0, level_zero_q};
+
+    always_ff @(posedge slicer_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            level_one_q  <= '0;
+            level_zero_q <= '0;
+            threshold_q  <= '0;
+        end else begin
+            if (pay_go) begin
+                level_one_q  <= ook_level;
+                level_zero_q <= '0;
+            end else if (valid_e2_q & ook) begin
+                if (bit_e2_q) begin
+                    level_one_q <= level_new;
+                end else begin
+                    level_zero_q <= level_new;
+                end
+            end
+            threshold_q <= level_total[18:1];
+        end
+    end
+
+    // ========================================================================
+    // Crossing (E3) and output (E4) registers
+    // ========================================================================
+
+    // E3 sits beside the decision and E4 at the output pins, with nothing
+    // between them, because this hop crosses the whole die in one cycle.
+    logic bit_e3_q;
+    logic valid_e3_q;
+    logic last_e3_q;
+    logic flag_e3_q;
+    logic last_e4_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bit_e3_q   <= 1'b0;
+            valid_e3_q <= 1'b0;
+            last_e3_q  <= 1'b0;
+            flag_e3_q  <= 1'b0;
+        end else begin
+            bit_e3_q   <= bit_e2_q;
+            valid_e3_q <= valid_e2_q;
+            last_e3_q  <= last_e2_q;
+            flag_e3_q  <= valid_e2_q & flag_e2_q;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dec_bit   <= 1'b0;
+            dec_valid <= 1'b0;
+            last_e4_q <= 1'b0;
+            pay_done  <= 1'b0;
+        end else begin
+            dec_bit   <= bit_e3_q;
+            dec_valid <= valid_e3_q;
+            last_e4_q <= last_e3_q;
+            pay_done  <= last_e4_q | (pay_go & no_payload);
+        end
+    end
+
+    // ========================================================================
+    // Decision counts
+    // ========================================================================
+
+    always_ff @(posedge slicer_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            decisions <= '0;
+            flagged   <= '0;
+        end else if (pay_go) begin
+            decisions <= '0;
+            flagged   <= '0;
+        end else begin
+            decisions <= decisions + {11'd0, valid_e3_q};
+            flagged   <= flagged + {11'd0, flag_e3_q};
+        end
+    end
+
+endmodule
