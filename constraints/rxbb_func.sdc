@@ -11,8 +11,10 @@ create_clock -name clk_core -period 8.333 [get_ports clk_core]
 
 # clk_cfg is divided from the clk_core source by the chip, with its rising
 # edges on every other clk_core rising edge, so both clocks are timed together
-# and the paths between them are ordinary single-cycle paths.
-create_clock -name clk_cfg -period 16.667 [get_ports clk_cfg]
+# and the paths between them are ordinary single-cycle paths. Its period is
+# written as exactly twice clk_core's, so the timer finds their common period
+# and pairs the right edges.
+create_clock -name clk_cfg -period 16.666 [get_ports clk_cfg]
 
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
@@ -87,11 +89,11 @@ set_output_delay {*}$cfg_arrival -max 8.3 $axi_outputs
 set_output_delay {*}$cfg_arrival -min 0.0 $axi_outputs
 
 # South edge, scan data, idle in this mode and held to 40% of the period
-set_input_delay  {*}$core_arrival -max 3.333 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay  {*}$core_arrival -max 3.334 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay  {*}$core_arrival -min 0.0   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay  {*}$cfg_arrival  -max 6.667 [get_ports {scan_in[8]}]
 set_input_delay  {*}$cfg_arrival  -min 0.0   [get_ports {scan_in[8]}]
-set_output_delay {*}$core_arrival -max 3.333 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$core_arrival -max 3.334 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_output_delay {*}$core_arrival -min 0.0   [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_output_delay {*}$cfg_arrival  -max 6.667 [get_ports {scan_out[8]}]
 set_output_delay {*}$cfg_arrival  -min 0.0   [get_ports {scan_out[8]}]

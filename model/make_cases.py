@@ -1,0 +1,479 @@
+#!/usr/bin/env python3
+# ============================================================================
+# make_cases.py
+# Writes the testbench cases from the reference model
+# ============================================================================
+
+import argparse
+import os
+import re
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+
+import rxbb_model as model
+
+ROOT = os.path.dirname(HERE)
+CASES = os.path.join(ROOT, "tests", "cases")
+PACKAGE = os.path.join(ROOT, "tb", "rxbb_tb_pkg.sv")
+
+# ----------------------------------------------------------------------------
+# Record layout, mirrored by the testbench package
+# ----------------------------------------------------------------------------
+
+FIELDS = {
+    "F_MAGIC": 0, "F_FLAGS": 1, "F_SEED": 2, "F_NOISE_MASK": 3, "F_POSITION": 4, "F_PATHS": 5,
+    "F_DELAY0": 6, "F_AMP0": 7, "F_DELAY1": 8, "F_AMP1": 9, "F_PPM": 10, "F_CHIP_START": 11,
+    "F_CODE0": 12, "F_PLUS_LO": 16, "F_PLUS_HI": 17,
+    "F_PAY_OOK": 18, "F_PAY_BIT_CYCLES": 19, "F_PAY_BITS": 20, "F_PAY_SEED": 21, "F_PAY_POSITION": 22,
+    "F_PAY_STRONG": 23, "F_PAY_WEAK": 24, "F_PAY_NOISE_MASK": 25, "F_PAY_NOISE_SEED": 26,
+    "F_REGISTERS": 32,
+    "F_ACQ_SYMBOLS": 44, "F_TURNAROUND": 45, "F_BIT_CYCLES": 46, "F_PAYLOAD_BITS": 47,
+    "F_START_SYMBOLS": 48, "F_CODE_INDEX": 49, "F_DET_SYMBOLS": 50, "F_DET_TRIES": 51,
+    "F_TRIES": 64, "F_DET_LAG": 65, "F_DET_VALUE": 66, "F_DET_VALUE_MAX": 67, "F_TIMEOUT": 68,
+    "F_DECISIONS": 69, "F_FLAGGED": 70, "F_CANDIDATES": 71, "F_CAND_FIRST": 72, "F_TRACK_BIN": 73,
+    "F_TS_TOLERANCE": 74, "F_PAYLOAD_WORDS": 75, "F_END_LO": 76, "F_END_HI": 77,
+    "C_BASE": 0x200, "C_STRIDE": 32,
+    "C_OFFSET": 0, "C_PHASE": 1, "C_FP_OFFSET": 2, "C_PAYLOAD_BASE": 3, "C_PEAK_LAG": 4,
+    "C_PEAK_VALUE": 5, "C_NOISE": 6, "C_FP_LAG": 7, "C_TRUTH": 8, "C_PROPERTY": 9, "C_PEAK_BIN": 10,
+    "S_DECISIONS": 0x400, "S_RESULTS": 0x800, "S_PROFILE": 0x1000, "S_PHASES": 0x4800, "S_WORDS": 0x4C00,
+    "CASE_WORDS": 0x5000,
+    "FL_PERIODIC": 1 << 0, "FL_GAPS": 1 << 1, "FL_PAY_GAPS": 1 << 2, "FL_CHECK_DET_VALUE": 1 << 3,
+    "FL_CHECK_RESULTS": 1 << 4, "FL_CHECK_PROFILE": 1 << 5, "FL_DRIFT": 1 << 6, "FL_PAYLOAD": 1 << 7,
+    "FL_LOOP": 1 << 8, "FL_TIMEOUT": 1 << 9, "FL_PROPERTY": 1 << 10, "FL_COARSE": 1 << 11,
+}
+
+MAGIC = 0x52584243
+MAX_CANDIDATES = 14
+PROFILE_WORDS = 1024
+
+
+class Frame:
+    def __init__(self, name, settings, stimulus, flags=0, tries=1, candidates=None,
+                 detect_starts=(0,), nominal_start=14 * 256):
+        self.name = name
+        self.settings = settings
+        self.stimulus = stimulus
+        self.flags = flags
+        self.tries = tries
+        self.candidates = candidates
+        self.detect_starts = detect_starts
+        self.nominal_start = nominal_start
+
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+def frames():
+    fl = FIELDS
+    runs = {}
+
+    # workload: loop on, PPM payload with weak bits
+    chips = model.random_code(21)
+    payload = model.Payload(ook=False, bit_cycles=32, bits=112, seed=5, position=3, strong=20, weak=2)
+    runs["workload"] = [Frame(
+        "workload_0",
+        model.Settings(loop_enable=1, acq_symbols=64, code_index=3, payload_bits=112, bit_cycles=32,
+                       start_symbols=1, turnaround=300),
+        model.Stimulus(seed=101, noise_mask=3, position=32 * 700 + 9, paths=((0, 18),), chips=chips,
+                       payload=payload),
+        flags=fl["FL_PERIODIC"] | fl["FL_CHECK_DET_VALUE"] | fl["FL_CHECK_RESULTS"] | fl["FL_PAYLOAD"]
+        | fl["FL_LOOP"])]
+
+    # detection: the four offsets between searched lags, a retry and a time-out
+    detection = []
+    chips = model.random_code(33)
+    for offset, base in zip(range(4), (400, 1020, 1544, 236)):
+        detection.append(Frame(
+            "detect_offsets_%d" % offset,
+            model.Settings(acq_symbols=2, code_index=9 + offset, det_symbols=4),
+            model.Stimulus(seed=200 + offset, noise_mask=3, position=32 * (base + offset) + 4 * offset,
+                           paths=((0, 14),), chips=chips),
+            flags=fl["FL_PERIODIC"] | fl["FL_CHECK_DET_VALUE"]))
+    chips = model.random_code(34)
+    detection.append(Frame(
+        "detect_retry",
+        model.Settings(acq_symbols=2, code_index=20, det_symbols=2, det_tries=3),
+        model.Stimulus(seed=210, noise_mask=3, position=32 * 900 + 16, paths=((0, 14),), chips=chips,
+                       chip_start=384),
+        flags=fl["FL_PERIODIC"] | fl["FL_CHECK_DET_VALUE"], tries=2, detect_starts=(2560,)))
+    detection.append(Frame(
+        "detect_timeout",
+        model.Settings(acq_symbols=2, code_index=21, det_symbols=1, det_tries=2),
+        model.Stimulus(seed=211, noise_mask=7, position=0, paths=((0, 0),), chips=chips),
+        flags=fl["FL_PERIODIC"] | fl["FL_TIMEOUT"] | fl["FL_COARSE"], tries=2))
+    runs["detect_offsets"] = detection
+
+    # clock offset: loop on, drift both ways
+    chips = model.random_code(45)
+    offset_frames = []
+    for index, ppm in enumerate((40, -40)):
+        offset_frames.append(Frame(
+            "clock_offset_%s" % ("plus" if ppm > 0 else "minus"),
+            model.Settings(loop_enable=1, acq_symbols=64, code_index=30 + index),
+            model.Stimulus(seed=300 + index, noise_mask=3, position=32 * (1200 + 300 * index) + 12,
+                           paths=((0, 20),), chips=chips, ppm=ppm),
+            flags=fl["FL_PERIODIC"] | fl["FL_DRIFT"] | fl["FL_LOOP"] | fl["FL_CHECK_PROFILE"]
+            | fl["FL_PROPERTY"],
+            candidates=range(12, 12 + MAX_CANDIDATES), detect_starts=tuple(range(0, 1025, 128))))
+    runs["clock_offset"] = offset_frames
+
+    # first path: zero-sum code with noise, and a leading edge across lag 0
+    zero_sum = model.random_code(57, zero_sum=True, zeros=8)
+    chips = model.random_code(58)
+    runs["zero_sum_code"] = [
+        Frame("zero_sum_code_0",
+              model.Settings(acq_symbols=8, code_index=40, fraction=40, window=48),
+              model.Stimulus(seed=400, noise_mask=15, position=32 * 1333 + 5, paths=((-6, 6), (0, 10)),
+                             chips=zero_sum),
+              flags=fl["FL_PERIODIC"] | fl["FL_CHECK_DET_VALUE"] | fl["FL_CHECK_RESULTS"])]
+    runs["first_path_wrap"] = [
+        Frame("first_path_wrap_0",
+              model.Settings(acq_symbols=8, code_index=127, window=29),
+              model.Stimulus(seed=401, noise_mask=3, position=32 * 5 + 3, paths=((-320, 8), (0, 22)),
+                             chips=chips),
+              flags=fl["FL_PERIODIC"] | fl["FL_CHECK_DET_VALUE"] | fl["FL_CHECK_RESULTS"]),
+    ]
+
+    # resets: short frames that the resets cut, then complete frames
+    chips = model.random_code(61)
+    runs["reset_isolation"] = [Frame(
+        "reset_isolation_0",
+        model.Settings(acq_symbols=4, code_index=50),
+        model.Stimulus(seed=500, noise_mask=3, position=32 * 1500 + 7, paths=((0, 16),), chips=chips),
+        flags=fl["FL_PERIODIC"] | fl["FL_CHECK_DET_VALUE"])]
+    payload = model.Payload(ook=False, bit_cycles=8, bits=200, seed=9, position=2, strong=16, weak=3)
+    backpressure_reset = [Frame(
+        "report_backpressure_reset",
+        model.Settings(acq_symbols=4, code_index=51, payload_bits=200, bit_cycles=8, turnaround=50),
+        model.Stimulus(seed=501, noise_mask=3, position=32 * 1100 + 20, paths=((0, 16),), chips=chips,
+                       payload=payload),
+        flags=fl["FL_PERIODIC"] | fl["FL_CHECK_DET_VALUE"] | fl["FL_PAYLOAD"])]
+
+    # reports: overflow with rpt_ready low, then random backpressure
+    chips = model.random_code(71)
+    report = []
+    for index, bits in enumerate((560, 300)):
+        payload = model.Payload(ook=False, bit_cycles=4, bits=bits, seed=12 + index, position=1, strong=16,
+                                weak=2)
+        report.append(Frame(
+            "report_backpressure_%d" % index,
+            model.Settings(acq_symbols=4, code_index=60 + index, payload_bits=bits, bit_cycles=4,
+                           turnaround=20, window_length=8),
+            model.Stimulus(seed=600 + index, noise_mask=3, position=32 * (600 + 400 * index) + 3,
+                           paths=((0, 16),), chips=chips, payload=payload),
+            flags=fl["FL_PERIODIC"] | fl["FL_CHECK_DET_VALUE"] | fl["FL_PAYLOAD"]))
+    runs["report_backpressure"] = report + backpressure_reset
+
+    # registers: one frame, cut by clearing rx_enable
+    chips = model.random_code(81)
+    runs["registers"] = [Frame(
+        "registers_0",
+        model.Settings(acq_symbols=4, code_index=70),
+        model.Stimulus(seed=700, noise_mask=3, position=32 * 333 + 1, paths=((0, 16),), chips=chips),
+        flags=fl["FL_PERIODIC"] | fl["FL_CHECK_DET_VALUE"])]
+
+    # payload: OOK with sample gaps and turnaround 0, PPM with a narrow window
+    chips = model.random_code(91)
+    ook = model.Payload(ook=True, bit_cycles=16, bits=150, seed=31, position=125, strong=22, weak=8,
+                        noise_mask=3, noise_seed=44, gaps=True)
+    ppm = model.Payload(ook=False, bit_cycles=10, bits=90, seed=32, position=38, strong=12, weak=1,
+                        noise_mask=7, noise_seed=45)
+    runs["payload"] = [
+        Frame("payload_ook",
+              model.Settings(acq_symbols=4, code_index=80, ook=1, payload_bits=150, bit_cycles=16,
+                             start_symbols=2, turnaround=0, window_start=122, window_length=20,
+                             ook_level=40, ook_shift=2),
+              model.Stimulus(seed=800, noise_mask=3, position=32 * 1800 + 30, paths=((0, 16),), chips=chips,
+                             payload=ook, gaps=True),
+              flags=fl["FL_PERIODIC"] | fl["FL_CHECK_DET_VALUE"] | fl["FL_PAYLOAD"] | fl["FL_GAPS"]
+              | fl["FL_PAY_GAPS"]),
+        Frame("payload_ppm",
+              model.Settings(acq_symbols=4, code_index=81, payload_bits=90, bit_cycles=10, start_symbols=3,
+                             turnaround=7, window_start=37, window_length=10, ppm_threshold=12),
+              model.Stimulus(seed=801, noise_mask=3, position=32 * 1000 + 2, paths=((0, 16),), chips=chips,
+                             payload=ppm),
+              flags=fl["FL_PERIODIC"] | fl["FL_CHECK_DET_VALUE"] | fl["FL_PAYLOAD"]),
+    ]
+    return runs
+
+
+# ----------------------------------------------------------------------------
+# Model runs
+# ----------------------------------------------------------------------------
+
+def column_energy(profile, chips, bin_index):
+    return sum(profile[(bin_index + 32 * index) % model.BINS] for index, chip in enumerate(chips) if chip == 1)
+
+
+def drift_property(profile, chips, track_bin):
+    """Pulse image within one window: every bin above half height next to the column peak."""
+    energies = {offset: column_energy(profile, chips, track_bin + offset) for offset in range(-8, 9)}
+    floor = min(energies.values())
+    best = max(energies, key=lambda offset: energies[offset])
+    height = energies[best] - floor
+    wide = [offset for offset in energies if abs(offset - best) > 1 and energies[offset] - floor > height // 2]
+    return not wide, (track_bin + best) % model.BINS
+
+
+def evaluate(frame):
+    settings = frame.settings
+    stimulus = frame.stimulus
+    chips = stimulus.chips
+    record = {}
+    timeout = bool(frame.flags & FIELDS["FL_TIMEOUT"])
+
+    detections = [model.detect(stimulus, settings, chips, start) for start in frame.detect_starts]
+    lags = {detection["lag"] for detection in detections}
+    values = [detection["value"] for detection in detections]
+    if len(lags) != 1:
+        raise AssertionError("%s: detection lag depends on the start: %s" % (frame.name, sorted(lags)))
+    threshold = model.to_signed(settings.det_threshold, 24)
+    if timeout:
+        if max(values) >= threshold:
+            raise AssertionError("%s: noise detected" % frame.name)
+        record["coarse"] = detections[0]["profile"]
+        record["det_lag"] = detections[0]["lag"]
+        record["det_value"] = detections[0]["value"]
+        return record, []
+    if min(values) < threshold:
+        raise AssertionError("%s: preamble not detected" % frame.name)
+    if frame.tries > 1:
+        empty = model.Stimulus(seed=stimulus.seed, noise_mask=stimulus.noise_mask, position=0, paths=((0, 0),),
+                               chips=chips)
+        if model.detect(empty, settings, chips, 0)["value"] >= threshold:
+            raise AssertionError("%s: first try would detect" % frame.name)
+
+    starts = [256 * k for k in frame.candidates] if frame.candidates else [frame.nominal_start]
+    outcomes = []
+    for start in starts:
+        outcome = model.run_frame(stimulus, settings, chips, frame.detect_starts[0], start, frame.tries)
+        outcome["det_value_min"] = min(values)
+        outcome["det_value_max"] = max(values)
+        outcomes.append(outcome)
+
+    if not frame.candidates:
+        check = model.run_frame(stimulus, settings, chips, frame.detect_starts[0], frame.nominal_start + 768,
+                                frame.tries)
+        for key in ("profile", "results", "peak_lag", "fp_lag", "decisions", "offset_last", "phase_last"):
+            if check[key] != outcomes[0][key]:
+                raise AssertionError("%s: %s depends on the acquisition start" % (frame.name, key))
+    return record, outcomes
+
+
+# ----------------------------------------------------------------------------
+# Case files
+# ----------------------------------------------------------------------------
+
+def words_of(frame, record, outcomes):
+    fl = FIELDS
+    settings = frame.settings
+    stimulus = frame.stimulus
+    words = {}
+
+    def put(index, value):
+        words[index] = value & 0xFFFFFFFF
+
+    flags = frame.flags
+    put(fl["F_MAGIC"], MAGIC)
+    put(fl["F_FLAGS"], flags)
+    put(fl["F_SEED"], stimulus.seed)
+    put(fl["F_NOISE_MASK"], stimulus.noise_mask)
+    put(fl["F_POSITION"], stimulus.position)
+    put(fl["F_PATHS"], len(stimulus.paths))
+    for index, (delay, amplitude) in enumerate(stimulus.paths):
+        put(fl["F_DELAY0"] + 2 * index, delay)
+        put(fl["F_AMP0"] + 2 * index, amplitude)
+    put(fl["F_PPM"], stimulus.ppm)
+    put(fl["F_CHIP_START"], stimulus.chip_start)
+    entries = model.code_table_words(stimulus.chips)
+    if model.chips_from_entries(entries) != stimulus.chips:
+        raise AssertionError("%s: code table encoding does not round-trip" % frame.name)
+    for index, entry in enumerate(entries):
+        put(fl["F_CODE0"] + 2 * index, entry & 0xFFFFFFFF)
+        put(fl["F_CODE0"] + 2 * index + 1, entry >> 32)
+    mask = model.plus_mask(stimulus.chips)
+    put(fl["F_PLUS_LO"], mask & 0xFFFFFFFF)
+    put(fl["F_PLUS_HI"], mask >> 32)
+    payload = stimulus.payload
+    if payload is not None:
+        put(fl["F_PAY_OOK"], int(payload.ook))
+        put(fl["F_PAY_BIT_CYCLES"], payload.bit_cycles)
+        put(fl["F_PAY_BITS"], payload.bits)
+        put(fl["F_PAY_SEED"], payload.seed)
+        put(fl["F_PAY_POSITION"], payload.position)
+        put(fl["F_PAY_STRONG"], payload.strong)
+        put(fl["F_PAY_WEAK"], payload.weak)
+        put(fl["F_PAY_NOISE_MASK"], payload.noise_mask)
+        put(fl["F_PAY_NOISE_SEED"], payload.noise_seed)
+    for index, (_, value) in enumerate(settings.register_words()):
+        put(fl["F_REGISTERS"] + 1 + index, value)
+    put(fl["F_REGISTERS"], settings.control())
+    put(fl["F_ACQ_SYMBOLS"], settings.acq_symbols)
+    put(fl["F_TURNAROUND"], settings.turnaround)
+    put(fl["F_BIT_CYCLES"], settings.bit_cycles)
+    put(fl["F_PAYLOAD_BITS"], settings.payload_bits)
+    put(fl["F_START_SYMBOLS"], settings.start_symbols)
+    put(fl["F_CODE_INDEX"], settings.code_index)
+    put(fl["F_DET_SYMBOLS"], settings.det_symbols)
+    put(fl["F_DET_TRIES"], settings.det_tries)
+    put(fl["F_TRIES"], frame.tries)
+    put(fl["F_TIMEOUT"], int(bool(flags & fl["FL_TIMEOUT"])))
+
+    if flags & fl["FL_TIMEOUT"]:
+        end = model.end_word(timeout=1)
+        put(fl["F_END_LO"], end & 0xFFFFFFFF)
+        put(fl["F_END_HI"], end >> 32)
+        put(fl["F_CANDIDATES"], 0)
+        put(fl["F_DET_LAG"], record["det_lag"])
+        put(fl["F_DET_VALUE"], record["det_value"])
+        put(fl["F_DET_VALUE_MAX"], record["det_value"])
+        coarse = record["coarse"]
+        for bank in range(4):
+            for word in range(256):
+                low = coarse[8 * word + 2 * bank]
+                high = coarse[8 * word + 2 * bank + 1]
+                put(fl["S_PROFILE"] + 256 * bank + word, (high << 16) | low)
+        return words
+
+    first = outcomes[0]
+    put(fl["F_DET_LAG"], first["det_lag"])
+    put(fl["F_DET_VALUE"], first["det_value_min"])
+    put(fl["F_DET_VALUE_MAX"], first["det_value_max"])
+    put(fl["F_DECISIONS"], len(first["decisions"]))
+    put(fl["F_FLAGGED"], first["flagged"])
+    put(fl["F_PAYLOAD_WORDS"], -(-len(first["decisions"]) // 56))
+    put(fl["F_CANDIDATES"], len(outcomes))
+    put(fl["F_CAND_FIRST"], frame.candidates[0] if frame.candidates else 0)
+    put(fl["F_TRACK_BIN"], first["track_bin"])
+    put(fl["F_TS_TOLERANCE"], 32)
+    words_of_frame = model.report_words(first, 0, 0)
+    for index, word in enumerate(words_of_frame[4:-1]):
+        put(fl["S_WORDS"] + 2 * index, word & 0xFFFFFFFF)
+        put(fl["S_WORDS"] + 2 * index + 1, word >> 32)
+    put(fl["F_END_LO"], words_of_frame[-1] & 0xFFFFFFFF)
+    put(fl["F_END_HI"], words_of_frame[-1] >> 32)
+    for index, decision in enumerate(first["decisions"]):
+        address = fl["S_DECISIONS"] + index // 32
+        words[address] = words.get(address, 0) | (decision << (index % 32))
+    if flags & fl["FL_CHECK_RESULTS"]:
+        for lag, value in enumerate(first["results"]):
+            put(fl["S_RESULTS"] + lag, value)
+
+    for index, outcome in enumerate(outcomes):
+        base = fl["C_BASE"] + fl["C_STRIDE"] * index
+        start = 256 * frame.candidates[index] if frame.candidates else frame.nominal_start
+        last_sample = 8 * (start + 256 * (frame.settings.acq_symbols - 1))
+        put(base + fl["C_OFFSET"], outcome["offset_last"])
+        put(base + fl["C_PHASE"], outcome["phase_last"])
+        put(base + fl["C_FP_OFFSET"], outcome["fp_sample_rel"] - last_sample)
+        put(base + fl["C_PAYLOAD_BASE"], model.payload_base_cycle(outcome["fp_lag"], outcome["offset_last"]))
+        put(base + fl["C_PEAK_LAG"], outcome["peak_lag"])
+        put(base + fl["C_PEAK_VALUE"], outcome["peak_value"])
+        put(base + fl["C_NOISE"], outcome["noise"])
+        put(base + fl["C_FP_LAG"], outcome["fp_lag"])
+        truth = model.true_first_path(stimulus, last_sample // 8, 0)
+        put(base + fl["C_TRUTH"], truth - 32 * last_sample)
+        holds, peak_bin = drift_property(outcome["profile"], stimulus.chips, outcome["track_bin"])
+        put(base + fl["C_PROPERTY"], int(holds))
+        put(base + fl["C_PEAK_BIN"], peak_bin)
+        if flags & fl["FL_CHECK_PROFILE"]:
+            profile_base = fl["S_PROFILE"] + PROFILE_WORDS * index
+            for bank in range(4):
+                for word in range(256):
+                    low = outcome["profile"][8 * word + 2 * bank]
+                    high = outcome["profile"][8 * word + 2 * bank + 1]
+                    put(profile_base + 256 * bank + word, (high << 16) | low)
+        if flags & fl["FL_LOOP"]:
+            for symbol, phase in enumerate(outcome["phases"][:64]):
+                put(fl["S_PHASES"] + 64 * index + symbol, phase)
+    return words
+
+
+def write_case(path, frame, words):
+    lines = ["// generated by model/make_cases.py from the reference model, do not edit",
+             "// case %s" % frame.name]
+    previous = None
+    for address in sorted(words):
+        if previous is None or address != previous + 1:
+            lines.append("@%x" % address)
+        lines.append("%08x" % words[address])
+        previous = address
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def check_package():
+    """The testbench package must give every field the same index."""
+    if not os.path.exists(PACKAGE):
+        return ["%s is missing" % PACKAGE]
+    text = open(PACKAGE).read()
+    found = {}
+    for name, value in re.findall(r"localparam\s+int\s+(\w+)\s*=\s*([^;]+);", text):
+        value = value.strip()
+        if value.startswith("'h"):
+            found[name] = int(value[2:], 16)
+        elif "<<" in value:
+            left, right = value.split("<<")
+            found[name] = int(left.strip()) << int(right.strip())
+        elif value.isdigit():
+            found[name] = int(value)
+    errors = []
+    for name, value in FIELDS.items():
+        if found.get(name) != value:
+            errors.append("%s: package %s, generator %s" % (name, found.get(name), value))
+    return errors
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write tests/cases from the reference model")
+    parser.add_argument("--run", action="append", help="only these runs")
+    parser.add_argument("--summary", action="store_true", help="print the main expectations")
+    arguments = parser.parse_args()
+
+    errors = check_package()
+    if errors:
+        for error in errors:
+            print("layout mismatch: " + error)
+        return 1
+
+    os.makedirs(CASES, exist_ok=True)
+    total = 0
+    for run, run_frames in frames().items():
+        if arguments.run and run not in arguments.run:
+            continue
+        for frame in run_frames:
+            record, outcomes = evaluate(frame)
+            words = words_of(frame, record, outcomes)
+            path = os.path.join(CASES, frame.name + ".hex")
+            write_case(path, frame, words)
+            total += os.path.getsize(path)
+            if arguments.summary:
+                summarize(frame, outcomes)
+    print("cases written, %d bytes" % total)
+    return 0
+
+
+def summarize(frame, outcomes):
+    if not outcomes:
+        print("%-24s time-out" % frame.name)
+        return
+    for index, outcome in enumerate(outcomes):
+        start = 256 * frame.candidates[index] if frame.candidates else frame.nominal_start
+        last = 8 * (start + 256 * (frame.settings.acq_symbols - 1))
+        truth = model.true_first_path(frame.stimulus, last // 8, 0) - 32 * last
+        fine = 32 * (outcome["fp_sample_rel"] - last) + outcome["phase_last"]
+        holds, peak_bin = drift_property(outcome["profile"], frame.stimulus.chips, outcome["track_bin"])
+        print("%-24s det %4d %7d peak %4d %7d noise %5d fp %4d o %4d ph %2d ts-truth %5d property %d bin %4d"
+              " base %3d dec %d flag %d"
+              % (frame.name, outcome["det_lag"], outcome["det_value"], outcome["peak_lag"], outcome["peak_value"],
+                 outcome["noise"], outcome["fp_lag"], outcome["offset_last"], outcome["phase_last"],
+                 fine - truth, holds, peak_bin,
+                 model.payload_base_cycle(outcome["fp_lag"], outcome["offset_last"]),
+                 len(outcome["decisions"]), outcome["flagged"]))
+
+
+if __name__ == "__main__":
+    sys.exit(main())
