@@ -104,6 +104,10 @@ set_output_delay {*}$cfg_arrival  -min 0.0   [get_ports {scan_out[8]}]
 
 # Each raw reset reaches only its domain's synchronizer, which samples it as
 # data. The bound keeps the port-to-first-stage delay within one period, and
-# hold is meaningless for an input with no phase relation to the clock.
+# hold is meaningless for an input with no phase relation to the clock. The
+# zero input delay only gives the port a clock, so that it is not reported
+# as unconstrained; the bound is what limits it.
+set_input_delay  -clock clk_core 0.0 [get_ports rst_core_n]
+set_input_delay  -clock clk_cfg  0.0 [get_ports rst_cfg_n]
 set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]

@@ -93,5 +93,8 @@ set_output_delay {*}$cfg_arrival  -min 0.0  $cfg_outputs
 
 # In shift the resets reach every flop through the synchronizer bypass. The
 # tester holds them steady while shifting, so they keep a bound and no hold.
+# The zero input delay only gives the port a clock.
+set_input_delay  -clock clk_core 0.0 [get_ports rst_core_n]
+set_input_delay  -clock clk_cfg  0.0 [get_ports rst_cfg_n]
 set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]

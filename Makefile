@@ -1,0 +1,243 @@
+# ============================================================================
+# Makefile
+# rxbb implementation flow
+# ============================================================================
+
+DESIGN    ?= rxbb
+THREADS   ?= 6
+BUILD     ?= build/$(DESIGN)
+APPROVED  ?= build/approved
+PYTHON    ?= python3
+
+export DESIGN
+export PDK_ROOT     ?= /opt/pdk
+export BUILD_DIR    := $(BUILD)
+export APPROVED_DIR := $(APPROVED)
+# Yosys's abc can hang with a long TMPDIR
+export TMPDIR       := /tmp
+
+OPENROAD  := openroad -no_init -no_splash -threads $(THREADS) -exit
+YOSYS     := yosys -q -l
+AUDIT     := $(PYTHON) scripts/audit_cells.py --approved $(APPROVED)/approved.txt --macro 'RM_IHPSG13_*'
+
+.DELETE_ON_ERROR:
+.PHONY: all approved synth floorplan scan pdn place audit audit-selftest check ci-flow check-floorplan \
+	check-floorplan-selftest signoff-function signoff-early ci clean FORCE
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+RTL := \
+	rtl/clock_gate.sv \
+	rtl/reset_sync.sv \
+	rtl/ram_2p_256x32.sv \
+	rtl/ram_1p_256x64.sv \
+	rtl/ram_1p_512x64.sv \
+	rtl/ram_1p_256x48.sv \
+	rtl/axi_lite_slave.sv \
+	rtl/register_file.sv \
+	rtl/memory_bridge.sv \
+	rtl/receive_sequencer.sv \
+	rtl/profile_bank_adder.sv \
+	rtl/profile_accumulator.sv \
+	rtl/timing_loop.sv \
+	rtl/correlator_lane.sv \
+	rtl/correlator_column_buffer.sv \
+	rtl/correlator_schedule.sv \
+	rtl/correlator_control.sv \
+	rtl/correlator_bank.sv \
+	rtl/first_path.sv \
+	rtl/slicer.sv \
+	rtl/responder.sv \
+	rtl/report_stream.sv \
+	rtl/rxbb.sv
+
+SDC_FUNC  := constraints/$(DESIGN)_func.sdc
+SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
+export SDC_FUNC SDC_SHIFT
+
+KIT_LIBS  := $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/*.lib)
+FLOW_LIB  := $(wildcard flow/lib/*.tcl) flow/$(DESIGN)/setup.tcl
+YOSYS_VERSION    := $(shell yosys -V 2>&1 | head -1)
+OPENROAD_VERSION := openroad $(shell openroad -version 2>&1 | head -1) threads=$(THREADS)
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp lists the checksums of a stage's inputs, and the tool settings
+# given as its argument, and is rewritten only when they change, so a stage
+# reruns on new content and never on a new date.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "$(1)"; md5sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs a stage's script in OpenROAD and audits the database it saved
+define openroad_stage
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@echo "[$(DESIGN)] $(basename $(@F))"
+	@start=$$(date +%s); \
+	$(OPENROAD) -log $(BUILD)/logs/$(basename $(@F)).log flow/scripts/$(1).tcl \
+	    > $(BUILD)/logs/$(basename $(@F)).out 2>&1 || { tail -20 $(BUILD)/logs/$(basename $(@F)).out; exit 1; }; \
+	echo "[$(DESIGN)] $(basename $(@F)) done in $$(( $$(date +%s) - start )) s"
+	@$(AUDIT) $@ > $(BUILD)/reports/audit_$(basename $(@F)).txt || \
+	    { cat $(BUILD)/reports/audit_$(basename $(@F)).txt; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Approved cell list
+# ----------------------------------------------------------------------------
+
+approved: $(APPROVED)/approved.txt
+
+$(APPROVED)/approved.stamp: scripts/approved_cells.py $(KIT_LIBS) FORCE
+	$(call stamp)
+
+$(APPROVED)/approved.txt $(APPROVED)/removed.txt &: $(APPROVED)/approved.stamp
+	$(PYTHON) scripts/approved_cells.py --out $(APPROVED) > $(APPROVED)/approved.log
+	@head -1 $(APPROVED)/approved.log
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(BUILD)/1_synth.v
+
+$(BUILD)/1_synth.stamp: flow/scripts/synth.tcl flow/$(DESIGN)/setup.tcl $(RTL) $(APPROVED)/removed.txt FORCE
+	$(call stamp,$(YOSYS_VERSION))
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@echo "[$(DESIGN)] 1_synth"
+	@start=$$(date +%s); \
+	RTL_FILES="$(RTL)" $(YOSYS) $(BUILD)/logs/1_synth.log -c flow/scripts/synth.tcl \
+	    > $(BUILD)/logs/1_synth.out 2>&1 || { tail -20 $(BUILD)/logs/1_synth.out; exit 1; }; \
+	echo "[$(DESIGN)] 1_synth done in $$(( $$(date +%s) - start )) s"
+	@$(AUDIT) $@ > $(BUILD)/reports/audit_1_synth.txt || { cat $(BUILD)/reports/audit_1_synth.txt; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Floorplan, scan, power grid and placement
+# ----------------------------------------------------------------------------
+
+floorplan: $(BUILD)/2_floorplan.odb
+scan:      $(BUILD)/3_scan.odb
+pdn:       $(BUILD)/4_pdn.odb
+place:     $(BUILD)/5_place.odb
+
+$(BUILD)/2_floorplan.stamp: flow/scripts/floorplan.tcl flow/$(DESIGN)/floorplan.tcl $(FLOW_LIB) \
+		$(BUILD)/1_synth.v $(APPROVED)/removed.txt FORCE
+	$(call stamp,$(OPENROAD_VERSION))
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.stamp
+	$(call openroad_stage,floorplan)
+
+# Scan flops replace plain flops before the grid exists: scan_replace
+# crashes on this kit once the power grid is built.
+$(BUILD)/3_scan.stamp: flow/scripts/scan.tcl $(FLOW_LIB) $(BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$(OPENROAD_VERSION))
+
+$(BUILD)/3_scan.odb: $(BUILD)/3_scan.stamp
+	$(call openroad_stage,scan)
+
+$(BUILD)/4_pdn.stamp: flow/scripts/pdn.tcl $(FLOW_LIB) $(BUILD)/3_scan.odb FORCE
+	$(call stamp,$(OPENROAD_VERSION))
+
+$(BUILD)/4_pdn.odb: $(BUILD)/4_pdn.stamp
+	$(call openroad_stage,pdn)
+
+$(BUILD)/5_place.stamp: flow/scripts/place.tcl flow/scripts/layout_image.py $(FLOW_LIB) $(SDC_FUNC) \
+		$(BUILD)/4_pdn.odb FORCE
+	$(call stamp,$(OPENROAD_VERSION))
+
+$(BUILD)/5_place.odb: $(BUILD)/5_place.stamp
+	$(call openroad_stage,place)
+	@cat $(BUILD)/reports/place_summary.txt
+	@klayout -zz -r flow/scripts/layout_image.py -rd def_file=$(BUILD)/5_place.def \
+	    -rd png_file=$(BUILD)/reports/5_place.png > $(BUILD)/logs/5_place_image.log 2>&1 || \
+	    { tail $(BUILD)/logs/5_place_image.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Cell-list audit
+# ----------------------------------------------------------------------------
+
+audit: $(APPROVED)/approved.txt
+	@found=0; status=0; for file in $(BUILD)/1_synth.v $(BUILD)/2_floorplan.odb $(BUILD)/3_scan.odb \
+	        $(BUILD)/4_pdn.odb $(BUILD)/5_place.odb; do \
+	    [ -f $$file ] || continue; found=1; \
+	    $(AUDIT) $$file > $(BUILD)/reports/audit.txt 2>&1 || status=1; \
+	    grep -E '^audit |UNLISTED' $(BUILD)/reports/audit.txt; \
+	done; \
+	[ $$found = 1 ] || { echo "audit: nothing built to audit"; exit 1; }; exit $$status
+
+# Passes only when the audit rejects a netlist known to hold removed cells
+audit-selftest: $(APPROVED)/approved.txt
+	@mkdir -p $(BUILD)/reports
+	@$(AUDIT) tests/cases/audit_bad_netlist.v > $(BUILD)/reports/audit_selftest.txt; status=$$?; \
+	cat $(BUILD)/reports/audit_selftest.txt; \
+	if [ $$status -eq 1 ] && grep -q 'sg13g2_a21o_1 .*UNLISTED' $(BUILD)/reports/audit_selftest.txt \
+	        && grep -q 'sg13g2_a221oi_1 .*UNLISTED' $(BUILD)/reports/audit_selftest.txt; then \
+	    echo "audit-selftest: PASS, the audit rejected the bad netlist"; \
+	else \
+	    echo "audit-selftest: FAIL, the audit exited $$status on a netlist with removed cells"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+check: $(BUILD)/5_place.odb
+	@status=0; for mode in func shift; do \
+	    CHECK_MODE=$$mode CHECK_SDC=constraints/$(DESIGN)_$$mode.sdc \
+	        $(OPENROAD) -log $(BUILD)/logs/check_$$mode.log flow/scripts/check.tcl \
+	        > $(BUILD)/logs/check_$$mode.out 2>&1 || status=1; \
+	    grep -E '^check|^  |^Error' $(BUILD)/logs/check_$$mode.out | head -40; \
+	done; exit $$status
+
+ci-flow: audit-selftest place check audit
+
+# Floorplan and scan targets on the placed design, and the check's own
+# failure on a deliberately broken copy
+check-floorplan: $(BUILD)/5_place.odb
+	@mkdir -p $(BUILD)/logs
+	@CHECK_ODB=$(BUILD)/5_place.odb $(OPENROAD) checks/floorplan_check.tcl \
+	    > $(BUILD)/logs/floorplan_check.log 2>&1; status=$$?; \
+	grep -E '^(ok|MISS|FLOORPLAN)' $(BUILD)/logs/floorplan_check.log; exit $$status
+
+check-floorplan-selftest: $(BUILD)/5_place.odb
+	@mkdir -p $(BUILD)/logs $(BUILD)/checks
+	@CHECK_ODB=$(BUILD)/5_place.odb CHECK_BAD_ODB=$(BUILD)/checks/bad_floorplan.odb \
+	    $(OPENROAD) checks/floorplan_bad.tcl > $(BUILD)/logs/floorplan_bad.log 2>&1 || \
+	    { tail $(BUILD)/logs/floorplan_bad.log; exit 1; }
+	@CHECK_ODB=$(BUILD)/checks/bad_floorplan.odb $(OPENROAD) checks/floorplan_check.tcl \
+	    > $(BUILD)/logs/floorplan_selftest.log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q 'MISS  u_code_table orientation' $(BUILD)/logs/floorplan_selftest.log \
+	        && grep -q 'MISS  port dec_valid is not on the east edge' $(BUILD)/logs/floorplan_selftest.log; then \
+	    echo "check-floorplan-selftest: PASS, the check rejected the broken floorplan"; \
+	else \
+	    echo "check-floorplan-selftest: FAIL, the check exited $$status on a broken floorplan"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF := signoff run signoff/$(DESIGN).toml -j $(THREADS)
+
+signoff-function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci-function
+
+signoff-early: $(BUILD)/5_place.odb
+	$(SIGNOFF) --early $(BUILD)/5_place.odb --out build/signoff/ci-early
+
+# The test command of the README, run by .ci/run
+ci: signoff-function ci-flow signoff-early check-floorplan check-floorplan-selftest
+
+clean:
+	rm -rf $(BUILD) $(APPROVED)
+
+FORCE:

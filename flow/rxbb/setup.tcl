@@ -1,0 +1,94 @@
+# ============================================================================
+# setup.tcl
+# Block settings of rxbb by flow stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+set design          rxbb
+set sram_masters    {
+    RM_IHPSG13_2P_256x32_c2_bm_bist
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+    RM_IHPSG13_1P_256x48_c2_bm_bist
+}
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+set synth_period_ps     8333
+set synth_keep_cost     400
+set synth_keep_modules  {ram_* correlator_lane*}
+set synth_adder_map     +/choices/kogge-stone.v
+set synth_driver        sg13g2_buf_4
+set synth_load_ff       10
+set synth_tie_high      {sg13g2_tiehi L_HI}
+set synth_tie_low       {sg13g2_tielo L_LO}
+set synth_buffer        {sg13g2_buf_1 A X}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Outline. The core must hold the standard cells after the clock tree and
+# repair (930,000 um2) and the eight SRAMs (849,300 um2) at 52% utilization:
+# 1,779,300 / 0.52 = 3.42 mm2. A 2:1 die of 2,630 x 1,315 um with the core
+# 10 um inside it gives 2,610 x 1,295 um (3.38 mm2), the first floorplan.
+# Re-derive both from the measured cell area at RTL freeze.
+set die_width           2630.0
+set die_height          1315.0
+set core_margin         10.0
+set site                CoreSite
+
+# Macro keep-outs. Stacked SRAMs face their pins into a channel that also
+# holds their add logic, so only a strip along each pin edge is kept free.
+set macro_halo          30.0
+set macro_channel       90.0
+set channel_keepout     10.0
+
+# Pins by die edge, between the SRAM stacks
+set pin_edges {
+    left    {clk_core rst_core_n adc_*}
+    right   {dec_* tx_trigger rpt_*}
+    top     {clk_cfg rst_cfg_n axi_* irq}
+    bottom  {scan_*}
+}
+set pin_layer_edge_we   Metal3
+set pin_layer_edge_ns   Metal2
+
+# Routing
+set signal_layers       {Metal1 Metal5}
+set track_pitch_x       0.48
+set track_pitch_y       0.42
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# Metal5 straps run along the rows, so each is centered between two rails
+# (offset and half pitch are odd multiples of half a row) to keep the
+# rails' via stacks to TopMetal1 clear of it.
+set rail_width          0.44
+set strap_m5_width      2.0
+set strap_m5_pitch      52.92
+set strap_m5_offset     13.23
+set strap_tm1_width     4.0
+set strap_tm1_pitch     75.6
+set strap_tm1_offset    18.9
+set sram_m5_width       2.0
+set sram_m5_pitch       15.0
+set sram_m5_offset      4.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density       0.60
+set place_pad_sites     1
+set timing_corner       slow
+set test_ports          {scan_en scan_mode}
+set repair_slew_margin  20
+set repair_cap_margin   20

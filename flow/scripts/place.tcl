@@ -1,0 +1,88 @@
+# ============================================================================
+# place.tcl
+# Global and detailed placement with electrical repair
+# ============================================================================
+
+source flow/lib/stage.tcl
+
+load_stage 4_pdn
+read_kit_libraries $timing_corner
+apply_dont_use
+set_kit_rc
+set_routing_layers -signal [join $signal_layers -]
+
+set unmatched [read_constraints $::env(SDC_FUNC)]
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+# A first pass without pins gives the pin placer real cell positions
+global_placement -skip_io -density $place_density \
+    -pad_left $place_pad_sites -pad_right $place_pad_sites
+
+constrain_pin_edges
+place_pins -hor_layers $pin_layer_edge_we -ver_layers $pin_layer_edge_ns -min_distance_in_tracks -min_distance 2
+
+global_placement -timing_driven -routability_driven -density $place_density \
+    -pad_left $place_pad_sites -pad_right $place_pad_sites
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+
+# The functional constraints hold the scan enable and scan mode constant,
+# which hides their trees from repair. A first repair runs with their case
+# analysis lifted, a second in the functional mode as constrained.
+set test_inputs [get_ports $test_ports]
+unset_case_analysis $test_inputs
+
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+
+set_case_analysis 0 $test_inputs
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Supplies of the buffers added since the grid was built
+global_connect
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+set setup_report [report_file 5_place_setup.rpt]
+file delete $setup_report
+foreach clock [get_clocks *] {
+    report_checks -path_delay max -path_group [get_name $clock] -group_path_count 5 \
+        -fields {slew capacitance fanout} -format full_clock_expanded >> $setup_report
+}
+report_checks -path_delay max -group_path_count 200 -sort_by_slack -format end > [report_file 5_place_endpoints.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file 5_place_electrical.rpt]
+report_cell_counts [report_file 5_place_cells.rpt]
+
+set figures   [utilization]
+set wns       [sta::worst_slack_cmd max]
+set tns       [sta::total_negative_slack_cmd max]
+set summary   [open [report_file place_summary.txt] w]
+puts $summary [format "place  corner %s  WNS %.3f ns  TNS %.3f ns  instances %d  utilization %.2f%%  cells %.0f um2  macros %.0f um2  unmatched constraints %d" \
+    $timing_corner [expr {min(0.0, $wns) * 1e9}] [expr {$tns * 1e9}] [llength [[ord::get_db_block] getInsts]] \
+    [dict get $figures percent] [dict get $figures cells] [dict get $figures macros] $unmatched]
+close $summary
+
+report_tns
+report_wns
+report_utilization
+
+write_def $build_dir/5_place.def
+save_stage 5_place
