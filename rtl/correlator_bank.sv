@@ -12,6 +12,7 @@ module correlator_bank #(
     input  logic                   scan_mode,
     input  logic                   search_go,
     input  logic                   search_detect,
+    input  logic                   abort,
     input  logic [6:0]             code_index,
     output logic                   col_req,
     output logic [1:0]             col_bank,
@@ -84,7 +85,7 @@ module correlator_bank #(
     // Bank clock
     // ------------------------------------------------------------------------
 
-    assign bank_enable = search_go | busy | search_done | mem_req | (|mem_stage) | mem_ack;
+    assign bank_enable = search_go | busy | search_done | abort | mem_req | (|mem_stage) | mem_ack;
 
     clock_gate u_bank_gate (
         .clk         (clk),
@@ -110,8 +111,12 @@ module correlator_bank #(
             ram_half   <= 1'b0;
             fetch      <= '0;
         end else begin
-            fetch <= {fetch[2:0], search_go};
-            if (search_go) begin
+            fetch <= abort ? '0 : {fetch[2:0], search_go};
+            if (abort) begin
+                ram_enable <= 1'b0;
+                ram_write  <= 1'b0;
+                ram_read   <= 1'b0;
+            end else if (search_go) begin
                 ram_enable <= 1'b1;
                 ram_write  <= 1'b0;
                 ram_read   <= 1'b1;
@@ -204,6 +209,7 @@ module correlator_bank #(
         .rst_n           (rst_n),
         .search_go       (search_go),
         .search_detect   (search_detect),
+        .abort           (abort),
         .code            (code),
         .busy            (busy),
         .detect          (detect),

@@ -10,6 +10,7 @@ module correlator_control #(
     input  logic                rst_n,
     input  logic                search_go,
     input  logic                search_detect,
+    input  logic                abort,
     input  logic [127:0]        code,
     output logic                busy,
     output logic                detect,
@@ -103,7 +104,9 @@ module correlator_control #(
             search_done <= 1'b0;
         end else begin
             search_done <= 1'b0;
-            if (search_go) begin
+            if (abort) begin
+                busy <= 1'b0;
+            end else if (search_go) begin
                 busy      <= 1'b1;
                 detect    <= search_detect;
                 set_count <= search_detect ? 7'(DETECT_SETS) : 7'(FULL_SETS);
@@ -150,7 +153,7 @@ module correlator_control #(
             col_bank <= '0;
             col_addr <= '0;
         end else begin
-            col_req  <= request_active;
+            col_req  <= request_active & ~abort;
             col_bank <= request_column[2:1];
             col_addr <= {request_slot, request_column[4:3]};
         end
@@ -164,10 +167,16 @@ module correlator_control #(
             rotate_b_pipe <= '0;
             half_pipe     <= '0;
         end else begin
-            shift_a_pipe  <= {shift_a_pipe[FEED_DELAY-2:0], request_active};
-            shift_b_pipe  <= {shift_b_pipe[FEED_DELAY-2:0], request_active && request_load_b};
-            rotate_b_pipe <= {rotate_b_pipe[FEED_DELAY-2:0], request_active && request_rotate_b && !tick[5]};
-            half_pipe     <= {half_pipe[FEED_DELAY-2:0], request_column[0]};
+            if (abort) begin
+                shift_a_pipe  <= '0;
+                shift_b_pipe  <= '0;
+                rotate_b_pipe <= '0;
+            end else begin
+                shift_a_pipe  <= {shift_a_pipe[FEED_DELAY-2:0], request_active};
+                shift_b_pipe  <= {shift_b_pipe[FEED_DELAY-2:0], request_active && request_load_b};
+                rotate_b_pipe <= {rotate_b_pipe[FEED_DELAY-2:0], request_active && request_rotate_b && !tick[5]};
+            end
+            half_pipe <= {half_pipe[FEED_DELAY-2:0], request_column[0]};
         end
     end
 
@@ -190,6 +199,17 @@ module correlator_control #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            chip_first    <= 1'b0;
+            chip_enable   <= 1'b0;
+            chip_negate   <= 1'b0;
+            buffer_load   <= 1'b0;
+            buffer_run    <= 1'b0;
+            lanes_run     <= 1'b0;
+            compute_lanes <= 1'b0;
+        end else if (abort) begin
+            // The lane clocks stop with the group registers as they are. The
+            // one lane edge that reads them in the next search comes before
+            // its first boundary, which replaces every sum and hold word.
             chip_first    <= 1'b0;
             chip_enable   <= 1'b0;
             chip_negate   <= 1'b0;
@@ -278,7 +298,7 @@ module correlator_control #(
             res_valid <= '0;
             res_lag   <= '0;
         end else begin
-            res_valid <= out_valid;
+            res_valid <= abort ? '0 : out_valid;
             res_lag   <= out_lag;
         end
     end

@@ -18,6 +18,7 @@ module first_path #(
 
     input  logic                  search_go,
     input  logic                  search_detect,
+    input  logic                  abort,
     input  logic                  fp_go,
     input  logic [7:0]            fraction,
     input  logic [6:0]            window,
@@ -52,12 +53,12 @@ module first_path #(
         STAMP
     } state_t;
 
-    // Larger value wins, then the lower lag. Inverting the sign bit and the
-    // lag turns both rules into one unsigned compare.
     function automatic logic [23:0] magnitude_of(input logic [23:0] value);
         return value[23] ? -value : value;
     endfunction
 
+    // Larger value wins, then the lower lag. Inverting the sign bit and the
+    // lag turns both rules into one unsigned compare.
     function automatic logic wins(
         input logic        a_valid,
         input logic [23:0] a_value,
@@ -403,10 +404,11 @@ module first_path #(
     // ------------------------------------------------------------------------
 
     assign drained    = ~(|res_valid) & ~(|in_valid) & ~stage1_active & ~stage2_active;
-    assign scan_issue = (state == SCAN) && (issue_count != 0) && !mem_req;
+    assign scan_issue = (state == SCAN) && (issue_count != 0) && !mem_req && !abort;
 
     // A window access arrives only with the sequencer idle, so one that meets
-    // a running search ends it without a log write or done pulse.
+    // a running search ends it without a log write or done pulse, as an
+    // abort does.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state     <= IDLE;
@@ -415,7 +417,7 @@ module first_path #(
         end else begin
             scan_step <= {scan_step[1:0], scan_issue};
             fp_done   <= stamp_write;
-            if (mem_req) begin
+            if (mem_req || abort) begin
                 state <= IDLE;
             end else begin
                 case (state)
@@ -549,7 +551,7 @@ module first_path #(
     end
 
     assign stamp_value = {{last_symbol_cycle, 3'b000} + {{23{fp_index[11]}}, fp_index}, phase_l};
-    assign stamp_write = (state == STAMP) && !mem_req;
+    assign stamp_write = (state == STAMP) && !mem_req && !abort;
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin

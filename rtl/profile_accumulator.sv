@@ -11,6 +11,7 @@ module profile_accumulator (
 
     input  logic [47:0] sample,
     input  logic        frame_start,
+    input  logic        abort,
     input  logic        acc_start,
     input  logic        acc_coarse,
     input  logic [10:0] acc_symbols,
@@ -95,7 +96,7 @@ module profile_accumulator (
             symbol_q       <= '0;
             last_symbol_q  <= '0;
         end else begin
-            run_q <= active & ~last_cycle;
+            run_q <= active & ~last_cycle & ~abort;
             if (acc_start) begin
                 coarse_q      <= acc_coarse;
                 last_symbol_q <= last_symbol;
@@ -118,9 +119,11 @@ module profile_accumulator (
         end else begin
             read_q      <= read_ahead;
             active_d1_q <= active;
-            last_d1_q   <= last_cycle;
+            last_d1_q   <= last_cycle & ~abort;
             acc_done    <= last_d1_q;
-            if (acc_start) begin
+            if (abort) begin
+                acc_busy <= 1'b0;
+            end else if (acc_start) begin
                 acc_busy <= 1'b1;
             end else if (last_d1_q) begin
                 acc_busy <= 1'b0;

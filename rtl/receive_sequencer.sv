@@ -20,8 +20,11 @@ module receive_sequencer (
     input  logic        bridge_hold,
     output logic        quiet,
 
-    // Profile accumulator and timing loop
+    // Frame control of every unit
     output logic        frame_start,
+    output logic        abort,
+
+    // Profile accumulator and timing loop
     output logic        acc_start,
     output logic        acc_coarse,
     output logic [10:0] acc_symbols,
@@ -125,7 +128,7 @@ module receive_sequencer (
     // ------------------------------------------------------------------------
     // Conditions
     // ------------------------------------------------------------------------
-    logic abort;
+    logic abort_seen;
     logic start;
     logic search_complete;
     logic detect_hit;
@@ -140,7 +143,7 @@ module receive_sequencer (
     assign quiet = (step == IDLE) && !pending;
     assign busy  = (step != IDLE) || pending;
 
-    assign abort = !rx_enable && (step != IDLE) && (step != ABORT);
+    assign abort_seen = !rx_enable && (step != IDLE) && (step != ABORT);
     assign start = quiet && rx_enable && armed && !bridge_hold;
 
     // The pending flags rise one cycle after search_go, so that cycle is left out
@@ -149,7 +152,7 @@ module receive_sequencer (
     assign tries_exhausted = (detect_tries != 8'd0) && (tries >= detect_tries);
     assign payload_enabled = (payload_bits != 12'd0);
 
-    assign pay_go          = !abort && (step == FIRST_PATH) && fp_done && payload_enabled;
+    assign pay_go          = !abort_seen && (step == FIRST_PATH) && fp_done && payload_enabled;
     assign frame_dec_valid = dec_valid && payload_open;
     assign frame_last_bit  = last_bit && payload_open;
 
@@ -167,6 +170,7 @@ module receive_sequencer (
             payload_open        <= 1'b0;
             payload_ran         <= 1'b0;
             frame_start         <= 1'b0;
+            abort               <= 1'b0;
             acc_start           <= 1'b0;
             acc_coarse          <= 1'b0;
             acc_symbols         <= 11'd0;
@@ -190,6 +194,7 @@ module receive_sequencer (
             search_total_cycles <= 16'd0;
         end else begin
             frame_start <= 1'b0;
+            abort       <= abort_seen;
             acc_start   <= 1'b0;
             acq_start   <= 1'b0;
             search_go   <= 1'b0;
@@ -211,16 +216,15 @@ module receive_sequencer (
                 frame_flagged   <= flagged;
             end
 
-            if (abort) begin
-                // Units already started run to their end, and the frame stays
-                // busy until they have
+            // The units stop on the abort pulse of the next cycle. The payload
+            // stays open through that cycle, so that a decision still leaving
+            // the slicer then is packed and counted.
+            if (abort_seen) begin
                 if (step == CLOSE) begin
                     step <= IDLE;
                 end else begin
-                    pay_flush <= payload_open;
-                    step      <= ABORT;
+                    step <= ABORT;
                 end
-                payload_open <= 1'b0;
             end else begin
                 case (step)
                     IDLE: begin
@@ -368,10 +372,17 @@ module receive_sequencer (
                         end
                     end
 
+                    // An open payload is closed and flushed first, one cycle
+                    // ahead of the end word
                     ABORT: begin
-                        eof_push <= 1'b1;
-                        eof_word <= {WORD_END, 3'b010, 9'd0, frame_flagged, frame_decisions, 24'd0};
-                        step     <= IDLE;
+                        if (payload_open) begin
+                            pay_flush    <= 1'b1;
+                            payload_open <= 1'b0;
+                        end else begin
+                            eof_push <= 1'b1;
+                            eof_word <= {WORD_END, 3'b010, 9'd0, frame_flagged, frame_decisions, 24'd0};
+                            step     <= IDLE;
+                        end
                     end
 
                     default: begin
@@ -396,12 +407,12 @@ module receive_sequencer (
             trigger_armed      <= 1'b0;
             eof_pending        <= 1'b0;
         end else begin
-            acc_pending        <= acc_start || (acc_pending && !acc_done);
-            correlator_pending <= search_go || (correlator_pending && !search_done);
-            write_pending      <= search_go || (write_pending && !last_write);
-            fp_pending         <= fp_go || (fp_pending && !fp_done);
-            pay_pending        <= pay_go || (pay_pending && !pay_done);
-            trigger_pending    <= (trigger_pending || frame_last_bit) && !tx_trigger;
+            acc_pending        <= !abort && (acc_start || (acc_pending && !acc_done));
+            correlator_pending <= !abort && (search_go || (correlator_pending && !search_done));
+            write_pending      <= !abort && (search_go || (write_pending && !last_write));
+            fp_pending         <= !abort && (fp_go || (fp_pending && !fp_done));
+            pay_pending        <= !abort && (pay_go || (pay_pending && !pay_done));
+            trigger_pending    <= !abort && (trigger_pending || frame_last_bit) && !tx_trigger;
             eof_pending        <= eof_push || (eof_pending && !eof_done);
 
             if (frame_start) begin
@@ -443,10 +454,10 @@ module receive_sequencer (
     logic [5:0]  event_last;
     logic [15:0] dropped_last;
 
-    assign event_now[0] = !abort && (step == DETECT_DECIDE) && detect_hit;
-    assign event_now[1] = !abort && (step == DETECT_DECIDE) && !detect_hit && tries_exhausted;
-    assign event_now[2] = !abort && (step == SEARCH) && search_complete;
-    assign event_now[3] = !abort && (step == FIRST_PATH) && fp_done;
+    assign event_now[0] = !abort_seen && (step == DETECT_DECIDE) && detect_hit;
+    assign event_now[1] = !abort_seen && (step == DETECT_DECIDE) && !detect_hit && tries_exhausted;
+    assign event_now[2] = !abort_seen && (step == SEARCH) && search_complete;
+    assign event_now[3] = !abort_seen && (step == FIRST_PATH) && fp_done;
     assign event_now[4] = eof_pending && eof_done;
     assign event_now[5] = (dropped != dropped_last) && (dropped != 16'd0);
 

@@ -8,6 +8,7 @@ module responder (
     input  logic        rst_n,
 
     input  logic        last_bit,
+    input  logic        abort,
     input  logic [19:0] turnaround,
 
     output logic        tx_trigger
@@ -20,13 +21,16 @@ module responder (
 
     // last_bit comes from the decision register, two cycles ahead of
     // dec_valid, so the trigger takes the same two registers across the die.
-    assign fire = (last_bit & (turnaround == 20'd0))
-                | (counting_q & (count_q == 20'd1));
+    assign fire = ~abort
+                & ((last_bit & (turnaround == 20'd0))
+                   | (counting_q & (count_q == 20'd1)));
 
     // Turnaround count
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             count_q    <= '0;
+            counting_q <= 1'b0;
+        end else if (abort) begin
             counting_q <= 1'b0;
         end else if (last_bit) begin
             count_q    <= turnaround;
@@ -44,7 +48,7 @@ module responder (
             tx_trigger      <= 1'b0;
         end else begin
             trigger_cross_q <= fire;
-            tx_trigger      <= trigger_cross_q;
+            tx_trigger      <= trigger_cross_q & ~abort;
         end
     end
 

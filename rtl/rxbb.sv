@@ -127,6 +127,7 @@ module rxbb #(
     // ------------------------------------------------------------------------
     // Sequencer controls
     logic        frame_start;
+    logic        abort;
     logic        acc_start;
     logic        acc_coarse;
     logic [10:0] acc_symbols;
@@ -354,6 +355,7 @@ module rxbb #(
         .bridge_hold         (bridge_hold),
         .quiet               (quiet),
         .frame_start         (frame_start),
+        .abort               (abort),
         .acc_start           (acc_start),
         .acc_coarse          (acc_coarse),
         .acc_symbols         (acc_symbols),
@@ -413,6 +415,7 @@ module rxbb #(
         .scan_mode   (scan_mode),
         .sample      (sample),
         .frame_start (frame_start),
+        .abort       (abort),
         .acc_start   (acc_start),
         .acc_coarse  (acc_coarse),
         .acc_symbols (acc_symbols),
@@ -439,6 +442,7 @@ module rxbb #(
         .sample       (sample),
         .offset       (offset),
         .frame_start  (frame_start),
+        .abort        (abort),
         .acq_start    (acq_start),
         .acq_symbols  (acquire_symbols),
         .loop_enable  (loop_enable),
@@ -463,6 +467,7 @@ module rxbb #(
         .scan_mode     (scan_mode),
         .search_go     (search_go),
         .search_detect (search_detect),
+        .abort         (abort),
         .code_index    (code_index),
         .col_req       (col_req),
         .col_bank      (col_bank),
@@ -494,6 +499,7 @@ module rxbb #(
         .res_value         (res_value),
         .search_go         (search_go),
         .search_detect     (search_detect),
+        .abort             (abort),
         .fp_go             (fp_go),
         .fraction          (fraction),
         .window            (search_window),
@@ -527,6 +533,7 @@ module rxbb #(
         .offset        (offset),
         .fp_lag        (fp_lag),
         .pay_go        (pay_go),
+        .abort         (abort),
         .ook           (ook),
         .bit_cycles    (bit_cycles),
         .payload_bits  (payload_bits),
@@ -548,6 +555,7 @@ module rxbb #(
         .clk        (clk_core),
         .rst_n      (core_rst_n),
         .last_bit   (frame_last_bit),
+        .abort      (abort),
         .turnaround (turnaround),
         .tx_trigger (tx_trigger)
     );

@@ -12,6 +12,7 @@ module slicer (
     input  logic [10:0] offset,
     input  logic [10:0] fp_lag,
     input  logic        pay_go,
+    input  logic        abort,
     input  logic        ook,
     input  logic [7:0]  bit_cycles,
     input  logic [11:0] payload_bits,
@@ -57,6 +58,8 @@ module slicer (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             busy_q <= 1'b0;
+        end else if (abort) begin
+            busy_q <= 1'b0;
         end else if (pay_go) begin
             busy_q <= 1'b1;
         end else if (pay_done) begin
@@ -94,7 +97,7 @@ module slicer (
             seek_q         <= 1'b0;
             symbols_left_q <= '0;
         end else begin
-            seek_q         <= seeking & ~start_next;
+            seek_q         <= seeking & ~start_next & ~abort;
             symbols_left_q <= (seeking & base_next) ? symbols_left - 4'd1 : symbols_left;
         end
     end
@@ -131,7 +134,9 @@ module slicer (
         slot_cycle_d  = slot_cycle_q + 8'd1;
         half_d        = half_q;
         bit_d         = bit_q;
-        if (start_next) begin
+        if (abort) begin
+            slot_active_d = 1'b0;
+        end else if (start_next) begin
             slot_active_d = 1'b1;
             slot_cycle_d  = '0;
             half_d        = 1'b0;
@@ -209,8 +214,8 @@ module slicer (
             if (slot_end & ~ook & ~half_q) begin
                 first_half_q <= slot_sum_d;
             end
-            decide_q      <= bit_end;
-            decide_last_q <= bit_end & final_bit;
+            decide_q      <= bit_end & ~abort;
+            decide_last_q <= bit_end & final_bit & ~abort;
         end
     end
 
@@ -226,7 +231,6 @@ module slicer (
     logic        valid_e2_q;
     logic        last_e2_q;
     logic        flag_e2_q;
-    logic [16:0] sum_e2_q;
 
     assign ook_decision = ({1'b0, slot_sum_q} > threshold_q);
     assign ppm_decision = (slot_sum_q > first_half_q);
@@ -239,14 +243,12 @@ module slicer (
             valid_e2_q <= 1'b0;
             last_e2_q  <= 1'b0;
             flag_e2_q  <= 1'b0;
-            sum_e2_q   <= '0;
         end else begin
-            valid_e2_q <= decide_q;
-            last_e2_q  <= decide_last_q;
+            valid_e2_q <= decide_q & ~abort;
+            last_e2_q  <= decide_last_q & ~abort;
             if (decide_q) begin
                 bit_e2_q  <= ook ? ook_decision : ppm_decision;
                 flag_e2_q <= ~ook & ppm_near;
-                sum_e2_q  <= slot_sum_q;
             end
         end
     end
@@ -257,18 +259,52 @@ module slicer (
     // OOK levels
     // ========================================================================
 
+    // The differences to both levels are formed beside the decision, the
+    // chosen one is shifted a cycle later and added the cycle after, and the
+    // threshold follows. The next decision comes at least four cycles after
+    // this one, so it still finds the new threshold.
+    logic [3:0]         ook_shift_q;
     logic [17:0]        level_one_q;
     logic [17:0]        level_zero_q;
-    logic [17:0]        level_old;
-    logic signed [18:0] level_step;
+    logic signed [18:0] gap_one_q;
+    logic signed [18:0] gap_zero_q;
+    logic signed [18:0] level_step_q;
+    logic               level_update_q;
+    logic               level_select_q;
+    logic [17:0]        level_base;
     logic [17:0]        level_new;
     logic [18:0]        level_total;
 
-    assign level_old   = bit_e2_q ? level_one_q : level_zero_q;
-    assign level_step  = ($signed({2'b00, sum_e2_q}) - $signed({1'b0, level_old})) >>> ook_shift;
-    assign level_new   = 18'($signed({1'b0, level_old}) + level_step);
+    assign level_base  = level_select_q ? level_one_q : level_zero_q;
+    assign level_new   = 18'($signed({1'b0, level_base}) + level_step_q);
     assign level_total = {1'b0, level_one_q} + {1'b0, level_zero_q};
 
+    // Differences and step, with the shift copied beside the levels, away
+    // from the register file. SLICER is written only while the sequencer is
+    // idle.
+    always_ff @(posedge slicer_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ook_shift_q    <= '0;
+            gap_one_q      <= '0;
+            gap_zero_q     <= '0;
+            level_step_q   <= '0;
+            level_update_q <= 1'b0;
+            level_select_q <= 1'b0;
+        end else begin
+            ook_shift_q    <= ook_shift;
+            level_update_q <= valid_e2_q & ook & ~abort;
+            if (decide_q) begin
+                gap_one_q  <= $signed({2'b00, slot_sum_q}) - $signed({1'b0, level_one_q});
+                gap_zero_q <= $signed({2'b00, slot_sum_q}) - $signed({1'b0, level_zero_q});
+            end
+            if (valid_e2_q) begin
+                level_step_q   <= (bit_e2_q ? gap_one_q : gap_zero_q) >>> ook_shift_q;
+                level_select_q <= bit_e2_q;
+            end
+        end
+    end
+
+    // Add and threshold
     always_ff @(posedge slicer_clk or negedge rst_n) begin
         if (!rst_n) begin
             level_one_q  <= '0;
@@ -278,8 +314,8 @@ module slicer (
             if (pay_go) begin
                 level_one_q  <= ook_level;
                 level_zero_q <= '0;
-            end else if (valid_e2_q & ook) begin
-                if (bit_e2_q) begin
+            end else if (level_update_q) begin
+                if (level_select_q) begin
                     level_one_q <= level_new;
                 end else begin
                     level_zero_q <= level_new;
@@ -309,9 +345,9 @@ module slicer (
             flag_e3_q  <= 1'b0;
         end else begin
             bit_e3_q   <= bit_e2_q;
-            valid_e3_q <= valid_e2_q;
-            last_e3_q  <= last_e2_q;
-            flag_e3_q  <= valid_e2_q & flag_e2_q;
+            valid_e3_q <= valid_e2_q & ~abort;
+            last_e3_q  <= last_e2_q & ~abort;
+            flag_e3_q  <= valid_e2_q & flag_e2_q & ~abort;
         end
     end
 
@@ -323,9 +359,9 @@ module slicer (
             pay_done  <= 1'b0;
         end else begin
             dec_bit   <= bit_e3_q;
-            dec_valid <= valid_e3_q;
-            last_e4_q <= last_e3_q;
-            pay_done  <= last_e4_q | (pay_go & no_payload);
+            dec_valid <= valid_e3_q & ~abort;
+            last_e4_q <= last_e3_q & ~abort;
+            pay_done  <= (last_e4_q | (pay_go & no_payload)) & ~abort;
         end
     end
 
@@ -341,8 +377,8 @@ module slicer (
             decisions <= '0;
             flagged   <= '0;
         end else begin
-            decisions <= decisions + {11'd0, valid_e3_q};
-            flagged   <= flagged + {11'd0, flag_e3_q};
+            decisions <= decisions + {11'd0, valid_e3_q & ~abort};
+            flagged   <= flagged + {11'd0, flag_e3_q & ~abort};
         end
     end
 
