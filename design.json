@@ -85,8 +85,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/rxbb_func.sdc",
-      "constraints/rxbb_shift.sdc"
+      "constraints/rxbb_func.sdc"
     ]
   },
   "goal": {

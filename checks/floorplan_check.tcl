@@ -306,13 +306,10 @@ if {$plain} {
 } else {
     ok "[llength $flops] flops, all scan flops"
 }
-set handle [open flow/scripts/scan.tcl]
-set scan_script [read $handle]
-close $handle
-if {![regexp -- {-max_chains 9\M} $scan_script] || ![regexp -- {-clock_mixing no_mix} $scan_script]} {
-    miss "the scan stage does not plan nine chains without clock mixing"
+if {$scan_chains ne {clk_core 8 clk_cfg 1}} {
+    miss "the flow plans scan chains $scan_chains, not eight on clk_core and one on clk_cfg"
 } else {
-    ok "scan stage plans nine chains without clock mixing"
+    ok "flow plans eight chains on clk_core and one on clk_cfg"
 }
 
 # ----------------------------------------------------------------------------

@@ -7,10 +7,11 @@ Solofrana-RXBB Integration Notes
 ========
 
 rxbb is the 802.15.4z LRP receive baseband, delivered as one flat hard block in
-IHP SG13G2 on the approved cell list. It holds about 31,000 cells (estimate)
-and eight SRAMs and runs at 120 MHz. The first floorplan is 2,630 × 1,315 um,
-and the outline is fixed at RTL freeze from the measured area at 52%
-utilization, keeping its 2:1 shape.
+IHP SG13G2 on the approved cell list. With its 32 correlator lanes it held
+31,726 cells at first synthesis, with eight SRAMs, and runs at 120 MHz. The
+first floorplan is 2,630 × 1,315 um. The outline is fixed at RTL freeze from
+the measured area at 52% utilization, keeping its 2:1 shape, and until then
+the final die size is open.
 
 The west edge faces the square-law detector and ADC, and the east edge the MAC
 and the transmitter's trigger input. The north edge carries the MCU's AXI4-Lite
@@ -36,11 +37,13 @@ clk_core and must arrive within 150 ps of it at the block's ports. Either parity
 of the clk_core edges may be used. The two clocks are timed as synchronous, and
 signals between them inside the block are plain synchronous paths.
 
-The block's SDC adds the 150 ps to the setup and hold uncertainty of every path
-between the two clocks, in both directions. The block builds its clk_cfg tree to
-its clk_core insertion delay at the crossing registers, so the chip only has to
-hold the 150 ps at the ports. The insertion delays of both trees are carried in
-the block's Liberty model.
+The block's SDC writes the clk_cfg period as 16.666 ns, exactly twice the 8.333
+ns of clk_core, so that the timer pairs the right edges, and chip-level
+constraints must do the same. It adds the 150 ps to the setup and hold
+uncertainty of every path between the two clocks, in both directions. The block
+builds its clk_cfg tree to its clk_core insertion delay at the crossing
+registers, so the chip only has to hold the 150 ps at the ports. The insertion
+delays of both trees are carried in the block's Liberty model.
 
 In shift mode the tester drives both clocks at 25 MHz, in phase with each
 other.
@@ -64,7 +67,7 @@ sees the reset asserted and released on a clock edge, two edges after the port
 changes. Both clocks must run while a reset is asserted, and each reset must be
 held low for at least two clk_cfg cycles. An AXI access in progress is abandoned
 by rst_cfg_n, so the MCU's AXI master must be reset together with it. What each
-reset does alone is given in the interface specification, section 9.
+reset does alone is given in the interface specification, section 11.
 
 In shift mode (scan_mode = 1) the synchronizers are bypassed and the ports drive
 the resets directly. The tester holds both ports high during shift.
@@ -117,8 +120,8 @@ No chain crosses a clock domain, because the approved list has no lockup latch.
 Every clock gate is open during shift, and the reset synchronizers are bypassed.
 Capture uses the functional clocks. The SRAMs are disabled in shift mode and
 their BIST ports are tied off, and the memories are tested through the AXI
-windows. The scan ports sit on the south edge. The chain lengths are stated at
-first synthesis.
+windows. The scan ports sit on the south edge. The chain lengths are fixed when
+the chains are stitched in the layout and are not yet reported.
 
 ========
 6. Power

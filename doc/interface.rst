@@ -74,8 +74,8 @@ registered at the edge that begins cycle 1, the third rising edge of clk_core
 after rst_core_n rises. While the core is in reset the samples are ignored.
 
 adc_phase is 0 after a core reset and is cleared at frame start. It changes only
-during acquisition with CTRL.loop_enable set, at the edges A + 256k + 254 given
-in the specification, section 2.4, and holds at all other times. The ADC must
+during acquisition with CTRL.loop_enable set, at the edges A + 256k + 254 for
+the acquisition start A of section 5, and holds at all other times. The ADC must
 apply a new phase to the samples registered from the second rising edge after
 the edge at which adc_phase changed, as shown below for a change at edge E.
 
@@ -102,7 +102,8 @@ Because B is at least 4, two dec_valid pulses are at least four cycles apart.
 
 tx_trigger is high for one cycle, TURNAROUND cycles after the cycle in which
 dec_valid carries the frame's last decision, or in that same cycle when
-TURNAROUND is 0. A frame without payload bits has no trigger.
+TURNAROUND is 0. A frame without payload bits has no trigger. An abort stops
+both outputs as given in section 10.
 
 ================
 4. Report stream
@@ -137,12 +138,21 @@ decision. A frame without payload bits gives 1, 2, 3, 4 and 15. A frame that
 ends in a detection timeout gives only 15. An aborted frame gives the words it
 had produced and then 15 with the aborted flag.
 
+With the FIFO empty, a report word (types 1 to 4) pushed by the sequencer in
+cycle t is on rpt_data from cycle t + 2, and an end-of-frame word from t + 3. A
+payload word is finished by the dec_valid of its 56th decision, in cycle d, and
+is on rpt_data from d + 3. The last, partial payload word is flushed after the
+last decision. A report word pushed in the cycle in which a payload word is
+finished goes first, and the payload word follows one cycle later. The
+end-of-frame word waits for a finished or flushed payload word and for room in
+the FIFO, and for nothing else, so it is always the last word of its frame.
+
 The FIFO has eight entries. A word on rpt_data occupies its entry until it is
 transferred. A full FIFO is handled as follows:
 
 * A word other than end of frame is accepted only while at least two entries are
-  free. Free entries are counted at the start of the cycle, so a word that
-  leaves in the same cycle does not make room for it.
+  free. Free entries are counted before the word that leaves in the same cycle,
+  so a transfer does not make room for it.
 * A word that is not accepted is dropped and counted, and every later word of
   the frame except the end-of-frame word is dropped and counted too.
   STATUS.report_dropped is set.
@@ -160,38 +170,117 @@ A core reset empties the FIFO and drops rpt_valid, and the frame in progress
 gets no end-of-frame word. The next word after the reset is the first word of a
 new frame.
 
+===============
+5. Frame timing
+===============
+
+The sequencer acts at fixed cycles, so the samples of every symbol and the
+cycle of every report word follow from the write that starts the frame. The
+steps themselves are described in the specification, section 2. The cycles are
+clk_core cycles, numbered as in section 2, and are listed below. N is
+det_symbols, M is acq_symbols and W is the search-back window. R is the cycle
+that ends a search, the later of the correlator's search done and the last
+result-memory write, which is the search start + 4,201 for a full search at 32
+lanes.
+
+==========================================  ==============================================================
+Event                                       Cycle
+==========================================  ==============================================================
+CTRL.rx_enable written to 1                 K, the cycle that begins at the clk_cfg edge at which
+                                            axi_bvalid of the write rises
+Frame start                                 F = K + 1 when the sequencer is idle and armed and no memory
+                                            window access is in progress, otherwise the cycle after these
+                                            hold
+Coarse symbol k of a detection try          samples of cycles S + 256k to S + 256k + 255, with S = F + 1
+Detection search start                      S + 256N + 2
+Detection word, or timeout end-of-frame     R + 3
+word, pushed
+Next try after a failed search              S = R + 4
+Acquisition symbol k                        samples of cycles A + 256k to A + 256k + 255, with A the first
+                                            cycle after R + 3 with A mod 256 = 0
+Full search start                           A + 256M + 2
+First path start                            R + 1
+First path done                             T = R + 17 + W, which is R + 46 at the default window
+Search, peak and timestamp words pushed     T + 1, T + 2 and T + 3
+End-of-frame word pushed, no payload bits   T + 4
+End-of-frame word pushed, with payload      after tx_trigger and the flush of the last payload word
+==========================================  ==============================================================
+
+The payload grid starts from the first path done cycle T, as given in the
+specification, section 2.5. The status events occur at the cycles listed below,
+and section 9 gives the cycle at which each sets its STATUS bit.
+
+===============  ====================================================
+STATUS bit       Event cycle
+===============  ====================================================
+detected         R + 2 of the successful detection search
+detect_timeout   R + 2 of the last failed detection search
+search_done      R of the full search
+first_path_done  T
+frame_done       the cycle after the end-of-frame word is written to
+                 the FIFO (t + 2 for a word pushed in cycle t with room
+                 in the FIFO)
+report_dropped   the cycle after a word is dropped
+===============  ====================================================
+
 ==================
-5. AXI4-Lite slave
+6. AXI4-Lite slave
 ==================
 
 The slave follows AXI4-Lite with a 16-bit byte address and 32-bit data. Address
 bits 1:0 are ignored. axi_wstrb selects the bytes written, for registers and
-memory windows alike. A write address and its data may arrive in either order.
-The responses are listed below.
+memory windows alike. A write address and its data may arrive in either order,
+and the slave waits until both are valid.
 
-========  ====  ==========================================================
+The slave serves one transfer at a time. It raises the ready signals at the
+first clk_cfg edge at which it is idle, neither domain is in reset and it sees
+the valid signals, awready and wready together for a write. The ready signals
+stay high for exactly one cycle, so the handshake falls at the next edge (H).
+The slave is idle again after the edge at which the response is taken, so the
+next handshake comes two edges later at the earliest. The responses are listed
+below.
+
+========  ====  ==============================================================
 Response  Code  When
-========  ====  ==========================================================
+========  ====  ==============================================================
 OKAY      0     The access completed.
-SLVERR    2     A memory window access while STATUS.busy is 1, or a memory
-                window access cut by a core reset (section 9).
-DECERR    3     The address lies outside every window of section 7.
-========  ====  ==========================================================
+SLVERR    2     A memory window access while STATUS.busy is 1, any access
+                whose handshake falls at an edge at which the core domain is
+                seen in reset, or a memory window access cut by a core reset
+                (section 11).
+DECERR    3     The address lies outside every window of section 8.
+========  ====  ==============================================================
 
 A read that ends with SLVERR or DECERR returns 0. A write that ends with DECERR,
-or with SLVERR because the sequencer is busy, has no effect.
+or with SLVERR because the sequencer is busy or the core domain was seen in
+reset at the handshake, has no effect. A memory write with axi_wstrb at 0
+completes with OKAY and no access.
 
 A register access is served on clk_cfg. A memory window access is passed to
-clk_core, where the unit that owns the memory answers within 1 to 8 clk_core
-cycles, and the response returns to clk_cfg. The number of clk_cfg cycles from
-acceptance to response, for each kind of access, is stated at RTL freeze.
+clk_core, where the unit that owns the memory answers four clk_core cycles after
+the request, and the response returns to clk_cfg. A memory write with a partial
+strobe is a read followed by a merged write. axi_bvalid or axi_rvalid rises at
+a fixed clk_cfg edge after the handshake edge H, as listed below.
 
-The order in which a read and a write that are in progress together take effect
-is free. A read issued after the response to a write has been received returns
+=================================================  ========  ===================
+Access                                             Response  Valid rises at edge
+=================================================  ========  ===================
+Any access, core domain seen in reset at H         SLVERR    H
+Address outside every window                       DECERR    H
+Register read or write                             OKAY      H + 1
+Memory window access while STATUS.busy is 1        SLVERR    H + 1
+Memory write with axi_wstrb 0                      OKAY      H + 1
+Memory read, or memory write with axi_wstrb 0xF    OKAY      H + 4
+Memory write with a partial strobe                 OKAY      H + 6
+=================================================  ========  ===================
+
+A register write takes effect at the edge at which its axi_bvalid rises. The
+order in which a read and a write that are in progress together take effect is
+free. A read issued after the response to a write has been received returns
 the written data.
 
 ===============
-6. Register map
+7. Register map
 ===============
 
 The registers are 32 bits wide at word-aligned offsets from 0x0000. They are
@@ -212,10 +301,12 @@ Offset  Register          Bits   Field                Access  Reset       Descri
 0x08    STATUS            1      detect_timeout       W1C     0           detection gave up after det_tries searches
 0x08    STATUS            2      search_done          W1C     0           full search ended
 0x08    STATUS            3      first_path_done      W1C     0           first path, timestamp and log written
-0x08    STATUS            4      frame_done           W1C     0           frame ended normally, end-of-frame word
-                                                                          accepted
+0x08    STATUS            4      frame_done           W1C     0           end-of-frame word written to the FIFO,
+                                                                          for every frame end (normal, timeout or
+                                                                          abort)
 0x08    STATUS            5      report_dropped       W1C     0           a report word was dropped
-0x08    STATUS            8      busy                 RO      0           sequencer not idle
+0x08    STATUS            8      busy                 RO      0           sequencer not idle, or an end-of-frame
+                                                                          word still to be written
 0x08    STATUS            11:9   state                RO      0           0 idle, 1 detect, 2 acquire, 3 search, 4
                                                                           first path, 5 payload, 6 end
 0x0C    IRQ_MASK          5:0    mask                 RW      0           irq = OR(STATUS[5:0] & IRQ_MASK[5:0]),
@@ -243,44 +334,69 @@ Offset  Register          Bits   Field                Access  Reset       Descri
 0x34    OOK_LEVEL         17:0   ook_level            RW      256         initial OOK one level (zero level starts at
                                                                           0)
 0x38    TURNAROUND        19:0   turnaround           RW      1000        cycles from the last decision to tx_trigger
-0x40    PEAK              10:0   peak_lag             RO      0           lag of the full-search peak
-0x40    PEAK              31     valid                RO      0           full search of this frame ended
-0x44    PEAK_VALUE        23:0   peak_value           RO      0           signed
-0x48    NOISE             23:0   noise                RO      0           mean magnitude of C
+0x40    PEAK              10:0   peak_lag             RO      0           peak lag of the latest search
+0x40    PEAK              31     valid                RO      0           first path of this frame done
+0x44    PEAK_VALUE        23:0   peak_value           RO      0           peak value of the latest search, signed
+0x48    NOISE             23:0   noise                RO      0           mean magnitude of C of the last full
+                                                                          search
 0x4C    FIRST_PATH_LAG    10:0   fp_lag               RO      0           lag of the first path
 0x50    TIMESTAMP_LO      31:0   ts_lo                RO      0           timestamp bits 31:0
 0x54    TIMESTAMP_HI      7:0    ts_hi                RO      0           timestamp bits 39:32
 0x54    TIMESTAMP_HI      23:16  tag                  RO      0           frame tag of the timestamp
 0x58    DROPPED           15:0   dropped              RO      0           report words dropped in this frame
-0x5C    DETECT_LAG        10:0   detect_lag           RO      0           peak lag of the latest detection search
-0x60    DETECT_VALUE      23:0   detect_value         RO      0           peak value of the latest detection search,
+0x5C    DETECT_LAG        10:0   detect_lag           RO      0           peak lag of the last detection search
+0x60    DETECT_VALUE      23:0   detect_value         RO      0           peak value of the last detection search,
                                                                           signed
 0x64    FRAME             7:0    tag                  RO      0           frames started, modulo 256
 0x64    FRAME             19:8   decisions            RO      0           decisions made in this frame
 0x64    FRAME             31:20  flagged              RO      0           flagged PPM decisions in this frame
 0x68    SEARCH_CYCLES     15:0   search_cycles        RO      0           compute span of the last full search
-0x68    SEARCH_CYCLES     31:16  search_total_cycles  RO      0           search start to last result written
+0x68    SEARCH_CYCLES     31:16  search_total_cycles  RO      0           search start to last result written, both
+                                                                          counted, saturating
 ======  ================  =====  ===================  ======  ==========  ============================================
 
 The RW fields and STATUS[5:0] are clk_cfg flops. A configuration reset returns
 them to the values above, and a core reset leaves them unchanged. When a status
-event and a write of 1 to its bit meet in one cycle, the bit stays set.
+event and a write of 1 to its bit meet in one cycle, the bit stays set. irq
+follows one clk_cfg cycle after the STATUS bit or the mask that raises it.
 
 The registers from 0x40 to 0x68, STATUS.busy and STATUS.state are clk_core flops
-read directly. A core reset returns them to 0, and a configuration reset leaves
-them unchanged. They change while a frame runs and are stable once the STATUS
-bit of their step is set. DETECT_LAG and DETECT_VALUE are stable from detected
-or detect_timeout, PEAK, PEAK_VALUE, NOISE and SEARCH_CYCLES from search_done,
-FIRST_PATH_LAG and the TIMESTAMP registers from first_path_done, and FRAME and
-DROPPED from frame_done. FRAME.tag, DROPPED and PEAK.valid are cleared or
-advanced at frame start.
+read directly, without a copy. A core reset returns them to 0, and a
+configuration reset leaves them unchanged. They change while a frame runs, as
+listed below.
 
-The configuration fields other than CTRL must be written only while
-STATUS.busy is 0. The outcome of changing one while a frame runs is not
-specified. CTRL may be written at any time.
+===================================  ======================================================================
+Register                             Changes
+===================================  ======================================================================
+FRAME.tag                            advanced at frame start
+DROPPED, FRAME.decisions and         cleared at frame start, then counted, stable from frame_done
+FRAME.flagged
+PEAK.valid                           cleared at frame start, set at first path done
+PEAK.peak_lag, PEAK_VALUE            cleared at the start of every search, detection or full, then
+                                     follow the running peak, stable from search_done after a full search
+NOISE                                cleared at the start of every search, stays 0 during a detection
+                                     search, stable from search_done after a full search
+DETECT_LAG, DETECT_VALUE             updated after every detection search, successful or not, stable from
+                                     detected or detect_timeout
+SEARCH_CYCLES                        updated by full searches only, stable from search_done
+FIRST_PATH_LAG, TIMESTAMP_LO and     updated during the first path, stable from first_path_done
+TIMESTAMP_HI
+===================================  ======================================================================
+
+After a detection timeout PEAK and PEAK_VALUE therefore hold the peak of the last
+detection search, with PEAK.valid at 0. The two timestamp registers are read
+live, so they are read after first_path_done.
+
+A write of CTRL with rx_enable at 1 starts a frame when the sequencer has seen
+rx_enable at 0 since its last frame (it is armed), so each frame needs a write
+of 0 and then 1. A core reset disarms the sequencer. Clearing rx_enable while a
+frame runs aborts it (section 10). The configuration fields other than CTRL
+must be written only while STATUS.busy is 0. The outcome of changing one while a
+frame runs is not specified. CTRL may be written at any time. Reads have no side
+effects.
 
 =============
-7. Memory map
+8. Memory map
 =============
 
 The AXI address space is 64 KiB. It holds the register window and a window on
@@ -290,7 +406,7 @@ a = (address - base) >> 2.
 =============  ================  ====================  ====================================
 Window         Addresses         Memory                Local word address
 =============  ================  ====================  ====================================
-registers      0x0000 to 0x00FF  register file         offset of section 6
+registers      0x0000 to 0x00FF  register file         offset of section 7
 profile        0x1000 to 0x1FFF  u_profile_bank0..3    a[9:8] bank, a[7:0] word
 code table     0x2000 to 0x27FF  u_code_table          a[8:1] entry, a[0] half
 results        0x4000 to 0x5FFF  u_result0, u_result1  a[10] memory, a[9:1] word, a[0] half
@@ -326,8 +442,9 @@ Bits  Chip
 Results. The result of lag l is in memory l & 1, word (l >> 1) & 511, in half 0
 (bits 31:0) when l < 1024 and half 1 (bits 63:32) otherwise, sign-extended from
 24 to 32 bits. Its address is 0x4000 + 4(1024(l & 1) + 2((l >> 1) & 511) +
-(l >> 10)). The memories hold the results of the last full search. Detection
-searches do not write them.
+(l >> 10)). The memories hold the results of the last search. A detection
+search writes its 512 lags in the same places, so after a detection timeout
+they hold the last detection search at those lags and older results elsewhere.
 
 Timestamp log. The entry at the frame tag holds {tag[7:0], timestamp[39:0]}.
 Half 0 reads timestamp bits 31:0. Half 1 reads timestamp bits 39:32 in bits 7:0
@@ -335,7 +452,7 @@ and the tag in bits 15:8, and bits 31:16 read 0. Writes to bits 31:16 of half 1
 are ignored.
 
 =========================
-8. Clock domain crossings
+9. Clock domain crossings
 =========================
 
 clk_cfg is divided from the clk_core source, and each of its rising edges
@@ -344,16 +461,49 @@ it falls on is not fixed, and a testbench must not depend on that parity.
 
 A configuration field written at a clk_cfg edge is seen by the core logic from
 the next clk_core edge. Because a clk_cfg flop is seen in two consecutive
-clk_core cycles, the core side acts on a change of level or a toggle. A core
-event reaches clk_cfg as a pulse two clk_core cycles long or as a toggle, so a
-clk_cfg edge always sees it. The memory window handshake follows the same rule
-in both directions. irq follows STATUS and IRQ_MASK by one clk_cfg cycle. The
-number of cycles from a core event to its STATUS bit, and of each step of the
-memory handshake, is stated at RTL freeze.
+clk_core cycles, the core side acts on a change of level or a toggle.
+
+A status event of clk_core cycle p (section 5) is held for cycles p + 1 and
+p + 2. It sets its STATUS bit at whichever of the clk_core edges p + 2 and p + 3
+is a clk_cfg edge, so a read whose handshake falls at or after that edge
+returns the bit set. Two events of one bit in successive cycles set it once.
+The memory window request and response cross by toggles, and they appear at the
+ports only as the latencies of section 6.
 
 =========
-9. Resets
+10. Abort
 =========
+
+Clearing CTRL.rx_enable while a frame runs, or a configuration reset, aborts the
+frame. Let U be the first clk_core cycle in which the sequencer sees rx_enable
+at 0. For a write of CTRL it is the cycle that begins at the clk_cfg edge at
+which axi_bvalid of the write rises, and for a configuration reset the cycle
+that begins at the clk_cfg edge at which the domain enters reset. The frame
+ends as listed below.
+
+=============  ====================================================================================
+Cycle          Behavior
+=============  ====================================================================================
+U + 1          STATUS.state reads 0. dec_valid, dec_bit and tx_trigger can still be high, because
+               they were launched before. Every dec_valid up to U + 1 is packed and counted.
+               adc_phase makes its last change at the edge that begins U + 1 and then holds.
+U + 2 onwards  No dec_valid and no tx_trigger, and a running turnaround is cancelled. STATUS bits
+               0 to 3 take no event of a cycle from U on, and no timestamp is logged.
+U + 2          With an open payload, the partial payload word is flushed. Otherwise the end-of-frame
+               word, flagged aborted, is pushed.
+U + 3          With an open payload, the end-of-frame word, flagged aborted, is pushed.
+U + 5          STATUS.busy is 0 from here without an open payload, if the FIFO has room.
+U + 6          STATUS.busy is 0 from here with an open payload, if the FIFO has room.
+=============  ====================================================================================
+
+The aborted end-of-frame word sets frame_done like any other. When the FIFO is
+full it waits for an entry, STATUS.busy stays 1 and the next frame waits for it.
+An abort after the end-of-frame word was pushed adds no second word. The result
+memories can hold a partial search, and the profile a partial accumulation.
+
+==========
+11. Resets
+==========
 
 Each reset port is asynchronous and active low and is synchronized on its own
 clock. A domain enters reset just after the second rising edge of its clock
@@ -368,35 +518,35 @@ Case                                       Behavior at the ports and registers
 =========================================  ============================================================================
 Core reset alone, while asserted           dec_valid, tx_trigger and rpt_valid are low and adc_phase is 0. ADC samples
                                            and rpt_ready are ignored. The report FIFO is empty, the sequencer is idle
-                                           and not armed, and the core-side registers (section 6) read 0. The clk_cfg
-                                           registers keep their values. awready, wready and arready are low, from a few
-                                           clk_cfg cycles after the core enters reset.
+                                           and not armed, and the core-side registers (section 7) read 0. The clk_cfg
+                                           registers keep their values. From the first clk_cfg edge after the core
+                                           domain enters reset the slave raises no ready. A ready raised at the edge
+                                           before can still complete its handshake, which ends with SLVERR and no
+                                           effect.
 Core reset alone, access in progress       A memory window access that was accepted and has not completed ends with
-                                           SLVERR, and a read returns 0. Whether a write cut this way reached the
-                                           memory is not specified. A register access completes with OKAY.
+                                           SLVERR at the first clk_cfg edge that sees the core domain in reset, and a
+                                           read returns 0. Whether a write cut this way reached the memory is not
+                                           specified. A register access past its handshake completes with OKAY.
 Core reset alone, after release            The second rising edge after rst_core_n rises begins cycle 0, and the
                                            samples of cycle 0 are zero. The sequencer is idle and not armed, so a frame
-                                           starts only after rx_enable has been seen at 0 and then set to 1. The AXI
-                                           slave accepts transfers again a few clk_cfg cycles later. An access whose
-                                           valid is held through the release is accepted then and completes normally.
+                                           starts only after rx_enable has been seen at 0 and then set to 1. The first
+                                           handshake can fall at the third clk_cfg edge after the core domain leaves
+                                           reset. An access whose valid is held through the release is accepted then
+                                           and completes normally.
 Configuration reset alone, while asserted  The registers hold their reset values, with rx_enable at 0 and irq low. A
-                                           running frame is aborted at the first clk_core edge after the domain enters
-                                           reset, and its end-of-frame word, flagged aborted, is written to the FIFO.
-                                           An AXI access in progress is abandoned without a response, so the AXI master
-                                           must be reset with the block. awready, wready, arready, bvalid and rvalid
-                                           are low.
-Configuration reset alone, after release   The registers hold their reset values. The slave accepts transfers from a
-                                           few clk_cfg cycles after the release, and an access whose valid is held
-                                           through the release is accepted then and completes normally.
+                                           running frame is aborted (section 10), and its end-of-frame word, flagged
+                                           aborted, is written to the FIFO. An AXI access in progress is abandoned
+                                           without a response, so the AXI master must be reset with the block.
+                                           awready, wready, arready, bvalid and rvalid are low.
+Configuration reset alone, after release   The registers hold their reset values. The first handshake can fall at the
+                                           second clk_cfg edge after the domain leaves reset, and an access whose valid
+                                           is held through the release is accepted then and completes normally.
 Both                                       Both of the above. Transfers are accepted once both domains are out of
                                            reset.
 =========================================  ============================================================================
 
-The exact number of clk_cfg cycles between a release and the first accepted
-transfer is stated at RTL freeze.
-
 ==============================
-10. Shared resources and order
+12. Shared resources and order
 ==============================
 
 The places where requests meet on one address or resource are listed below,
@@ -420,13 +570,16 @@ Profile bank, port A         accumulator, correlator column  The accumulator rea
                              reads, AXI reads                correlator only while searching and AXI only while the
                                                              sequencer is idle.
 Result memories              result writes and search-back   The search-back starts after the last result of the search
-                             reads                           is written.
+                             reads                           is written, at least three cycles after the last result.
 Report FIFO                  a push when fewer than two      Dropped, counted and followed by truncation of the frame.
                              entries are free                The end-of-frame word uses the entry kept free (section 4).
 Report FIFO                  a push and a transfer in one    Free entries are counted before the transfer, so the
                              cycle                           transfer does not make room for the push.
-Report FIFO                  an end-of-frame word after an   The sequencer is idle, the word is written when an entry
-                             abort with the FIFO full        frees, and the next frame waits for it.
+Report FIFO                  a report word and a finished    The report word goes first, and the payload word follows
+                             payload word in one cycle       one cycle later.
+Report FIFO                  an end-of-frame word after an   STATUS.state reads 0 and STATUS.busy stays 1. The word is
+                             abort with the FIFO full        written when an entry frees, and the next frame waits for
+                                                             it.
 STATUS bit                   a status event and a write of   The bit stays set.
                              1 in one cycle
 Any address                  an AXI read and an AXI write    The order is free. A read issued after the write response

@@ -53,57 +53,59 @@ CTRL.rx_enable:
    turnaround after the last decision.
 
 Every frame ends with an end-of-frame report word. The duration of a frame at
-the register defaults and 64 lanes is estimated below.
+the register defaults and 32 lanes is given below.
 
-=======================  ================================  ============
-Step                     Cycles                            Time
-=======================  ================================  ============
-Detection, one try       1,024 to accumulate, about 2,150  about 26 us
+=======================  =================================  ============
+Step                     Cycles                             Time
+=======================  =================================  ============
+Detection, one try       1,024 to accumulate, about 4,200   about 44 us
                          to search
-Alignment                0 to 255                          up to 2.1 us
-Acquisition, 64 symbols  16,384                            136.5 us
-Search                   about 2,150                       about 18 us
-First path               up to 64 search-back reads and a  under 1 us
-                         few more
-Total to first path      about 22,000                      about 183 us
-=======================  ================================  ============
+Alignment                0 to 255                           up to 2.1 us
+Acquisition, 64 symbols  16,384                             136.5 us
+Search                   4,202                              35.0 us
+First path               46 at the default window           0.4 us
+Total to first path      about 26,000                       about 217 us
+=======================  =================================  ============
 
 1.3 Size
 --------
 
-The units and their main storage are listed below with a first cell estimate at
-64 lanes. The estimate comes to about 25,400 cells before synthesis buffers and
-the restricted list, which are expected to bring it to about 31,000.
+The lane count L of the correlator is the sizing parameter, with 32, 64 and 96
+accepted. It was set to 32 at the first synthesis, the count nearest the 31,000
+cells of the requirements, and the cell count is reported against 31,000. The
+whole block was synthesized at each accepted count, as recorded in the run
+record "Run record: lane count from first synthesis", with the results below.
+The counts are mapped cells before scan replacement, buffering and the clock
+tree.
 
-========================  ================================  ============================  ================
-Unit                      Module                            Storage                       Cells (estimate)
-========================  ================================  ============================  ================
-Profile accumulator       profile_accumulator               4 × ram_2p_256x32             1,800
-Correlator bank           correlator_bank, correlator_lane  ram_1p_256x64 (code table)    15,500
-First path and timestamp  first_path                        2 × ram_1p_512x64 (results),  1,800
-                                                            ram_1p_256x48 (log)
-Timing loop               timing_loop                                                     700
-Slicer and responder      slicer, responder                                               1,200
-Receive sequencer         receive_sequencer                                               600
-Report stream             report_stream                     8 × 64-bit FIFO               1,000
-Control                   axi_lite_slave, register_file,                                  2,500
-                          memory_bridge
-Wrappers                  ram_*, clock_gate, reset_sync                                   300
-Total                     rxbb                                                            25,400
-========================  ================================  ============================  ================
+=====  ======  ==================  ================
+Lanes  Cells   Cell area (um2)     Against 31,000
+=====  ======  ==================  ================
+32     31,726  624,734             +2.3%
+64     38,738  780,645             +25.0%
+96     55,998  1,108,935           +80.6%
+=====  ======  ==================  ================
 
-The lane count L (32, 64 or 96) is the sizing parameter. It is set at the first
-synthesis to bring the cell count nearest 31,000, and the count is then reported
-against 31,000. The figures of the first synthesis are entered in the table
-below.
+One lane maps to about 258 cells, 50 of them flops, so each group of 32 lanes
+adds about 8,300 cells. The 96-lane bank also builds a second circular buffer.
+The units and their storage are listed below.
 
-==================  ============================
-Figure              First synthesis
-==================  ============================
-Lane count L        to be set at first synthesis
-Cell count          to be set at first synthesis
-Standard cell area  to be set at first synthesis
-==================  ============================
+========================  ===============================================  ============================
+Unit                      Modules                                          Storage
+========================  ===============================================  ============================
+Profile accumulator       profile_accumulator, profile_bank_adder          4 × ram_2p_256x32
+Correlator bank           correlator_bank, correlator_control,             ram_1p_256x64 (code table)
+                          correlator_schedule, correlator_column_buffer,
+                          correlator_lane
+First path and timestamp  first_path                                       2 × ram_1p_512x64 (results),
+                                                                           ram_1p_256x48 (log)
+Timing loop               timing_loop
+Slicer and responder      slicer, responder
+Receive sequencer         receive_sequencer
+Report stream             report_stream                                    8 × 64-bit FIFO
+Control                   axi_lite_slave, register_file, memory_bridge
+Wrappers                  ram_*, clock_gate, reset_sync
+========================  ===============================================  ============================
 
 ========
 2. Units
@@ -133,10 +135,13 @@ so 1,024 symbols reach at most 64,512 and saturation is only a guard.
 
 In acquisition (full mode) sample n = 8c + s is added into bin (n + o) mod 2048,
 where o is the 11-bit offset in force for that sample. The offset is cleared at
-frame start and is changed only by the slips of the timing loop, by +1 or -1 at
-most once a symbol, taking effect from the first cycle of an accumulation
-symbol. The banks follow a fixed rule so that the reference model can mirror a
-slip exactly:
+frame start and is changed only by the slip pulses of the timing loop, by +1 or
+-1. A pulse takes effect at the first symbol start at least two cycles after it,
+within symbols 1 to N - 1 of the accumulation, so a pulse in cycle 254 of a
+symbol applies from the next symbol and one in cycle 255 from the symbol after.
+Frame start clears a pending slip, and an up and a down pulse together cancel.
+The banks follow a fixed rule so that the reference model can mirror a slip
+exactly:
 
 * In each cycle bank k processes the word that holds the odd bin reached by one
   of the cycle's samples, and that sample goes to bits 31:16.
@@ -145,10 +150,13 @@ slip exactly:
 * When the word is the one the bank processed in the previous cycle, the bank
   writes nothing in that cycle and the later sample is lost.
 
-Without slips every sample is added once. A +1 slip leaves one bin without a
-sample for that symbol and a -1 slip drops one sample. With an odd offset the
-last sample of an accumulation maps to a word that would be processed after the
-accumulation ends, and it is not added.
+Without slips every sample is added once. Bank k straddles two cycles when
+o mod 8 = 2k + 1, because its bits 15:0 then take the last sample of the
+previous cycle. In the first cycle after a +1 slip the bank that straddles at the new
+offset writes 0 to bits 15:0, which leaves one bin without a sample for that
+symbol. After a -1 slip that bank writes nothing in that cycle, which drops one
+sample. When the last sample of the last cycle maps to a word whose odd bin
+would fall in the next cycle, it is not added.
 
 In detection (coarse mode) the offset is 0 and four adjacent windows are summed
 into one bin, so that a pulse cannot fall between the searched lags. In cycle c
@@ -165,7 +173,7 @@ cycles after its request.
 
 The preamble code has 64 ternary chips c_j (-1, 0 or +1) spaced 32 bins apart.
 The code table holds 128 codes of two 64-bit entries each, in the format of the
-interface specification, section 7. At search start the two entries of the code
+interface specification, section 8. At search start the two entries of the code
 selected by CODE are read into a 128-bit code register.
 
 The correlation at lag l is a 24-bit two's complement sum::
@@ -185,18 +193,22 @@ the set boundary the shadow buffer is copied into the circular buffer and the
 accumulators into hold registers. The chip broadcast is registered at a root
 beside the code register and again at each group of eight lanes.
 
-Lanes form groups of 32, and L is 32, 64 or 96. Each group has a hold chain of
-its own that shifts out one result a cycle, and the results of a set leave
-within 32 of the next set's 64 cycles. A set gives each group one half-column,
-and a full search of 2,048 lags takes ceil(2,048 / L) sets. At 96 lanes a set
-spans two columns, so two circular buffers are built. Results leave as a stream
-of up to three a cycle, one for each group, to the first path unit, which writes
-them into the result memories.
+Lanes form groups of 32. Each group has a hold chain of its own that shifts out
+one result a cycle, and the results of a set leave within 32 of the next set's
+64 cycles. A set gives each group one half-column, and a full search of 2,048
+lags takes ceil(2,048 / L) sets. Results leave as a stream of up to three a
+cycle, one for each group, to the first path unit, which writes them into the
+result memories. The 24-bit accumulator of a lane is split at bit 16, and the
+carry into the upper byte is added one cycle late, the last one at the result
+register, so the results are exact.
 
 The search throughput goals limit the compute span (first chip broadcast to last
 accumulation) times L to 139,264 lane-cycles, and the time from the sequencer's
 search start to the last result written to 256 cycles beyond the span. The table
-below gives the span at each accepted lane count.
+below gives the span at each accepted lane count. The design uses 32 lanes, and
+the rows for 64 and 96 lanes are the alternatives that were considered. At 96
+lanes a set spans two columns, so two circular buffers would be built, and the
+sets must follow each other without a gap.
 
 ==  ====  =============  ========  ==========  ===============
 L   Sets  Span (cycles)  Span × L  Span limit  Margin (cycles)
@@ -206,26 +218,41 @@ L   Sets  Span (cycles)  Span × L  Span limit  Margin (cycles)
 96  22    1,408          135,168   1,450       42
 ==  ====  =============  ========  ==========  ===============
 
-The span is 64 cycles a set plus the depth of the broadcast pipeline, so the
-sets must follow each other without a gap, most tightly at 96 lanes. The
-overhead is mainly the code read and the first shadow load (about 70 cycles)
-and the unload and writing of the last set (about 35 cycles), about 105 cycles
-against 256 (estimate).
+A full search at 32 lanes runs as listed below, counted from the cycle in which
+the sequencer starts it (cycle 0).
+
+======  ===========================================================
+Cycle   Event
+======  ===========================================================
+0       search start
+2       first column read request
+5       code register loaded
+69      chip 0 held at the broadcast root
+70      chip 0 accumulated by the lanes, first cycle of the span
+4,199   last result on the stream to the first path unit
+4,200   search_done
+4,201   last result-memory write
+======  ===========================================================
+
+search_cycles is therefore 4,096 (131,072 lane-cycles against 139,264) and
+search_total_cycles is 4,202, an overhead of 106 cycles against 256. The
+overhead is the code read and the first shadow load (70 cycles) and the unload
+and writing of the last set (36 cycles).
 
 Detection runs lanes 0 to L/4 - 1 with the other lanes clock gated. It searches
 the coarse profile at the lags with r = 0, 4, ..., 28, which are all 64 slot
-shifts of eight columns, 512 lags spaced four bins apart. At 64 lanes the 16
-active lanes take four rotated loads a column, 32 sets or 2,048 cycles. At 32
-lanes detection takes 4,096 cycles. The detection schedule at 96 lanes is stated
-at RTL freeze if that lane count is chosen.
+shifts of eight columns, 512 lags spaced four bins apart. At 32 lanes the 8
+active lanes search for 4,096 cycles, as long as a full search. At 64 lanes the
+16 active lanes would take four rotated loads a column, 32 sets or 2,048 cycles.
 
 The magnitude of C is at most 64 × 65,535 = 4,194,240, below 2^23 = 8,388,608,
 so the 24-bit result has one bit of headroom and cannot overflow.
 
-The correlator counts search_cycles, the compute span of the last full search.
-search_total_cycles runs from the sequencer's search start to the last
-result-memory write, which the first path unit marks. Both are read in
-SEARCH_CYCLES and carried in the search report word.
+The correlator counts search_cycles, the compute span of the last full search,
+and a detection search leaves it unchanged. search_total_cycles runs from the
+sequencer's search start to the last result-memory write, both cycles included,
+and saturates at 65,535. Both are read in SEARCH_CYCLES and carried in the
+search report word.
 
 2.3 First path and timestamp
 ----------------------------
@@ -238,8 +265,10 @@ magnitude of C over all lags::
 
 The mean of C itself cannot serve, because it equals the sum of the chips times
 the mean bin, which is zero for a zero-sum code. During detection only the peak
-over the 512 searched lags is kept, and the results of a detection search are
-not written to the result memories.
+over the 512 searched lags is kept, and the noise reads 0 from the start of a
+detection search. A detection search writes its 512 results into the result
+memories in the same layout as a full search, so after a detection timeout the
+memories hold the last detection search at its lags.
 
 The threshold is noise plus a fraction c of the peak above noise, as defined in
 "Low-Complexity Localization using Standard-Compliant UWB Signals", section 4.3,
@@ -268,6 +297,14 @@ the cycle field is 256 lower.
 
 The timestamp log entry at the frame tag receives {tag[7:0], timestamp[39:0]}.
 
+The sequencer starts the first path (fp_go) in the cycle after the full search
+completes, at least three cycles after the last result, and the unit samples o_L
+and phase_L in that cycle. With the search-back window W, the first path lag is
+valid at fp_go + 15 + W, and the log write and first path done (fp_done) come at
+fp_go + 16 + W. That is 17 cycles at W = 1, 45 at the default 29 and 80 at 64.
+A start that came closer to the last result would wait for the unit's input
+pipeline.
+
 2.4 Timing loop
 ---------------
 
@@ -279,43 +316,53 @@ fixed for the frame.
 
 Loop window k covers the samples registered in cycles A + 256k - 4 to
 A + 256k + 251, and window 0 starts at A. A sample n with bin
-b = (n + o(n)) mod 2048 is added to the early sum when b = (t - 1 + 32j) mod
-2048, and to the late sum when b = (t + 1 + 32j) mod 2048, for a chip j with
-c_j = +1. Both sums are 18 bits. The +1 chip mask comes from the code register
-loaded for the detection search.
+b = (n + o(n)) mod 2048 is added to the early sum when b = (t - d + 32j) mod
+2048, and to the late sum when b = (t + d + 32j) mod 2048, for d = 1, 2 or 3
+and a chip j with c_j = +1. Both sums are 18 bits. The +1 chip mask comes from
+the code register loaded for the detection search.
 
 After windows 0 to N - 2 (not after the last symbol's window) the loop filter
 updates as follows, with integ and acc signed 24-bit and 0 at frame start::
 
     e     = late - early                                  signed 19 bits
     integ = sat24(integ + e)
-    acc   = sat24(acc + (e >>> kp) + (integ >>> ki))      units of 1/64 window
-    move  = clamp(acc >>> 6, -3, +3)
+    acc   = sat24(acc + (e >>> kp) + (integ >>> ki))      units of 1/64 phase code
+    move  = clamp(acc >>> 6, -4, +4)
     acc   = acc - 64 * move
     phase = (phase + move) mod 32
 
 sat24 saturates to the signed 24-bit range, and kp and ki come from LOOP. A
-phase that passes 31 upwards is a +1 slip (o + 1), and one that passes 0
-downwards is a -1 slip (o - 1), at most one for each update. The new adc_phase
-is driven from the flop that changes at edge A + 256k + 254. The ADC applies it
-from the second edge after that (the interface specification, section 2), so the
-new phase and the new offset both take effect for symbol k + 1.
+phase that passes 31 upwards is a -1 slip (o - 1), and one that passes 0
+downwards is a +1 slip (o + 1), at most one for each update. The sign follows
+from the ADC, which delays its sampling by phase/32 of a window. A larger phase
+moves a fixed pulse to a lower sample index, so after an upward wrap sample n
+covers what sample n + 1 covered before, and its bin must be one lower.
+
+The update runs in cycles 252 to 254 of each symbol. The new adc_phase is
+driven from the flop that changes at edge A + 256k + 254, and a slip pulse comes
+in cycle A + 256k + 254. The ADC applies the phase from the second edge after
+that (the interface specification, section 2), so the new phase and the new
+offset both take effect for symbol k + 1.
 
 A 40 ppm clock offset between the ends moves the pulse by 0.082 windows a
 symbol, which would smear 256 averaged symbols across about 21 windows. The loop
-absorbs it with one slip every 12 symbols or so.
+absorbs it with one slip every 12 symbols or so. At 32 lanes the pulse also
+moves by about 1.3 windows during the 4,096-cycle detection search (16
+symbols), so the early and late gates are three bins wide to capture it at the
+start of acquisition. The move limit of four codes, 0.125 windows a symbol,
+leaves room to pull in above the drift.
 
 2.5 Slicer and responder
 ------------------------
 
 Payload bits sit on a grid aligned to the first path. The base cycle c_b is the
-first cycle after first path done with ((8c + o) >> 3) mod 256 = fp >> 3, and
-payload starts at c_p = c_b + 256 × start_symbols. Bit k occupies cycles
-c_p + kB to c_p + (k + 1)B - 1, where B is bit_cycles (4 to 255, even for PPM).
-The offset of a sample in its slot is u = 8(c - slot start) + s, and a window
-sum adds the samples of the slot with window_start <= u < window_start +
-window_length. A window sum is at most 2,040 × 63 = 128,520, which fits 17
-bits.
+first cycle strictly after the cycle of first path done with
+((8c + o) >> 3) mod 256 = fp >> 3, and payload starts at
+c_p = c_b + 256 × start_symbols. Bit k occupies cycles c_p + kB to
+c_p + (k + 1)B - 1, where B is bit_cycles (4 to 255, even for PPM). The offset
+of a sample in its slot is u = 8(c - slot start) + s, and a window sum adds the
+samples of the slot with window_start <= u < window_start + window_length. A
+window sum is at most 2,040 × 63 = 128,520, which fits 17 bits.
 
 OOK compares the window sum against an adaptive threshold, half the sum of the
 smoothed one and zero levels. The levels start at lvl1 = OOK_LEVEL and lvl0 = 0
@@ -331,12 +378,17 @@ u measured from the slot start, and sum1 the same window with u measured from
 the start of the second half (u - 8H). The decision is sum1 > sum0, and a
 decision with the magnitude of sum1 - sum0 below ppm_threshold is flagged and
 counted. In both modes the window takes only samples of its own slot or
-half-slot.
+half-slot, and the OOK window is cut at the slot end. The decision and flag
+counts are cleared at payload start. The slicer signals payload done five cycles
+after the last sample of the last bit. With no payload bits the payload is not
+started at all.
 
 The responder drives tx_trigger high for one cycle, TURNAROUND cycles after the
 cycle in which dec_valid carries the frame's last decision. With a turnaround of
-0 it fires in that same cycle. The 20-bit turnaround reaches 1,048,575 cycles
-(8.74 ms). A frame without payload bits fires no trigger.
+0 it fires in that same cycle, because the slicer marks the last decision two
+cycles ahead of dec_valid (section 3) and the responder carries it through two
+registers. The 20-bit turnaround reaches 1,048,575 cycles (8.74 ms). A frame
+without payload bits fires no trigger.
 
 2.6 Receive sequencer
 ---------------------
@@ -344,16 +396,17 @@ cycle in which dec_valid carries the frame's last decision. With a turnaround of
 A frame starts when CTRL.rx_enable is 1 while the sequencer is idle and armed.
 The sequencer becomes armed when it sees rx_enable at 0, so one frame runs for
 each change of rx_enable from 0 to 1. A core reset clears the armed state. At
-frame start o, the phase and the dropped-word count are cleared and the frame
-tag is incremented. The states are listed below with their STATUS.state codes.
+frame start o, the phase, the dropped-word count, the decision counts and
+PEAK.valid are cleared and the frame tag is incremented. The states are listed
+below with their STATUS.state codes.
 
 ====  ==========  ============================================  ========================================
 Code  State       Work                                          Next
 ====  ==========  ============================================  ========================================
 0     idle        Waits for a frame start.                      detect
 1     detect      Accumulates det_symbols coarse symbols, then  acquire when the peak (signed) is at or
-                  runs a detection search.                      above DETECT_THRESHOLD, otherwise detect
-                                                                again. After det_tries failed searches
+                  runs a detection search. Every search         above DETECT_THRESHOLD, otherwise detect
+                  updates DETECT_LAG and DETECT_VALUE.          again. After det_tries failed searches
                                                                 (0 means no limit), end with
                                                                 detect_timeout.
 2     acquire     Starts at the first cycle with c mod 256 = 0  search
@@ -362,16 +415,25 @@ Code  State       Work                                          Next
 3     search      Runs the full search.                         first path, with search_done
 4     first path  Finds the first path, writes the log and      payload when payload bits > 0, otherwise
                   pushes the search, peak and timestamp words.  end, with first_path_done
-5     payload     Decides the payload bits, then waits for      end
-                  tx_trigger.
-6     end         Pushes the end-of-frame word.                 idle, with frame_done
+5     payload     Decides the payload bits and flushes the      end
+                  last payload word.
+6     end         Waits for tx_trigger after a payload, pushes  idle, with frame_done
+                  the end-of-frame word and waits until it
+                  enters the FIFO.
 ====  ==========  ============================================  ========================================
 
-CTRL.rx_enable at 0 aborts a running frame to idle at the next clk_core edge,
-and an end-of-frame word flagged aborted follows. A detection timeout ends the
-frame with an end-of-frame word flagged detect timeout. The cycle at which
-coarse accumulation starts after frame start, and after a failed try, is stated
-at RTL freeze.
+A detection timeout ends the frame with an end-of-frame word flagged detect
+timeout. Clearing CTRL.rx_enable, or a configuration reset, aborts a running
+frame. Let U be the first cycle in which the sequencer sees rx_enable at 0.
+STATUS.state reads 0 from U + 1, and every unit stops at U + 2. The accumulator
+makes its last bank access at U + 2 and never signals done, and the correlator
+makes no further column read, broadcast or result. The first path unit goes
+idle, but results already in its input pipeline are written up to U + 3. An
+open payload word is flushed, and the end-of-frame word flagged aborted follows.
+Every end-of-frame word, normal, timeout or aborted, sets frame_done.
+
+The cycle at which each step starts, and the cycles of the abort, are given as
+seen at the ports in the interface specification, sections 5 and 10.
 
 2.7 Report stream
 -----------------
@@ -380,20 +442,50 @@ The report stream holds an 8-entry FIFO of 64-bit words in front of rpt_data.
 Every word carries a 4-bit type, and the word formats, their order and the rules
 for a full FIFO are given in the interface specification, section 4. One entry
 is kept free for the end-of-frame word, so the MAC stays in step with frames
-when words are dropped.
+when words are dropped. The FIFO is the output register on rpt_data and seven
+entries behind it. A payload packer collects 56 decisions a word, and frame
+start clears it.
 
 2.8 Control
 -----------
 
 The AXI4-Lite slave and the register file run on clk_cfg. Configuration fields
-are clk_cfg flops read directly by the core logic, and core events reach clk_cfg
-as pulses two clk_core cycles long or as toggles (section 5.1). The result
-registers are clk_core flops read directly by the slave. The memory bridge on
-clk_core forwards a window access to the unit that owns the memory, which
-answers within 1 to 8 clk_core cycles. The units serve such accesses only while
-the sequencer is idle. irq is the registered OR of the masked status bits. The
-register map and the memory map are given in the interface specification,
-sections 6 and 7.
+are clk_cfg flops read directly by the core logic. The result registers, busy
+and state are clk_core flops read directly by the register read multiplexer.
+None of these paths has a synchronizer (section 5.1). irq is the registered OR
+of the masked status bits. The register map and the memory map are given in the
+interface specification, sections 7 and 8.
+
+Each status event is a clk_core flop that holds the event pulse and the pulse of
+the cycle before, so it is high for exactly two clk_core cycles and exactly one
+clk_cfg edge samples it. Two events of one bit in successive cycles merge into
+one. The sticky bit takes (status & ~clear) | event, so an event wins over a
+clear in the same cycle.
+
+The memory bridge on clk_core forwards a window access to the unit that owns the
+memory, and every unit answers four clk_core cycles after the request. The
+units serve such accesses only while the sequencer is idle, and the bridge
+sends none otherwise. The unit-local word address is (address - base) >> 2.
+The results and log windows both belong to the first path unit and count from
+0x4000, so the log starts at local word 0x800. A write with a partial byte
+strobe is a read, a merge and a full write, because the unit ports carry no byte
+mask.
+
+The slave and the bridge exchange a request and a response by toggles. For a
+memory access the slave toggles its request flag and holds the write flag, unit,
+local address, data and strobe stable until the response is taken. The bridge
+acts at the first clk_core edge after the handshake at which the request toggle
+differs from the last one it saw and both ready flags are 1. It holds its
+response toggle, error flag and read data stable until the next request. The
+ready flags cover the resets as follows:
+
+* core_ready is the second of two clk_core flops that are 0 in reset. It rises
+  two clk_core cycles after the core domain leaves reset and stays low for at
+  least three clk_core cycles, so clk_cfg always sees it low. While it is low
+  the slave raises no ready and ends a memory access, or a handshake taken at
+  that edge, with SLVERR and read data 0.
+* cfg_ready is a clk_cfg flop that is 0 in reset. While it is low the bridge
+  abandons an access in flight, with no merged write and no response.
 
 ================================
 3. Pipeline and decision latency
@@ -408,7 +500,8 @@ Cycle  Stage                                                    Place
 =====  =======================================================  ============================
 X      last sample of the bit registered at the input           west edge
 X + 1  window sum of the cycle added to the slot sum            west band
-X + 2  threshold or PPM compare, decision registered            west band
+X + 2  threshold or PPM compare, decision and last-bit mark     west band
+       registered
 X + 3  decision crosses the die to a register at the east edge  west to east, one full cycle
 X + 4  dec_bit, dec_valid and tx_trigger driven from flops      east edge
 =====  =======================================================  ============================
@@ -447,9 +540,11 @@ u_timestamp_log       RM_IHPSG13_1P_256x48_c2_bm_bist  596.48 × 118.78  first p
 The sizes follow from the data. The profile is 2,048 × 16 bits in four banks so
 that eight bins can be read and written each cycle. The code table holds 128
 codes of 128 bits. The result memories hold 2,048 results of 24 bits, each
-sign-extended to 32 bits and stored two to a word. The log holds a 40-bit
-timestamp and an 8-bit tag for each of 256 frame tags. The macros total
-849,300 um2.
+sign-extended to 32 bits and stored two to a word. The result of lag l is in
+u_result0 when l is even and u_result1 when it is odd, at word (l >> 1) & 511,
+in bits 31:0 when l < 1024 and bits 63:32 otherwise. The bit mask lets a half be
+written alone. The log holds a 40-bit timestamp and an 8-bit tag for each of 256
+frame tags. The macros total 849,302 um2.
 
 The access and hold times below are taken from the kit's Liberty models over
 their load and slew range. The kit characterizes the macros' fast corner at
@@ -489,9 +584,13 @@ together as synchronous clocks, with no clock groups.
 Clock     Port edge  Func                Shift           Source
 ========  =========  ==================  ==============  =========================================
 clk_core  west       120 MHz (8.333 ns)  25 MHz (40 ns)  chip clock controller
-clk_cfg   north      60 MHz (16.667 ns)  25 MHz (40 ns)  divided from the clk_core source, rising
+clk_cfg   north      60 MHz (16.666 ns)  25 MHz (40 ns)  divided from the clk_core source, rising
                                                          edges on every other clk_core rising edge
 ========  =========  ==================  ==============  =========================================
+
+The constraints write the clk_cfg period as 16.666 ns, exactly twice 8.333 ns.
+Written as 16.667 ns, the two periods have no short common multiple, and the
+timer pairs edges 1 ps apart on the paths between the clocks.
 
 Setup is checked at the slow corner (1.08 V, 125 C) and hold at the slow and
 fast corners, with 250 ps setup and 50 ps hold uncertainty and 5% early and late
@@ -523,7 +622,7 @@ scan_mode bypasses the synchronizer and the port drives the domain's reset
 directly. Both clocks run while a reset is asserted.
 
 What a reset of each domain does alone is given below. The timing seen at
-the ports is in the interface specification, section 9.
+the ports is in the interface specification, section 11.
 
 ===================  ========================================================================
 Reset                Effect
@@ -570,8 +669,9 @@ flops form nine chains, eight on clk_core and one on clk_cfg, with scan_in and
 scan_out bit 8 on the clk_cfg chain. No chain crosses a clock domain, because
 the approved list has no lockup latch, and no chain ends on the first stage of a
 synchronizer. scan_out is tied to 0 in the RTL because the chains are stitched
-in the layout. With about 7,400 flops, the clk_core chains hold about 850 flops
-each and shift in about 34 us at 25 MHz (estimate).
+in the layout. The block has 7,302 flops at scan insertion, about 300 of them on
+clk_cfg, so the clk_core chains hold about 880 flops each and shift in about
+35 us at 25 MHz (estimate until the chains are stitched).
 
 Clock gates are sg13g2_slgcp_1 behind the clock_gate wrapper, with the test
 enable on scan_en so that every gate is open during shift. The gates are:
@@ -595,34 +695,38 @@ Gated flops keep their asynchronous reset.
 The outline is a rectangle twice as long west to east as it is high, at 52%
 utilization. Utilization is the area of the standard cells (without fill, decap
 and tap cells) plus the macros, over the core area, measured on the final
-database. The first core is sized from the estimates below. The outline is fixed
-from the area measured at RTL freeze, with the same 52% and the same margins.
+database. The first floorplan was sized from estimates, with about 930,000 um2
+of standard cells after the clock tree and repair, which gives
+(930,000 + 849,302) / 0.52 = 3.42 mm2 of core and a die of 2,630 × 1,315 um.
+The current floorplan and its measured areas are listed below.
 
-==========================================  =========================================  ===============
-Quantity                                    Value                                      Basis
-==========================================  =========================================  ===============
-Flops                                       7,400 × 72.6 um2 = about 537,000 um2       estimate
-Standard cells at synthesis                 about 790,000 um2                          estimate
-Standard cells after clock tree and repair  about 930,000 um2 (15 to 20% more)         estimate
-Macros                                      849,300 um2                                kit LEF
-Core area                                   (930,000 + 849,300) / 0.52 = 3.42 mm2      derived
-Core height                                 sqrt(3.42 mm2 / 2) = 1,308 um, taken as    derived
-                                            1,305 um
-Core                                        2,610 × 1,305 um (3.406 mm2, 52.2% on the  first floorplan
-                                            estimates)
-Die                                         2,630 × 1,315 um                           first floorplan
-==========================================  =========================================  ===============
+=================================  ==========================================  ==============================
+Quantity                           Value                                       Basis
+=================================  ==========================================  ==============================
+Die                                2,630 × 1,315 um                            first floorplan
+Core                               10 um inside the die on every side,         first floorplan
+                                   rounded to rows (3.78 um) and sites
+                                   (0.48 um), 3,373,793 um2
+Macros                             849,302 um2                                 kit LEF
+Standard cells at first synthesis  624,734 um2 (32 lanes)                      first synthesis
+Standard cells at first placement  about 833,000 um2                           placement, before clock tree
+                                                                               and repair
+Utilization at first placement     49.9%                                       placement, before clock tree
+                                                                               and repair
+=================================  ==========================================  ==============================
 
-The die adds 10 um on the west and east sides and 5 um on the north and south
-sides, which keeps the outline at exactly 2:1. The core is rounded to whole rows
-(3.78 um) and sites (0.48 um) inside it. All coordinates below are in core
-coordinates, with the origin at the south-west corner of the first core.
+The outline is re-derived from the area measured at RTL freeze, with the same
+52%, the same 2:1 shape and the same margins. It is not yet declared, so the
+final die size is open and the die above is that of the first floorplan. All
+coordinates below are die coordinates, with the origin at the south-west corner
+of the die.
 
 7.2 Macro placement
 -------------------
 
 The macros sit in four corner stacks, so that the west and east edges stay open
-in their middle for the ADC and MAC ports. Every macro has its signal pins on
+in their middle for the ADC and MAC ports. Each stack starts in its core corner
+and grows toward the middle of its edge. Every macro has its signal pins on
 Metal2 along one long side, which is the south side in R0 and the north side
 after MX. Each pair of a stack faces its pins into a 90 um channel between the
 two macros. The placement is given below.
@@ -630,17 +734,17 @@ two macros. The placement is given below.
 ===============  =============================  ==================  ===========  ==================================
 Macro            Place                          Lower left (um)     Orientation  Pins face
 ===============  =============================  ==================  ===========  ==================================
-u_profile_bank0  north-west corner              0, 1,168.03         R0           south, into the north-west channel
-u_profile_bank1  below bank0, across the        0, 941.06           MX           north, into the north-west channel
+u_profile_bank0  north-west corner              10.08, 1,167.13     R0           south, into the north-west channel
+u_profile_bank1  below bank0, across the        10.08, 940.16       MX           north, into the north-west channel
                  channel
-u_profile_bank3  south-west corner              0, 0                MX           north, into the south-west channel
-u_profile_bank2  above bank3, across the        0, 226.97           R0           south, into the south-west channel
+u_profile_bank3  south-west corner              10.08, 11.34        MX           north, into the south-west channel
+u_profile_bank2  above bank3, across the        10.08, 238.31       R0           south, into the south-west channel
                  channel
-u_result0        south-east corner              1,825.52, 0         MX           north, into the south-east channel
-u_result1        above result0, across the      1,825.52, 281.34    R0           south, into the south-east channel
+u_result0        south-east corner              1,835.04, 11.34     MX           north, into the south-east channel
+u_result1        above result0, across the      1,835.04, 292.68    R0           south, into the south-east channel
                  channel
-u_code_table     north-east corner              1,825.52, 1,186.22  R0           south, into the north-east channel
-u_timestamp_log  below the code table, across   2,013.52, 977.44    MX           north, into the north-east channel
+u_code_table     north-east corner              1,835.04, 1,185.32  R0           south, into the north-east channel
+u_timestamp_log  below the code table, across   2,023.20, 976.54    MX           north, into the north-east channel
                  the channel, against the east
                  side
 ===============  =============================  ==================  ===========  ==================================
@@ -652,7 +756,7 @@ side outside the channels and the core boundary has a 30 um halo.
 -----------------------------------
 
 The west column is 703 um wide and the east column 784 um. The west band between
-the profile stacks (y 364 to 941) holds the ADC pins, the sample registers, the
+the profile stacks (y 375 to 940) holds the ADC pins, the sample registers, the
 timing loop and the slicer front end, next to the ADC. Each profile pair's
 read-modify-write logic sits in its channel between the facing pin rows.
 
@@ -664,25 +768,25 @@ banks enters there through two pipeline registers. The code table feeds the
 broadcast root at the center of the ring.
 
 The first path unit sits by the east stacks. The report stream and the decision
-output registers are at the middle of the east edge (y 473 to 977), and the AXI
+output registers are at the middle of the east edge (y 484 to 977), and the AXI
 slave and register file sit under the north pins.
 
 7.4 Pins
 --------
 
 The pins are placed by edge as listed below, clear of the macro halos. The spans
-are in core coordinates along the edge.
+are along the edge.
 
-=====  ============================================  ====  ==============  ===============
-Edge   Ports                                         Pins  Span (um)       Mean pitch (um)
-=====  ============================================  ====  ==============  ===============
-West   clk_core, rst_core_n, adc_energy, adc_valid,  56    y 394 to 911    9.2
+=====  ============================================  ====  ================  ===============
+Edge   Ports                                         Pins  Span (um)         Mean pitch (um)
+=====  ============================================  ====  ================  ===============
+West   clk_core, rst_core_n, adc_energy, adc_valid,  56    y 405 to 910      9.0
        adc_phase
-East   dec_bit, dec_valid, tx_trigger, rpt_data,     69    y 503 to 947    6.4
+East   dec_bit, dec_valid, tx_trigger, rpt_data,     69    y 514 to 947      6.3
        rpt_valid, rpt_ready
-North  clk_cfg, rst_cfg_n, axi_*, irq                123   x 733 to 1,796  8.6
-South  scan_en, scan_mode, scan_in, scan_out         20    x 733 to 1,796  53
-=====  ============================================  ====  ==============  ===============
+North  clk_cfg, rst_cfg_n, axi_*, irq                123   x 743 to 1,805    8.6
+South  scan_en, scan_mode, scan_in, scan_out         20    x 743 to 1,805    53
+=====  ============================================  ====  ================  ===============
 
 =============
 8. Power grid
@@ -741,7 +845,7 @@ the block, counted from the mean clock arrival at the port registers.
 Target                     Limit                                               Checked by
 =========================  ==================================================  ================================
 clk_core, func             8.333 ns, setup at slow, hold at slow and fast      sign-off timing
-clk_cfg, func              16.667 ns                                           sign-off timing
+clk_cfg, func              16.667 ns, constrained as 16.666 ns (section 5.1)   sign-off timing
 Both clocks, shift         40 ns                                               sign-off timing
 Uncertainty                250 ps setup, 50 ps hold, plus 150 ps between the   sign-off timing
                            clocks
@@ -753,14 +857,17 @@ axi_*, irq (north)         8.3 ns input and output, sg13g2_buf_4, 20 fF        s
 scan_* (south), shift      10 ns input and output, sg13g2_buf_4, 20 fF         sign-off timing
 Clock ports                driven by sg13g2_buf_8                              sign-off timing
 Other ports                40% of the period, sg13g2_buf_4, 10 fF              sign-off timing
-Outline                    2:1, 52% utilization, fixed at RTL freeze           the project's utilization script
-Cells                      at most 62,000, reported against 31,000             sign-off
+Outline                    2:1, 52% utilization, fixed at RTL freeze (open)    the project's utilization script
+Cells                      at most 62,000, reported against 31,000 (31,726     sign-off
+                           at first synthesis)
 Layers                     signals on Metal1 to Metal5, supply up to           sign-off routing
                            TopMetal1, TopMetal2 unused
 Static IR drop             3% (36 mV) on each rail at typical                  sign-off power grid
 Decision latency           at most 5 cycles (designed 4)                       bench run workload
-Search lane-cycles         search_cycles × lanes at most 139,264               bench run workload
+Search lane-cycles         search_cycles × lanes at most 139,264 (designed     bench run workload
+                           131,072)
 Search overhead            search_total_cycles - search_cycles at most 256     bench run workload
+                           (designed 106)
 Cell list                  zero unlisted masters in every netlist and the GDS  the project's cell-list audit
 DRC and LVS                clean, without waivers                              sign-off
 =========================  ==================================================  ================================
@@ -769,3 +876,45 @@ The workload bench run prints FIGURE search_cycles, FIGURE search_total_cycles,
 FIGURE lanes and FIGURE decision_latency. The project's scripts measure
 utilization, the outline, skew, insertion delay, the scan chains, the four-state
 reset check and the cell-list audit.
+
+================
+11. Verification
+================
+
+The reference model (model/rxbb_model.py) computes the profiles, correlations,
+first path, timestamp and decisions of this specification. It writes the cases
+of the self-checking testbench, with the stimulus, the register settings and
+the expected report words, registers and port events of each frame. The testbench drives the ports only, and its runs are listed below
+with the review findings they cover (the design review, section 1).
+
+===================  ==================================================================  =========================
+Run                  Covers                                                              Review findings
+===================  ==================================================================  =========================
+workload             a frame at the register defaults, every lag of the full search      DR-1
+                     against the model, and the figures search_cycles,
+                     search_total_cycles, lanes and decision_latency
+detect_offsets       a pulse at each of the four offsets between searched lags, a        DR-2
+                     detection retry, and a detection timeout with the registers and
+                     result memories after it
+clock_offset         +40 and -40 ppm between the ends, tracking, slips and the           DR-3, DR-12, DR-13
+                     timestamp
+zero_sum_code        a zero-sum code with noise, the noise estimate and threshold        DR-4
+first_path_wrap      the peak near lag 0 and a search-back across the symbol start       DR-7
+reset_isolation      a configuration reset during a search, which aborts the frame, a    DR-5, DR-14
+                     core reset during memory reads, and an access in the first cycle
+                     after each reset
+report_backpressure  rpt_ready held low until the FIFO overflows, an abort with the      DR-6
+                     FIFO full and a core reset mid-frame, word by word
+registers            reset values, every writable bit, strobes, decode errors, the       DR-14
+                     memory windows, accesses while busy and an abort
+payload              OOK and PPM payloads, decisions, flags, latency and trigger
+===================  ==================================================================  =========================
+
+The lane count cannot be changed by a bench run, so the unload schedule at 96
+lanes is checked on the model with ``python3 model/rxbb_model.py --schedule 96``,
+which gives three hold chains and a 1,408-cycle span. With ``--chains 1`` it
+reproduces the failure of DR-1.
+
+Coverage, mutants and gate-level simulation are not yet reported. The checks of
+the layout stage (placed and routed timing, hold on the SRAM inputs, the power
+grid, DRC and LVS) come with the next stage of the flow.

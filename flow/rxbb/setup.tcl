@@ -90,5 +90,9 @@ set place_density       0.60
 set place_pad_sites     1
 set timing_corner       slow
 set test_ports          {scan_en scan_mode}
+
+# Chains by clock domain, stitched by placement. No chain mixes clocks,
+# since the list has no lockup latch.
+set scan_chains         {clk_core 8 clk_cfg 1}
 set repair_slew_margin  20
 set repair_cap_margin   20
