@@ -33,25 +33,29 @@ FIELDS = {
     "F_START_SYMBOLS": 48, "F_CODE_INDEX": 49, "F_DET_SYMBOLS": 50, "F_DET_TRIES": 51,
     "F_TRIES": 64, "F_DET_LAG": 65, "F_DET_VALUE": 66, "F_DET_VALUE_MAX": 67, "F_TIMEOUT": 68,
     "F_DECISIONS": 69, "F_FLAGGED": 70, "F_CANDIDATES": 71, "F_CAND_FIRST": 72, "F_TRACK_BIN": 73,
-    "F_TS_TOLERANCE": 74, "F_PAYLOAD_WORDS": 75, "F_END_LO": 76, "F_END_HI": 77,
+    "F_TS_TOLERANCE": 74, "F_PAYLOAD_WORDS": 75, "F_END_LO": 76, "F_END_HI": 77, "F_FIRST_LAG": 78,
+    "F_FIRST_VALUE": 79,
     "C_BASE": 0x200, "C_STRIDE": 32,
     "C_OFFSET": 0, "C_PHASE": 1, "C_FP_OFFSET": 2, "C_PAYLOAD_BASE": 3, "C_PEAK_LAG": 4,
     "C_PEAK_VALUE": 5, "C_NOISE": 6, "C_FP_LAG": 7, "C_TRUTH": 8, "C_PROPERTY": 9, "C_PEAK_BIN": 10,
-    "S_DECISIONS": 0x400, "S_RESULTS": 0x800, "S_PROFILE": 0x1000, "S_PHASES": 0x4800, "S_WORDS": 0x4C00,
+    "S_DECISIONS": 0x400, "S_FLAGGED": 0x600, "S_RESULTS": 0x800, "S_PROFILE": 0x1000, "S_PHASES": 0x4800,
+    "S_WORDS": 0x4C00,
     "CASE_WORDS": 0x5000,
     "FL_PERIODIC": 1 << 0, "FL_GAPS": 1 << 1, "FL_PAY_GAPS": 1 << 2, "FL_CHECK_DET_VALUE": 1 << 3,
     "FL_CHECK_RESULTS": 1 << 4, "FL_CHECK_PROFILE": 1 << 5, "FL_DRIFT": 1 << 6, "FL_PAYLOAD": 1 << 7,
     "FL_LOOP": 1 << 8, "FL_TIMEOUT": 1 << 9, "FL_PROPERTY": 1 << 10, "FL_COARSE": 1 << 11,
+    "FL_CHECK_DETECTION": 1 << 12,
 }
 
 MAGIC = 0x52584243
 MAX_CANDIDATES = 14
 PROFILE_WORDS = 1024
+TS_TOLERANCE = 32
 
 
 class Frame:
     def __init__(self, name, settings, stimulus, flags=0, tries=1, candidates=None,
-                 detect_starts=(0,), nominal_start=14 * 256):
+                 detect_starts=(0,), first_starts=None, nominal_start=14 * 256):
         self.name = name
         self.settings = settings
         self.stimulus = stimulus
@@ -59,6 +63,7 @@ class Frame:
         self.tries = tries
         self.candidates = candidates
         self.detect_starts = detect_starts
+        self.first_starts = first_starts
         self.nominal_start = nominal_start
 
 
@@ -98,12 +103,17 @@ def frames():
         model.Settings(acq_symbols=2, code_index=20, det_symbols=2, det_tries=3),
         model.Stimulus(seed=210, noise_mask=3, position=32 * 900 + 16, paths=((0, 14),), chips=chips,
                        chip_start=384),
-        flags=fl["FL_PERIODIC"] | fl["FL_CHECK_DET_VALUE"], tries=2, detect_starts=(2560,)))
+        flags=fl["FL_PERIODIC"] | fl["FL_CHECK_DET_VALUE"] | fl["FL_CHECK_RESULTS"], tries=2,
+        detect_starts=(2560,)))
+
+    # A weak preamble from symbol 5 on: the first try sees noise, the last one the pulse
     detection.append(Frame(
         "detect_timeout",
         model.Settings(acq_symbols=2, code_index=21, det_symbols=1, det_tries=2),
-        model.Stimulus(seed=211, noise_mask=7, position=0, paths=((0, 0),), chips=chips),
-        flags=fl["FL_PERIODIC"] | fl["FL_TIMEOUT"] | fl["FL_COARSE"], tries=2))
+        model.Stimulus(seed=211, noise_mask=7, position=32 * 660 + 9, paths=((0, 4),), chips=chips,
+                       chip_start=320),
+        flags=fl["FL_PERIODIC"] | fl["FL_TIMEOUT"] | fl["FL_COARSE"] | fl["FL_CHECK_DETECTION"], tries=2,
+        detect_starts=tuple(range(2304, 4609, 256)), first_starts=tuple(range(0, 1025, 256))))
     runs["detect_offsets"] = detection
 
     # clock offset: loop on, drift both ways
@@ -167,11 +177,11 @@ def frames():
             flags=fl["FL_PERIODIC"] | fl["FL_CHECK_DET_VALUE"] | fl["FL_PAYLOAD"]))
     runs["report_backpressure"] = report + backpressure_reset
 
-    # registers: one frame, cut by clearing rx_enable
+    # registers: one frame cut by clearing rx_enable, with no search-back lag above the threshold
     chips = model.random_code(81)
     runs["registers"] = [Frame(
         "registers_0",
-        model.Settings(acq_symbols=4, code_index=70),
+        model.Settings(acq_symbols=4, code_index=70, fraction=200, window=64),
         model.Stimulus(seed=700, noise_mask=3, position=32 * 333 + 1, paths=((0, 16),), chips=chips),
         flags=fl["FL_PERIODIC"] | fl["FL_CHECK_DET_VALUE"])]
 
@@ -197,6 +207,28 @@ def frames():
                              payload=ppm),
               flags=fl["FL_PERIODIC"] | fl["FL_CHECK_DET_VALUE"] | fl["FL_PAYLOAD"]),
     ]
+
+    # profile range: the longest acquisition with saturated pulse samples, so the
+    # pulse bins reach 1024 * 63 and the correlation its largest values
+    chips = model.random_code(101)
+    runs["profile_range"] = [Frame(
+        "profile_range_0",
+        model.Settings(acq_symbols=1024, code_index=100),
+        model.Stimulus(seed=1000, noise_mask=3, position=32 * 1234 + 16, paths=((0, 250), (128, 250)),
+                       chips=chips),
+        flags=fl["FL_PERIODIC"] | fl["FL_CHECK_DET_VALUE"] | fl["FL_CHECK_RESULTS"] | fl["FL_CHECK_PROFILE"])]
+
+    # abort: a dense PPM payload and a long turnaround, cut at several points
+    chips = model.random_code(95)
+    payload = model.Payload(ook=False, bit_cycles=4, bits=120, seed=41, position=2, strong=16, weak=2,
+                            noise_mask=3, noise_seed=46)
+    runs["abort"] = [Frame(
+        "abort_payload",
+        model.Settings(acq_symbols=4, code_index=90, payload_bits=120, bit_cycles=4, turnaround=3000,
+                       ppm_threshold=10),
+        model.Stimulus(seed=900, noise_mask=3, position=32 * 1700 + 11, paths=((0, 16),), chips=chips,
+                       payload=payload),
+        flags=fl["FL_PERIODIC"] | fl["FL_CHECK_DET_VALUE"] | fl["FL_PAYLOAD"])]
     return runs
 
 
@@ -234,9 +266,23 @@ def evaluate(frame):
     if timeout:
         if max(values) >= threshold:
             raise AssertionError("%s: noise detected" % frame.name)
+        for detection in detections[1:]:
+            if detection["results"] != detections[0]["results"]:
+                raise AssertionError("%s: detection results depend on the start" % frame.name)
         record["coarse"] = detections[0]["profile"]
         record["det_lag"] = detections[0]["lag"]
         record["det_value"] = detections[0]["value"]
+        record["det_results"] = detections[0]["results"]
+        record["first_lag"] = record["det_lag"]
+        record["first_value"] = record["det_value"]
+        if frame.first_starts:
+            first = [model.detect(stimulus, settings, chips, start) for start in frame.first_starts]
+            if len({(detection["lag"], detection["value"]) for detection in first}) != 1:
+                raise AssertionError("%s: first try depends on the start" % frame.name)
+            if first[0]["lag"] == record["det_lag"] or max(detection["value"] for detection in first) >= threshold:
+                raise AssertionError("%s: first try not distinct from the last" % frame.name)
+            record["first_lag"] = first[0]["lag"]
+            record["first_value"] = first[0]["value"]
         return record, []
     if min(values) < threshold:
         raise AssertionError("%s: preamble not detected" % frame.name)
@@ -330,6 +376,11 @@ def words_of(frame, record, outcomes):
         put(fl["F_DET_LAG"], record["det_lag"])
         put(fl["F_DET_VALUE"], record["det_value"])
         put(fl["F_DET_VALUE_MAX"], record["det_value"])
+        put(fl["F_FIRST_LAG"], record["first_lag"])
+        put(fl["F_FIRST_VALUE"], record["first_value"])
+        if flags & fl["FL_CHECK_DETECTION"]:
+            for lag, value in record["det_results"].items():
+                put(fl["S_RESULTS"] + lag, value)
         coarse = record["coarse"]
         for bank in range(4):
             for word in range(256):
@@ -348,7 +399,7 @@ def words_of(frame, record, outcomes):
     put(fl["F_CANDIDATES"], len(outcomes))
     put(fl["F_CAND_FIRST"], frame.candidates[0] if frame.candidates else 0)
     put(fl["F_TRACK_BIN"], first["track_bin"])
-    put(fl["F_TS_TOLERANCE"], 32)
+    put(fl["F_TS_TOLERANCE"], TS_TOLERANCE)
     words_of_frame = model.report_words(first, 0, 0)
     for index, word in enumerate(words_of_frame[4:-1]):
         put(fl["S_WORDS"] + 2 * index, word & 0xFFFFFFFF)
@@ -358,6 +409,11 @@ def words_of(frame, record, outcomes):
     for index, decision in enumerate(first["decisions"]):
         address = fl["S_DECISIONS"] + index // 32
         words[address] = words.get(address, 0) | (decision << (index % 32))
+    if not settings.ook:
+        for index, (low, high) in enumerate(first["slot_sums"]):
+            address = fl["S_FLAGGED"] + index // 32
+            flagged = int(abs(high - low) < settings.ppm_threshold)
+            words[address] = words.get(address, 0) | (flagged << (index % 32))
     if flags & fl["FL_CHECK_RESULTS"]:
         for lag, value in enumerate(first["results"]):
             put(fl["S_RESULTS"] + lag, value)
@@ -451,21 +507,24 @@ def main():
             write_case(path, frame, words)
             total += os.path.getsize(path)
             if arguments.summary:
-                summarize(frame, outcomes)
+                summarize(frame, record, outcomes)
     print("cases written, %d bytes" % total)
     return 0
 
 
-def summarize(frame, outcomes):
+def summarize(frame, record, outcomes):
     if not outcomes:
-        print("%-24s time-out" % frame.name)
+        print("%-24s time-out, first try %4d %7d, last try %4d %7d"
+              % (frame.name, record["first_lag"], record["first_value"], record["det_lag"], record["det_value"]))
         return
+    passed = 0
     for index, outcome in enumerate(outcomes):
         start = 256 * frame.candidates[index] if frame.candidates else frame.nominal_start
         last = 8 * (start + 256 * (frame.settings.acq_symbols - 1))
         truth = model.true_first_path(frame.stimulus, last // 8, 0) - 32 * last
         fine = 32 * (outcome["fp_sample_rel"] - last) + outcome["phase_last"]
         holds, peak_bin = drift_property(outcome["profile"], frame.stimulus.chips, outcome["track_bin"])
+        passed += holds and abs(fine - truth) <= TS_TOLERANCE
         print("%-24s det %4d %7d peak %4d %7d noise %5d fp %4d o %4d ph %2d ts-truth %5d property %d bin %4d"
               " base %3d dec %d flag %d"
               % (frame.name, outcome["det_lag"], outcome["det_value"], outcome["peak_lag"], outcome["peak_value"],
@@ -473,6 +532,9 @@ def summarize(frame, outcomes):
                  fine - truth, holds, peak_bin,
                  model.payload_base_cycle(outcome["fp_lag"], outcome["offset_last"]),
                  len(outcome["decisions"]), outcome["flagged"]))
+    if frame.candidates:
+        print("%-24s %d of %d acquisition starts keep the pulse within one window and the timestamp within %d/32"
+              % (frame.name, passed, len(outcomes), TS_TOLERANCE))
 
 
 if __name__ == "__main__":

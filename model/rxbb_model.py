@@ -12,11 +12,13 @@ SYMBOL_CYCLES = 256
 CHIPS = 64
 MASK32 = 0xFFFFFFFF
 NO_START = -(1 << 31)
+LANE_CYCLE_LIMIT = 139264
+OVERHEAD_LIMIT = 256
 
-# Offset change on an upward phase wrap, as the specification, section 2.4, gives it.
-# The ADC model delays its sampling by the phase, so only -1 holds a drifting pulse
-# in one bin; keep this equal to the specification.
-SLIP_ON_UPWARD_WRAP = +1
+# Timing loop constants of the specification, section 2.4
+SLIP_ON_UPWARD_WRAP = -1
+GATE_BINS = 3
+MOVE_LIMIT = 4
 
 
 # ----------------------------------------------------------------------------
@@ -382,28 +384,33 @@ def search_schedule(lanes, chains=None):
     """Cycle plan of one full search: sets, hold-chain unload and last result out.
 
     Each hold chain serves lanes / chains lanes and shifts out one result a cycle
-    from the set boundary. A chain still unloading at the next boundary would
-    have its hold registers overwritten, which raises. The specification gives
-    one chain for each group of 32 lanes.
+    from the set boundary. A chain still unloading at the next boundary has its
+    hold registers overwritten, and those results are lost. Pacing the sets to
+    the chains instead stretches the search. The specification gives one chain
+    for each group of 32 lanes.
     """
     if lanes % 32 or not 32 <= lanes <= 96:
         raise ValueError("lanes must be 32, 64 or 96")
-    groups = lanes // 32
     if chains is None:
-        chains = groups
+        chains = lanes // 32
     per_chain = -(-lanes // chains)
-    sets = -(-2048 // lanes)
+    sets = -(-BINS // lanes)
     busy_until = [0] * chains
     last_unload = 0
+    lost = 0
+    first_loss = None
     for set_index in range(sets):
         boundary = 64 * (set_index + 1)
         for chain in range(chains):
             if busy_until[chain] > boundary:
-                raise AssertionError("hold chain %d still unloading at the end of set %d, %d results lost"
-                                     % (chain, set_index, busy_until[chain] - boundary))
+                lost += busy_until[chain] - boundary
+                if first_loss is None:
+                    first_loss = (chain, set_index, busy_until[chain] - boundary)
             busy_until[chain] = boundary + per_chain
             last_unload = max(last_unload, busy_until[chain])
-    return {"lanes": lanes, "chains": chains, "sets": sets, "compute_span": 64 * sets, "last_unload": last_unload}
+    paced_span = 64 + max(64, per_chain) * (sets - 1)
+    return {"lanes": lanes, "chains": chains, "sets": sets, "compute_span": 64 * sets,
+            "last_unload": last_unload, "lost": lost, "first_loss": first_loss, "paced_span": paced_span}
 
 
 # ----------------------------------------------------------------------------
@@ -443,9 +450,11 @@ class TimingLoop:
         self.early = set()
         self.late = set()
         for index, chip in enumerate(chips):
-            if chip == 1:
-                self.early.add((track_bin - 1 + 32 * index) % BINS)
-                self.late.add((track_bin + 1 + 32 * index) % BINS)
+            if chip != 1:
+                continue
+            for distance in range(1, GATE_BINS + 1):
+                self.early.add((track_bin - distance + 32 * index) % BINS)
+                self.late.add((track_bin + distance + 32 * index) % BINS)
         self.kp = kp
         self.ki = ki
         self.integral = 0
@@ -467,7 +476,7 @@ class TimingLoop:
         self.late_sum = 0
         self.integral = saturate(self.integral + error, 24)
         self.accumulator = saturate(self.accumulator + (error >> self.kp) + (self.integral >> self.ki), 24)
-        move = max(-3, min(3, self.accumulator >> 6))
+        move = max(-MOVE_LIMIT, min(MOVE_LIMIT, self.accumulator >> 6))
         self.accumulator -= 64 * move
         phase = self.phase + move
         if phase > 31:
@@ -560,7 +569,7 @@ def detect(stimulus, settings, chips, start_cycle):
     lags = detection_lags()
     results = correlate(profile, chips, lags)
     lag, value = peak_of(results, lags)
-    return {"profile": profile, "lag": lag, "value": value}
+    return {"profile": profile, "lag": lag, "value": value, "results": results}
 
 
 def acquire(stimulus, settings, chips, start_cycle, track_bin):
@@ -681,18 +690,33 @@ def main():
                         help="check the hold-chain unload of a full search at this lane count")
     parser.add_argument("--chains", type=int, help="hold chains (default one for each 32 lanes)")
     arguments = parser.parse_args()
-    if arguments.schedule:
-        try:
-            plan = search_schedule(arguments.schedule, arguments.chains)
-        except AssertionError as error:
-            print("lanes %d: %s" % (arguments.schedule, error))
-            return 1
-        print("lanes %d chains %d sets %d compute_span %d last_unload %d lane_cycles %d"
-              % (plan["lanes"], plan["chains"], plan["sets"], plan["compute_span"], plan["last_unload"],
-                 plan["compute_span"] * plan["lanes"]))
+    if not arguments.schedule:
+        parser.print_help()
         return 0
-    parser.print_help()
-    return 0
+
+    plan = search_schedule(arguments.schedule, arguments.chains)
+    lanes = plan["lanes"]
+    print("lanes %d chains %d sets %d compute_span %d last_unload %d lane_cycles %d limit %d"
+          % (lanes, plan["chains"], plan["sets"], plan["compute_span"], plan["last_unload"],
+             plan["compute_span"] * lanes, LANE_CYCLE_LIMIT))
+    failed = False
+    if plan["first_loss"] is not None:
+        chain, set_index, count = plan["first_loss"]
+        print("FAIL hold chain %d still unloading at the end of set %d of %d, %d results lost (%d in the search)"
+              % (chain, set_index + 1, plan["sets"], count, plan["lost"]))
+        print("FAIL paced to the hold chains, compute_span %d lane_cycles %d against %d"
+              % (plan["paced_span"], plan["paced_span"] * lanes, LANE_CYCLE_LIMIT))
+        failed = True
+    if plan["compute_span"] * lanes > LANE_CYCLE_LIMIT:
+        print("FAIL lane_cycles above the limit")
+        failed = True
+    if plan["last_unload"] - plan["compute_span"] > OVERHEAD_LIMIT:
+        print("FAIL unload ends %d cycles after the span, limit %d"
+              % (plan["last_unload"] - plan["compute_span"], OVERHEAD_LIMIT))
+        failed = True
+    if not failed:
+        print("PASS every result leaves its hold chain before the next set boundary")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

@@ -42,6 +42,7 @@ module receive_sequencer (
     output logic        fp_go,
     output logic [31:0] last_symbol_cycle,
     output logic [7:0]  tag,
+    output logic [7:0]  timestamp_tag,
     input  logic [10:0] peak_lag,
     input  logic [23:0] peak_value,
     input  logic [23:0] noise,
@@ -164,6 +165,7 @@ module receive_sequencer (
             step                <= IDLE;
             armed               <= 1'b0;
             tag                 <= 8'd0;
+            timestamp_tag       <= 8'd0;
             tries               <= 8'd0;
             report_second       <= 1'b0;
             search_counter      <= 16'd0;
@@ -269,14 +271,15 @@ module receive_sequencer (
                         step <= DETECT_DECIDE;
                     end
 
+                    // The detection result registers show every try
                     DETECT_DECIDE: begin
+                        detect_lag   <= peak_lag;
+                        detect_value <= peak_value;
                         if (detect_hit) begin
-                            push         <= 1'b1;
-                            push_word    <= {WORD_DETECTION, tries, 17'd0, peak_lag, peak_value};
-                            detect_lag   <= peak_lag;
-                            detect_value <= peak_value;
-                            track_bin    <= peak_lag + 11'd1;
-                            step         <= ACQUIRE_ALIGN;
+                            push      <= 1'b1;
+                            push_word <= {WORD_DETECTION, tries, 17'd0, peak_lag, peak_value};
+                            track_bin <= peak_lag + 11'd1;
+                            step      <= ACQUIRE_ALIGN;
                         end else if (tries_exhausted) begin
                             eof_push <= 1'b1;
                             eof_word <= {WORD_END, 3'b001, 33'd0, 24'd0};
@@ -341,11 +344,13 @@ module receive_sequencer (
                         if (!report_second) begin
                             push_word <= {WORD_PEAK, 1'b0, peak_lag, peak_value, noise};
                         end else if (payload_ran) begin
-                            push_word <= {WORD_TIMESTAMP, 1'b0, fp_lag, tag, timestamp};
-                            step      <= PAYLOAD;
+                            push_word     <= {WORD_TIMESTAMP, 1'b0, fp_lag, tag, timestamp};
+                            timestamp_tag <= tag;
+                            step          <= PAYLOAD;
                         end else begin
-                            push_word <= {WORD_TIMESTAMP, 1'b0, fp_lag, tag, timestamp};
-                            step      <= TRIGGER;
+                            push_word     <= {WORD_TIMESTAMP, 1'b0, fp_lag, tag, timestamp};
+                            timestamp_tag <= tag;
+                            step          <= TRIGGER;
                         end
                     end
 

@@ -24,6 +24,7 @@ module register_file (
     input  logic [23:0] noise,
     input  logic [10:0] fp_lag,
     input  logic [39:0] timestamp,
+    input  logic [7:0]  timestamp_tag,
     input  logic [7:0]  tag,
     input  logic [15:0] dropped,
     input  logic [10:0] detect_lag,
@@ -273,7 +274,7 @@ module register_file (
             ADDR_NOISE:            reg_rdata = {8'd0, noise};
             ADDR_FIRST_PATH_LAG:   reg_rdata = {21'd0, fp_lag};
             ADDR_TIMESTAMP_LO:     reg_rdata = timestamp_low;
-            ADDR_TIMESTAMP_HI:     reg_rdata = {8'd0, tag, 8'd0, timestamp_high};
+            ADDR_TIMESTAMP_HI:     reg_rdata = {8'd0, timestamp_tag, 8'd0, timestamp_high};
             ADDR_DROPPED:          reg_rdata = {16'd0, dropped};
             ADDR_DETECT_LAG:       reg_rdata = {21'd0, detect_lag};
             ADDR_DETECT_VALUE:     reg_rdata = {8'd0, detect_value};

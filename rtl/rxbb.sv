@@ -140,6 +140,7 @@ module rxbb #(
     logic        fp_go;
     logic [31:0] last_symbol_cycle;
     logic [7:0]  tag;
+    logic [7:0]  timestamp_tag;
     logic        pay_go;
 
     // Profile and timing
@@ -278,6 +279,7 @@ module rxbb #(
         .fp_lag              (fp_lag),
         .timestamp           (timestamp),
         .tag                 (tag),
+        .timestamp_tag       (timestamp_tag),
         .dropped             (dropped),
         .detect_lag          (detect_lag),
         .detect_value        (detect_value),
@@ -371,6 +373,7 @@ module rxbb #(
         .fp_go               (fp_go),
         .last_symbol_cycle   (last_symbol_cycle),
         .tag                 (tag),
+        .timestamp_tag       (timestamp_tag),
         .peak_lag            (peak_lag),
         .peak_value          (peak_value),
         .noise               (noise),

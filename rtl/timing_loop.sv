@@ -87,18 +87,19 @@ module timing_loop (
     end
 
     // ========================================================================
-    // Early and late bins, two cycles ahead
+    // Early and late gates, two cycles ahead
     // ========================================================================
 
-    logic        slip_up_q;
-    logic        slip_down_q;
-    logic [10:0] offset_ahead;
-    logic [10:0] position_ahead;
-    logic [10:0] early_distance_q;
-    logic [10:0] late_distance_q;
-    logic [63:0] plus_by_distance;
-    logic [7:0]  early_select_q;
-    logic [7:0]  late_select_q;
+    logic            slip_up_q;
+    logic            slip_down_q;
+    logic [10:0]     offset_ahead;
+    logic [10:0]     position_ahead;
+    logic [10:0]     early_distance_q;
+    logic [10:0]     late_distance_q;
+    logic [63:0]     plus_by_distance;
+    logic [63:0]     plus_by_next;
+    logic [23:0]     early_select_q;
+    logic [23:0]     late_select_q;
 
     // The accumulator moves offset at the symbol start two cycles after a
     // slip pulse, so the pulse and its delayed copy correct the bins of the
@@ -112,14 +113,17 @@ module timing_loop (
         end
     end
 
-    // Sample s of a cycle lands on bin position + s. It is the bin of chip j
-    // when distance = s - 32j (mod 2048), that is for distance[4:3] = 0,
-    // s = distance[2:0] and j = -distance[10:5] (mod 64).
+    // Sample s of a cycle lands on bin position + s. Each gate is measured
+    // from its lowest bin (t - 3 or t + 1), and gate bin g (0..2) of chip j
+    // holds sample s when distance = s - g - 32j (mod 2048). For s >= g the
+    // chip is j = -distance[10:5], for s < g the distance wraps below a
+    // multiple of 32 and the chip is one further on.
     assign position_ahead = {cycle_q + 8'd2, 3'b000} + offset_ahead;
 
     always_comb begin
         for (int m = 0; m < 64; m++) begin
             plus_by_distance[m] = plus_mask[(64 - m) % 64];
+            plus_by_next[m]     = plus_mask[63 - m];
         end
     end
 
@@ -130,11 +134,22 @@ module timing_loop (
             early_select_q   <= '0;
             late_select_q    <= '0;
         end else begin
-            early_distance_q <= track_bin - 11'd1 - position_ahead;
+            early_distance_q <= track_bin - 11'd3 - position_ahead;
             late_distance_q  <= track_bin + 11'd1 - position_ahead;
-            for (int s = 0; s < 8; s++) begin
-                early_select_q[s] <= (early_distance_q[4:0] == 5'(s)) & plus_by_distance[early_distance_q[10:5]];
-                late_select_q[s]  <= (late_distance_q[4:0] == 5'(s)) & plus_by_distance[late_distance_q[10:5]];
+            for (int g = 0; g < 3; g++) begin
+                for (int s = 0; s < 8; s++) begin
+                    if (s >= g) begin
+                        early_select_q[8*g + s] <= (early_distance_q[4:0] == 5'(s - g))
+                                                & plus_by_distance[early_distance_q[10:5]];
+                        late_select_q[8*g + s]  <= (late_distance_q[4:0] == 5'(s - g))
+                                                & plus_by_distance[late_distance_q[10:5]];
+                    end else begin
+                        early_select_q[8*g + s] <= (early_distance_q[4:0] == 5'(32 + s - g))
+                                                & plus_by_next[early_distance_q[10:5]];
+                        late_select_q[8*g + s]  <= (late_distance_q[4:0] == 5'(32 + s - g))
+                                                & plus_by_next[late_distance_q[10:5]];
+                    end
+                end
             end
         end
     end
@@ -145,43 +160,257 @@ module timing_loop (
 
     // One signed sum of L - E replaces the two window sums, so the error is
     // ready at the window end. Neither sum reaches 2^18, so e is exact.
-    // integral_run_q carries the integrator plus the same sum, so that the
+    // The integral sum carries the integrator plus the same sum, so that the
     // integrator's add is finished with the window.
-    logic [5:0]         early_value;
-    logic [5:0]         late_value;
-    logic signed [18:0] error_q;
+    logic [17:0]        early_value;
+    logic [17:0]        late_value;
+    logic [17:0]        early_inverse;
+    logic signed [18:0] error_sum;
     logic signed [23:0] integral_q;
     logic signed [23:0] integral_new;
-    logic signed [23:0] integral_start;
-    logic signed [24:0] integral_run_q;
+    logic [7:0]         error_base;
+    logic [7:0]         integral_base;
 
-    // One-hot sample selects keep the select fanout off the adder path
+    // One-hot sample selects keep the select fanout off the adder path.
+    // Each gate bin takes at most one sample of a cycle.
     always_comb begin
         early_value = '0;
         late_value  = '0;
-        for (int s = 0; s < 8; s++) begin
-            early_value = early_value | (sample[6*s +: 6] & {6{early_select_q[s]}});
-            late_value  = late_value | (sample[6*s +: 6] & {6{late_select_q[s]}});
-        end
-    end
-
-    assign integral_new   = saturate24(26'(integral_run_q));
-    assign integral_start = update_due ? integral_new : integral_q;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            error_q        <= '0;
-            integral_run_q <= '0;
-        end else if (acquiring) begin
-            if (window_first) begin
-                error_q        <= 19'(late_value) - 19'(early_value);
-                integral_run_q <= 25'(integral_start) + 25'(late_value) - 25'(early_value);
-            end else begin
-                error_q        <= error_q + 19'(late_value) - 19'(early_value);
-                integral_run_q <= integral_run_q + 25'(late_value) - 25'(early_value);
+        for (int g = 0; g < 3; g++) begin
+            for (int s = 0; s < 8; s++) begin
+                early_value[6*g +: 6] = early_value[6*g +: 6] | (sample[6*s +: 6] & {6{early_select_q[8*g + s]}});
+                late_value[6*g +: 6]  = late_value[6*g +: 6] | (sample[6*s +: 6] & {6{late_select_q[8*g + s]}});
             end
         end
     end
+
+    assign early_inverse = ~early_value;
+
+    // The inverted early values (63 - v) are corrected by the offset -189,
+    // which joins the low bits of the running sum as two carry-save words.
+    localparam logic [9:0] INVERSION_OFFSET = 10'h343;
+
+    // A cycle moves either sum by at most 189, so only the low eight bits are
+    // added in the cycle. Their carry (-1, 0 or +1) is held, and the upper
+    // bits are kept along with their increment and decrement, so that the
+    // sum is resolved by one select. The carry is held twice, as a code for
+    // that select and as flags for the next upper bits, to keep the select
+    // lightly loaded. The integrator's limit flags are formed a cycle early.
+    logic [9:0]  error_low;
+    logic [7:0]  error_low_q;
+    logic [1:0]  error_carry_q;
+    logic        error_up_q;
+    logic        error_hold_q;
+    logic [10:0] error_high;
+    logic [10:0] error_high_q;
+    logic [10:0] error_plus_q;
+    logic [10:0] error_minus_q;
+    logic [10:0] error_plus;
+    logic [10:0] error_minus;
+    logic [9:0]  integral_low;
+    logic [7:0]  integral_low_q;
+    logic [1:0]  integral_carry_q;
+    logic        integral_up_q;
+    logic        integral_hold_q;
+    logic [16:0] integral_high;
+    logic [16:0] integral_high_q;
+    logic [16:0] integral_plus_q;
+    logic [16:0] integral_minus_q;
+    logic [16:0] integral_plus;
+    logic [16:0] integral_minus;
+    logic        positive_limit_q;
+    logic        negative_limit_q;
+
+    // Resolved upper bits
+    always_comb begin
+        case (error_carry_q)
+            2'b01:   error_high = error_plus_q;
+            2'b11:   error_high = error_minus_q;
+            default: error_high = error_high_q;
+        endcase
+        case (integral_carry_q)
+            2'b01:   integral_high = integral_plus_q;
+            2'b11:   integral_high = integral_minus_q;
+            default: integral_high = integral_high_q;
+        endcase
+    end
+
+    // The same plus and minus one
+    always_comb begin
+        if (error_hold_q) begin
+            error_plus  = error_plus_q;
+            error_minus = error_minus_q;
+        end else if (error_up_q) begin
+            error_plus  = error_plus_q + 11'd1;
+            error_minus = error_high_q;
+        end else begin
+            error_plus  = error_high_q;
+            error_minus = error_minus_q - 11'd1;
+        end
+        if (integral_hold_q) begin
+            integral_plus  = integral_plus_q;
+            integral_minus = integral_minus_q;
+        end else if (integral_up_q) begin
+            integral_plus  = integral_plus_q + 17'd1;
+            integral_minus = integral_high_q;
+        end else begin
+            integral_plus  = integral_high_q;
+            integral_minus = integral_minus_q - 17'd1;
+        end
+    end
+
+    assign error_sum = {error_high, error_low_q};
+
+    always_comb begin
+        if (positive_limit_q) begin
+            integral_new = 24'sh7FFFFF;
+        end else if (negative_limit_q) begin
+            integral_new = 24'sh800000;
+        end else begin
+            integral_new = {integral_high[15:0], integral_low_q};
+        end
+    end
+
+    always_comb begin
+        error_base    = error_low_q;
+        integral_base = integral_low_q;
+        if (window_first) begin
+            error_base    = 8'd0;
+            integral_base = update_due ? integral_new[7:0] : integral_q[7:0];
+        end
+    end
+
+    // Two levels of 4:2 compression, then a 10-bit add
+    always_comb begin
+        logic [9:0] gate_sum;
+        logic [9:0] gate_carry;
+        logic [9:0] base_sum;
+        logic [9:0] base_carry;
+        logic [9:0] low_sum;
+        logic [9:0] low_carry;
+        {gate_carry, gate_sum} = compress4(10'(late_value[5:0]), 10'(late_value[11:6]),
+                                           10'(late_value[17:12]), 10'(early_inverse[5:0]));
+        {base_carry, base_sum} = compress4(10'(early_inverse[11:6]), 10'(early_inverse[17:12]),
+                                           {2'b00, error_base} ^ INVERSION_OFFSET,
+                                           {1'b0, error_base & INVERSION_OFFSET[7:0], 1'b0});
+        {low_carry, low_sum}   = compress4(gate_sum, gate_carry, base_sum, base_carry);
+        error_low = low_sum + low_carry;
+        {gate_carry, gate_sum} = compress4(10'(late_value[5:0]), 10'(late_value[11:6]),
+                                           10'(late_value[17:12]), 10'(early_inverse[5:0]));
+        {base_carry, base_sum} = compress4(10'(early_inverse[11:6]), 10'(early_inverse[17:12]),
+                                           {2'b00, integral_base} ^ INVERSION_OFFSET,
+                                           {1'b0, integral_base & INVERSION_OFFSET[7:0], 1'b0});
+        {low_carry, low_sum}   = compress4(gate_sum, gate_carry, base_sum, base_carry);
+        integral_low = low_sum + low_carry;
+    end
+
+    // Upper bits of the next window's start, from a limit when the
+    // integrator saturates
+    logic [16:0] start_high;
+    logic [16:0] start_plus;
+    logic [16:0] start_minus;
+    logic [16:0] next_high;
+    logic [16:0] next_plus;
+    logic [16:0] next_minus;
+    logic        positive_limit;
+    logic        negative_limit;
+
+    always_comb begin
+        if (!update_due) begin
+            start_high  = {integral_q[23], integral_q[23:8]};
+            start_plus  = {integral_q[23], integral_q[23:8]} + 17'd1;
+            start_minus = {integral_q[23], integral_q[23:8]} - 17'd1;
+        end else if (positive_limit_q) begin
+            start_high  = 17'h07FFF;
+            start_plus  = 17'h08000;
+            start_minus = 17'h07FFE;
+        end else if (negative_limit_q) begin
+            start_high  = 17'h18000;
+            start_plus  = 17'h18001;
+            start_minus = 17'h17FFF;
+        end else begin
+            start_high  = integral_high;
+            start_plus  = integral_plus;
+            start_minus = integral_minus;
+        end
+    end
+
+    assign next_high  = window_first ? start_high : integral_high;
+    assign next_plus  = window_first ? start_plus : integral_plus;
+    assign next_minus = window_first ? start_minus : integral_minus;
+
+    // Limits of the next sum, decided by its carry last
+    always_comb begin
+        case (integral_low[9:8])
+            2'b01: begin
+                positive_limit = (next_plus[16:15] == 2'b01);
+                negative_limit = (next_plus[16:15] == 2'b10);
+            end
+            2'b11: begin
+                positive_limit = (next_minus[16:15] == 2'b01);
+                negative_limit = (next_minus[16:15] == 2'b10);
+            end
+            default: begin
+                positive_limit = (next_high[16:15] == 2'b01);
+                negative_limit = (next_high[16:15] == 2'b10);
+            end
+        endcase
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            error_low_q      <= '0;
+            error_carry_q    <= '0;
+            error_up_q       <= 1'b0;
+            error_hold_q     <= 1'b0;
+            error_high_q     <= '0;
+            error_plus_q     <= '0;
+            error_minus_q    <= '0;
+            integral_low_q   <= '0;
+            integral_carry_q <= '0;
+            integral_up_q    <= 1'b0;
+            integral_hold_q  <= 1'b0;
+            integral_high_q  <= '0;
+            integral_plus_q  <= '0;
+            integral_minus_q <= '0;
+            positive_limit_q <= 1'b0;
+            negative_limit_q <= 1'b0;
+        end else if (acquiring) begin
+            error_low_q      <= error_low[7:0];
+            error_carry_q    <= error_low[9:8];
+            error_up_q       <= (error_low[9:8] == 2'b01);
+            error_hold_q     <= (error_low[9:8] == 2'b00);
+            integral_low_q   <= integral_low[7:0];
+            integral_carry_q <= integral_low[9:8];
+            integral_up_q    <= (integral_low[9:8] == 2'b01);
+            integral_hold_q  <= (integral_low[9:8] == 2'b00);
+            integral_high_q  <= next_high;
+            integral_plus_q  <= next_plus;
+            integral_minus_q <= next_minus;
+            positive_limit_q <= positive_limit;
+            negative_limit_q <= negative_limit;
+            if (window_first) begin
+                error_high_q  <= 11'h000;
+                error_plus_q  <= 11'h001;
+                error_minus_q <= 11'h7FF;
+            end else begin
+                error_high_q  <= error_high;
+                error_plus_q  <= error_plus;
+                error_minus_q <= error_minus;
+            end
+        end
+    end
+
+    function automatic logic [19:0] compress4(input logic [9:0] a, input logic [9:0] b, input logic [9:0] c,
+                                              input logic [9:0] d);
+        logic [9:0] partial;
+        logic [9:0] inner;
+        logic [9:0] outer;
+        partial = a ^ b ^ c;
+        inner   = {((a[8:0] & b[8:0]) | (a[8:0] & c[8:0]) | (b[8:0] & c[8:0])), 1'b0};
+        outer   = {((partial[8:0] & d[8:0]) | (partial[8:0] & inner[8:0]) | (d[8:0] & inner[8:0])), 1'b0};
+        return {outer, partial ^ d ^ inner};
+    endfunction
 
     // ========================================================================
     // Loop filter, step 1 (cycle 252): terms and their carry-save sum
@@ -218,7 +447,7 @@ module timing_loop (
     end
 
     assign term_acc      = 26'(acc_q);
-    assign term_error    = 26'(24'(error_q) >>> kp_q);
+    assign term_error    = 26'(24'(error_sum) >>> kp_q);
     assign term_integral = 26'(integral_new >>> ki_q);
     assign save_sum      = term_acc ^ term_error ^ term_integral;
     assign save_carry    = {(term_acc[24:0] & term_error[24:0])
@@ -251,42 +480,62 @@ module timing_loop (
     // ========================================================================
 
     // The clamp reads the unsaturated sum, because both saturation limits lie
-    // far outside the clamp range. acc >>> 6 exceeds 3 from 256 up and falls
-    // below -3 under -192.
+    // far outside the clamp range. acc >>> 6 exceeds 4 from 320 up and falls
+    // below -4 under -256. The phase and slips for the free move come from
+    // the low bits of the sum, which settle first, and the clamp picks last.
     logic signed [25:0] acc_sum;
     logic               move_up;
     logic               move_down;
-    logic signed [2:0]  move;
-    logic signed [6:0]  phase_option [8];
+    logic signed [3:0]  move_free;
+    logic signed [3:0]  move;
+    logic signed [6:0]  phase_option [9];
+    logic signed [6:0]  phase_free;
     logic signed [6:0]  phase_sum;
     logic signed [25:0] acc_sum_q;
-    logic signed [2:0]  move_q;
+    logic signed [3:0]  move_q;
     logic               step2_q;
 
     assign acc_sum   = {high_sum_q + high_carry_q + 17'(low_sum_q[9]), low_sum_q[8:0]};
-    assign move_up   = ~acc_sum[25] & (|acc_sum[24:8]);
-    assign move_down = acc_sum[25] & ~((&acc_sum[24:8]) & (acc_sum[7] | acc_sum[6]));
+    assign move_up   = ~acc_sum[25] & ((|acc_sum[24:9]) | (acc_sum[8] & (acc_sum[7] | acc_sum[6])));
+    assign move_down = acc_sum[25] & ~(&acc_sum[24:8]);
+    assign move_free = acc_sum[9:6];
+
+    // New phase for each move from -4 to +4, formed while the sum settles
+    always_comb begin
+        for (int m = 0; m < 9; m++) begin
+            phase_option[m] = $signed({2'b00, adc_phase}) + 7'(m - 4);
+        end
+    end
+
+    always_comb begin
+        case (move_free)
+            -4'sd4:  phase_free = phase_option[0];
+            -4'sd3:  phase_free = phase_option[1];
+            -4'sd2:  phase_free = phase_option[2];
+            -4'sd1:  phase_free = phase_option[3];
+            4'sd1:   phase_free = phase_option[5];
+            4'sd2:   phase_free = phase_option[6];
+            4'sd3:   phase_free = phase_option[7];
+            4'sd4:   phase_free = phase_option[8];
+            default: phase_free = phase_option[4];
+        endcase
+    end
 
     always_comb begin
         if (move_up) begin
-            move = 3'sd3;
+            move      = 4'sd4;
+            phase_sum = phase_option[8];
         end else if (move_down) begin
-            move = -3'sd3;
+            move      = -4'sd4;
+            phase_sum = phase_option[0];
         end else begin
-            move = acc_sum[8:6];
+            move      = move_free;
+            phase_sum = phase_free;
         end
     end
 
-    // New phase for each move, formed while the sum settles
-    always_comb begin
-        for (int m = 0; m < 8; m++) begin
-            phase_option[m] = $signed({2'b00, adc_phase}) + 7'($signed(3'(m)));
-        end
-    end
-
-    assign phase_sum = phase_option[move[2:0]];
-
-    // A wrap of the phase moves the profile by one bin.
+    // A wrap of the phase moves the profile by one bin. After an upward wrap
+    // sample n covers what sample n + 1 covered, so its bin must be one lower.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             adc_phase   <= '0;
@@ -307,8 +556,8 @@ module timing_loop (
                 slip_down <= 1'b0;
             end else if (step1_q & ~abort) begin
                 adc_phase <= phase_sum[4:0];
-                slip_up   <= (phase_sum > 7'sd31);
-                slip_down <= (phase_sum < 7'sd0);
+                slip_up   <= (phase_sum < 7'sd0);
+                slip_down <= (phase_sum > 7'sd31);
                 acc_sum_q <= acc_sum;
                 move_q    <= move;
             end else begin
@@ -328,7 +577,7 @@ module timing_loop (
         end else if (frame_start) begin
             acc_q <= '0;
         end else if (step2_q) begin
-            acc_q <= saturate24(acc_sum_q) - {{15{move_q[2]}}, move_q, 6'd0};
+            acc_q <= saturate24(acc_sum_q) - {{14{move_q[3]}}, move_q, 6'd0};
         end
     end
 

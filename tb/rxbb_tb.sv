@@ -11,6 +11,7 @@ module rxbb_tb;
 
     // Lane count of the design; the bench checks it against the measured search
     localparam int LANES = 32;
+    localparam int SEARCH_TOTAL = 4202;
 
     localparam int AXI_LIMIT      = 400;
     localparam int WORD_LIMIT     = 60000;
@@ -122,6 +123,12 @@ module rxbb_tb;
 
     logic [31:0] case_mem [0:CASE_WORDS-1];
     string       case_name = "";
+    logic [31:0] results_kept [2048];
+    bit          results_known = 1'b0;
+    logic [10:0] registers_fp_lag = 11'd0;
+    logic [39:0] registers_stamp = 40'd0;
+    logic [7:0]  registers_tag = 8'd0;
+    bit          registers_known = 1'b0;
 
     // Reset synchronizers as the specification describes them
     logic        core_sync1 = 1'b0;
@@ -171,6 +178,9 @@ module rxbb_tb;
     logic [31:0] axi_result_data = 32'd0;
     logic [1:0]  axi_result_response = 2'd0;
     bit          axi_result_completed = 1'b0;
+    logic        bvalid_seen = 1'b0;
+    longint      bvalid_rise = 0;
+    longint      write_lead = -1;
 
     // Frame context
     int          frame_flags = 0;
@@ -178,6 +188,8 @@ module rxbb_tb;
     longint      frame_acquire = 0;
     int          frame_candidate = 0;
     longint      frame_detect_visible = 0;
+    longint      frame_enable_cycle = 0;
+    longint      frame_enable_target = 0;
     longint      frame_timestamp_visible = 0;
     int          frame_ready_after = 0;
     int          frame_ready_initial = 0;
@@ -355,6 +367,11 @@ module rxbb_tb;
         adc_energy = energy;
         adc_valid = valid;
         phase_previous = adc_phase;
+
+        // A register write takes effect in the cycle in which its response rises
+        if (axi_bvalid === 1'b1 && !bvalid_seen)
+            bvalid_rise = cycle;
+        bvalid_seen = (axi_bvalid === 1'b1);
 
         // AXI checks once a clk_cfg cycle, just before its rising edge
         if (started && clk_cfg == 1'b0)
@@ -681,6 +698,12 @@ module rxbb_tb;
         if (case_mem[F_MAGIC] != CASE_MAGIC)
             fatal($sformatf("case file %s missing or not readable", path));
         frame_flags = int'(case_mem[F_FLAGS]);
+
+        // Kept results and registers stay valid only up to the next unchecked frame
+        if (!(frame_flags & FL_CHECK_DETECTION))
+            results_known = 1'b0;
+        if (!(frame_flags & FL_TIMEOUT))
+            registers_known = 1'b0;
     endtask
 
     function automatic int field(input int index);
@@ -738,6 +761,7 @@ module rxbb_tb;
     // Start the frame of the loaded case; the stimulus is anchored at a symbol
     // boundary at or before the frame start.
     task automatic start_frame(input int ready_after);
+        longint issued;
         set_stimulus();
         reports.delete();
         decisions.delete();
@@ -752,7 +776,29 @@ module rxbb_tb;
         preamble_on = 1'b1;
         payload_on = 1'b0;
         frame_tag = (frame_tag + 1) & 255;
-        reg_write(REG_CTRL, case_mem[F_REGISTERS]);
+        if (frame_enable_target > 0) begin
+            write_at(REG_CTRL, case_mem[F_REGISTERS], frame_enable_target);
+        end else begin
+            issued = cycle;
+            reg_write(REG_CTRL, case_mem[F_REGISTERS]);
+            write_lead = bvalid_rise - (issued + ((bvalid_rise - issued - 1) & 1) + 1);
+        end
+        frame_enable_cycle = bvalid_rise;
+    endtask
+
+    // Issue a register write so that its response rises in cycle target. The
+    // lead is measured from the clk_cfg edge that follows the issue.
+    task automatic write_at(input logic [15:0] address, input logic [31:0] data, input longint target);
+        if (write_lead < 0)
+            fatal("write lead not measured");
+        if (((target - bvalid_rise) & 1) != 0)
+            fatal($sformatf("cycle %0d is not a clk_cfg edge", target));
+        if (cycle >= target - write_lead - 1)
+            fatal($sformatf("cycle %0d already too close for a write", target));
+        wait_cycle(target - write_lead - 1);
+        reg_write(address, data);
+        if (bvalid_rise != target)
+            fail($sformatf("write 0x%04h took effect at cycle %0d, aimed at %0d", address, bvalid_rise, target));
     endtask
 
     task automatic wait_reports(input int count, input int limit);
@@ -773,56 +819,39 @@ module rxbb_tb;
         return {sample[34:3], sample[2:0], 5'(candidate_field(candidate, C_PHASE))};
     endfunction
 
-    // Follow a frame to its timestamp word: acquisition start from the detection
-    // word, model candidate from the timestamp, payload grid from the first path.
-    task automatic follow_frame();
-        longint guesses [2];
-        longint acquire;
-        int     candidate;
-        int     base;
-        longint base_cycle;
-        bit     found;
-
+    // Acquisition start and model candidate from the detection word, which is
+    // pushed at R + 3 into an empty FIFO and shows on rpt_data at R + 5
+    task automatic follow_detection();
         wait_reports(1, WORD_LIMIT);
         if (reports[0].data[63:60] != 4'd1)
             return;
         frame_detect_visible = reports[0].visible;
+        frame_acquire = 256 * ((frame_detect_visible - 2) / 256 + 1);
+        frame_candidate = 0;
+        if (frame_flags & FL_DRIFT) begin
+            frame_candidate = int'((frame_acquire - anchor) / 256) - field(F_CAND_FIRST);
+            if (frame_candidate < 0 || frame_candidate >= field(F_CANDIDATES))
+                fatal($sformatf("acquisition start %0d outside the modelled range", frame_acquire - anchor));
+        end
+        candidate_base = C_BASE + C_STRIDE * frame_candidate;
+    endtask
 
-        // Detection decision lies within 16 cycles before its word
-        guesses[0] = 256 * ((frame_detect_visible - 16) / 256 + 1);
-        guesses[1] = 256 * ((frame_detect_visible - 1) / 256 + 1);
+    // Follow a frame to its timestamp word, then set the payload grid from the first path
+    task automatic follow_frame();
+        int     base;
+        longint base_cycle;
 
-        wait_reports(4, WORD_LIMIT);
+        follow_detection();
+        if (reports[0].data[63:60] != 4'd1)
+            return;
+        wait_reports(4, WORD_LIMIT + 256 * field(F_ACQ_SYMBOLS));
         frame_timestamp_visible = reports[3].visible;
         if (frame_ready_after != 0)
             ready_mode = frame_ready_after;
-        found = 1'b0;
-        frame_acquire = guesses[0];
-        frame_candidate = 0;
-        for (int guess = 0; guess < 2 && !found; guess++) begin
-            acquire = guesses[guess];
-            candidate = 0;
-            if (frame_flags & FL_DRIFT)
-                candidate = int'((acquire - anchor) / 256) - field(F_CAND_FIRST);
-            if (candidate < 0 || candidate >= field(F_CANDIDATES))
-                continue;
-            if (reports[3].data[39:0] == expected_timestamp(acquire, candidate)) begin
-                found = 1'b1;
-                frame_acquire = acquire;
-                frame_candidate = candidate;
-            end
-        end
-        if (!found) begin
-            fail($sformatf("timestamp 0x%010h matches no acquisition start after the detection word at %0d",
-                           reports[3].data[39:0], frame_detect_visible));
-            if (frame_flags & FL_DRIFT) begin
-                candidate = int'((guesses[0] - anchor) / 256) - field(F_CAND_FIRST);
-                if (candidate < 0 || candidate >= field(F_CANDIDATES))
-                    fatal($sformatf("acquisition start %0d outside the modelled range", guesses[0] - anchor));
-                frame_candidate = candidate;
-            end
-        end
-        candidate_base = C_BASE + C_STRIDE * frame_candidate;
+        if (reports[3].data[39:0] != expected_timestamp(frame_acquire, frame_candidate))
+            fail($sformatf("timestamp 0x%010h, expected 0x%010h for acquisition from cycle %0d after the detection word at %0d",
+                           reports[3].data[39:0], expected_timestamp(frame_acquire, frame_candidate), frame_acquire,
+                           frame_detect_visible));
 
         // Payload grid: the first base cycle after first path done
         if (field(F_PAYLOAD_BITS) > 0) begin
@@ -914,14 +943,14 @@ module rxbb_tb;
         end
     endtask
 
-    task automatic check_decisions();
-        int     bits;
+    // The first bits decisions of the payload, and the trigger after the last
+    // one when it is expected
+    task automatic check_decisions(input int bits, input bit trigger);
         int     cycles;
         longint last_sample;
         longint expected_at;
         int     latency;
         logic   expected;
-        bits = field(F_PAYLOAD_BITS);
         cycles = field(F_BIT_CYCLES);
         if (decisions.size() != bits)
             fail($sformatf("%0d decisions, %0d expected", decisions.size(), bits));
@@ -939,9 +968,9 @@ module rxbb_tb;
             if (decisions[index].value[0] !== expected)
                 fail($sformatf("decision %0d is %0d, expected %0d", index, decisions[index].value[0], expected));
         end
-        if (bits == 0) begin
+        if (bits == 0 || !trigger) begin
             if (triggers.size() != 0)
-                fail("tx_trigger without payload");
+                fail(bits == 0 ? "tx_trigger without payload" : "tx_trigger after an abort");
         end else if (triggers.size() != 1) begin
             fail($sformatf("%0d triggers, one expected", triggers.size()));
         end else if (decisions.size() > 0) begin
@@ -949,15 +978,14 @@ module rxbb_tb;
         end
     endtask
 
-    task automatic check_phase();
+    // adc_phase changes of the first symbols of the acquisition, and no others
+    task automatic check_phase(input int symbols);
         longint     first_change;
-        int         symbols;
         int         expected_count;
         int         seen;
         logic [4:0] at_start;
         if (frame_flags & FL_TIMEOUT)
             return;
-        symbols = field(F_ACQ_SYMBOLS);
         at_start = frame_phase_start;
         seen = 0;
         for (int index = 0; index < phase_changes.size(); index++) begin
@@ -1002,11 +1030,24 @@ module rxbb_tb;
     task automatic check_result_registers(input int dropped);
         logic [39:0] stamp;
         int          decisions_bits;
+        // A time-out leaves the peak of its last detection search, and the
+        // registers of the full search and first path of the frame before
         if (frame_flags & FL_TIMEOUT) begin
             expect_read(REG_DETECT_LAG, case_mem[F_DET_LAG], "DETECT_LAG");
             expect_read(REG_DETECT_VALUE, case_mem[F_DET_VALUE] & 32'hFF_FFFF, "DETECT_VALUE");
             expect_read(REG_FRAME, frame_tag, "FRAME");
             expect_read(REG_DROPPED, 0, "DROPPED");
+            expect_read(REG_PEAK, case_mem[F_DET_LAG] & 32'h7FF, "PEAK after a detection time-out");
+            expect_read(REG_PEAK_VALUE, case_mem[F_DET_VALUE] & 32'hFF_FFFF, "PEAK_VALUE after a detection time-out");
+            expect_read(REG_NOISE, 32'd0, "NOISE after a detection time-out");
+            if (registers_known) begin
+                expect_read(REG_SEARCH_CYCLES, {16'(frame_search_total), 16'(frame_search_cycles)},
+                            "SEARCH_CYCLES kept through a detection time-out");
+                expect_read(REG_FIRST_PATH_LAG, {21'd0, registers_fp_lag}, "FIRST_PATH_LAG kept through a detection time-out");
+                expect_read(REG_TIMESTAMP_LO, registers_stamp[31:0], "TIMESTAMP_LO kept through a detection time-out");
+                expect_read(REG_TIMESTAMP_HI, {8'd0, registers_tag, 8'd0, registers_stamp[39:32]},
+                            "TIMESTAMP_HI kept through a detection time-out");
+            end
             return;
         end
         stamp = expected_timestamp(frame_acquire, frame_candidate);
@@ -1024,10 +1065,12 @@ module rxbb_tb;
         expect_read(REG_SEARCH_CYCLES, {16'(frame_search_total), 16'(frame_search_cycles)}, "SEARCH_CYCLES");
         expect_read(WINDOW_LOG + 16'(8 * frame_tag), stamp[31:0], "log entry, half 0");
         expect_read(WINDOW_LOG + 16'(8 * frame_tag + 4), {16'd0, 8'(frame_tag), stamp[39:32]}, "log entry, half 1");
-        if (frame_search_cycles < 64 * ((2048 + LANES - 1) / LANES) - 1)
-            fail($sformatf("search_cycles %0d is below the %0d-lane schedule", frame_search_cycles, LANES));
-        if (frame_search_total < frame_search_cycles)
-            fail("search_total_cycles below search_cycles");
+        check_equal("search_cycles", frame_search_cycles, 64 * ((2048 + LANES - 1) / LANES));
+        check_equal("search_total_cycles", frame_search_total, SEARCH_TOTAL);
+        registers_fp_lag = 11'(candidate_field(frame_candidate, C_FP_LAG));
+        registers_stamp = stamp;
+        registers_tag = 8'(frame_tag);
+        registers_known = 1'b1;
     endtask
 
     task automatic check_status(input int dropped);
@@ -1046,21 +1089,38 @@ module rxbb_tb;
         expect_read(REG_STATUS, 32'd0, "STATUS after clearing");
     endtask
 
+    // Result memories after a full search, or after detection searches, which
+    // write only the 512 lags they search and leave the others as they were
     task automatic check_results();
         logic [31:0] data;
+        logic [31:0] expected;
         int          lag_mismatches;
+        bit          detection;
+        bit          searched;
+        detection = (frame_flags & FL_CHECK_DETECTION) != 0;
         lag_mismatches = 0;
         for (int lag = 0; lag < 2048; lag++) begin
+            searched = !detection || (lag % 4 == 0);
+            if (!searched && !results_known)
+                continue;
+            expected = searched ? case_mem[S_RESULTS + lag] : results_kept[lag];
             reg_read(WINDOW_RESULTS + 16'(4 * (1024 * (lag & 1) + 2 * ((lag >> 1) & 511) + (lag >> 10))), data);
-            if (data != case_mem[S_RESULTS + lag]) begin
+            if (data != expected) begin
                 lag_mismatches++;
                 if (lag_mismatches <= 8)
-                    fail($sformatf("C(%0d): expected %0d, seen %0d", lag, int'(signed'(case_mem[S_RESULTS + lag])),
-                                   int'(signed'(data))));
+                    fail($sformatf("C(%0d)%s: expected %0d, seen %0d", lag,
+                                   searched ? (detection ? " of the last detection search" : "")
+                                            : " kept from the full search",
+                                   int'(signed'(expected)), int'(signed'(data))));
             end
         end
         if (lag_mismatches > 0)
             fail($sformatf("%0d of 2048 lags differ from the model", lag_mismatches));
+        if (!detection) begin
+            for (int lag = 0; lag < 2048; lag++)
+                results_kept[lag] = case_mem[S_RESULTS + lag];
+            results_known = 1'b1;
+        end
     endtask
 
     task automatic read_profile(input int words_per_bank, output logic [31:0] profile [1024]);
@@ -1138,12 +1198,42 @@ module rxbb_tb;
                  int'(signed'(case_mem[F_PPM])), best, stamp_fine - truth);
     endtask
 
+    // DETECT_LAG and DETECT_VALUE show a failed try until the next search replaces it
+    task automatic watch_detection();
+        logic [31:0] lag;
+        logic [31:0] value;
+        bit          seen;
+        bit          ended;
+        int          reads;
+        seen = 1'b0;
+        ended = 1'b0;
+        reads = 0;
+        while (!ended) begin
+            reg_read(REG_DETECT_LAG, lag);
+            if (lag == case_mem[F_FIRST_LAG]) begin
+                reg_read(REG_DETECT_VALUE, value);
+                if (value == (case_mem[F_FIRST_VALUE] & 32'hFF_FFFF))
+                    seen = 1'b1;
+            end
+            foreach (reports[index])
+                if (reports[index].data[63:60] == 4'hF)
+                    ended = 1'b1;
+            if (++reads > WORD_LIMIT)
+                fatal("no end-of-frame word while watching DETECT_LAG");
+        end
+        if (!seen)
+            fail($sformatf("DETECT_LAG and DETECT_VALUE never showed the failed first try (lag %0d, value %0d)",
+                           case_mem[F_FIRST_LAG], int'(signed'(case_mem[F_FIRST_VALUE]))));
+    endtask
+
     // Run the loaded case as one complete frame with every check
     task automatic run_frame(input int ready_after, input int accepted);
         int dropped;
         program_case();
         frame_start_time = longint'($time);
         start_frame(ready_after);
+        if (frame_flags & FL_TIMEOUT)
+            watch_detection();
         follow_frame();
         if (ready_after == 2) begin
             wait_cycle(payload_cycle + longint'(field(F_PAYLOAD_BITS)) * field(F_BIT_CYCLES) + field(F_TURNAROUND) + 64);
@@ -1160,13 +1250,13 @@ module rxbb_tb;
         end
         check_reports(accepted, dropped);
         if (!(frame_flags & FL_TIMEOUT)) begin
-            check_decisions();
-            check_phase();
+            check_decisions(field(F_PAYLOAD_BITS), 1'b1);
+            check_phase(field(F_ACQ_SYMBOLS));
         end
         wait_idle();
         check_status(dropped);
         check_result_registers(dropped);
-        if (frame_flags & FL_CHECK_RESULTS)
+        if (frame_flags & (FL_CHECK_RESULTS | FL_CHECK_DETECTION))
             check_results();
         if (frame_flags & FL_CHECK_PROFILE)
             check_profile(256, S_PROFILE + 1024 * frame_candidate);
@@ -1221,20 +1311,13 @@ module rxbb_tb;
         $display("FIGURE workload_end_ns %0d", frame_end_time);
     endtask
 
+    // The time-out frame follows the retry frame directly, so the lags that its
+    // detection searches skip still hold the retry frame's full search
     task automatic test_detect_offsets();
-        logic [31:0] marks [4];
         for (int offset = 0; offset < 4; offset++)
             run_case($sformatf("detect_offsets_%0d", offset));
         run_case("detect_retry");
-
-        // A detection search leaves the result memories alone
-        for (int index = 0; index < 4; index++) begin
-            marks[index] = keyed_hash(index, 32'h5EED);
-            reg_write(WINDOW_RESULTS + 16'(4 * (517 * index)), marks[index]);
-        end
         run_case("detect_timeout");
-        for (int index = 0; index < 4; index++)
-            expect_read(WINDOW_RESULTS + 16'(4 * (517 * index)), marks[index], "result word after a detection time-out");
     endtask
 
     task automatic test_clock_offset();
@@ -1311,7 +1394,7 @@ module rxbb_tb;
         start_frame(0);
         wait_reports(1, WORD_LIMIT);
         frame_detect_visible = reports[0].visible;
-        frame_acquire = 256 * ((frame_detect_visible - 1) / 256 + 1);
+        frame_acquire = 256 * ((frame_detect_visible - 2) / 256 + 1);
         symbols = field(F_ACQ_SYMBOLS);
         wait_cycle(frame_acquire + 256 * symbols + 400);
         reg_read(REG_STATUS, data);
@@ -1365,6 +1448,39 @@ module rxbb_tb;
             fail("write in the first cycle after a configuration reset");
         expect_read(REG_TURNAROUND, 32'd99, "TURNAROUND written after a configuration reset");
 
+        // Configuration reset at each point of a merged memory write: the access
+        // is abandoned without a response and the next accesses are served
+        for (int offset = 0; offset < 14; offset++) begin
+            logic [15:0] address;
+            logic [31:0] original;
+            logic [31:0] merged;
+            address = WINDOW_CODE + 16'(4 * (420 + offset));
+            original = keyed_hash(offset, 32'hCAFE);
+            merged = {original[31:16], 16'h5A5A};
+            reg_write(address, original);
+            fork
+                begin
+                    axi_write(address, 32'hA5A5_5A5A, 4'b0011, response, completed);
+                end
+                begin
+                    wait (axi_awvalid === 1'b1);
+                    repeat (offset)
+                        @(negedge clk_core);
+                    config_reset(4);
+                end
+            join
+            if (completed)
+                check_equal("merged write completed before a configuration reset", response, RESP_OKAY);
+            axi_read(address, data, response, completed);
+            if (!completed || response != RESP_OKAY)
+                fail("memory read after a configuration reset cut a merged write");
+            else if (data != original && data != merged)
+                fail($sformatf("word after a merged write cut by a configuration reset: 0x%08h, expected 0x%08h or 0x%08h",
+                               data, original, merged));
+            expect_read(WINDOW_CODE + 16'(4 * (400 + (offset & 7))), pattern[offset & 7],
+                        "memory read after a cut merged write");
+        end
+
         // Both resets, with a read held through the release
         fork
             begin
@@ -1399,7 +1515,7 @@ module rxbb_tb;
         start_frame(2);
         follow_frame();
         wait_cycle(payload_cycle + longint'(field(F_PAYLOAD_BITS)) * field(F_BIT_CYCLES) + field(F_TURNAROUND) + 64);
-        check_decisions();
+        check_decisions(field(F_PAYLOAD_BITS), 1'b1);
         expected_words(4 + 7, expected, dropped);
         check_equal("dropped words of frame A", dropped, 3);
         for (int index = 0; index < 4; index++)
@@ -1449,6 +1565,48 @@ module rxbb_tb;
         reg_write(REG_STATUS, 32'h3F);
         preamble_on = 1'b0;
         frame_tag = 3;
+
+        // Frame D fills the FIFO like frame A, and frame E finds it full, so its
+        // end word waits in the end state. Clearing rx_enable then adds no word.
+        load_case("report_backpressure_0");
+        program_case();
+        start_frame(2);
+        follow_frame();
+        wait_cycle(payload_cycle + longint'(field(F_PAYLOAD_BITS)) * field(F_BIT_CYCLES) + field(F_TURNAROUND) + 64);
+        expected_words(4 + 7, expected, dropped);
+        reg_write(REG_CTRL, 32'd0);
+        load_case("registers_0");
+        program_case();
+        frame_ready_initial = 2;
+        start_frame(2);
+        frame_ready_initial = 0;
+        waited = 0;
+        do begin
+            reg_read(REG_STATUS, data);
+            if (++waited > 4000)
+                fatal("frame E never reached the end state");
+        end while (data[11:9] != 3'd6);
+        reg_write(REG_CTRL, 32'd0);
+        core_cycles(100);
+        reg_read(REG_STATUS, data);
+        check_equal("busy while the end word of frame E waits", data[8], 1);
+        check_equal("words while rpt_ready is low", reports.size(), 0);
+        ready_mode = 0;
+        wait_reports(9, 2000);
+        core_cycles(100);
+        check_equal("words of frames D and E", reports.size(), 9);
+        for (int index = 0; index < 8 && index < reports.size(); index++)
+            check_equal($sformatf("frame D word %0d after the FIFO drained", index + 4), reports[index].data,
+                        expected[index + 4]);
+        if (reports.size() > 8)
+            check_equal("end word of frame E", reports[8].data, {4'hF, 1'b1, 1'b0, 1'b0, 41'd0, 16'd4});
+        wait_idle();
+        reg_read(REG_STATUS, data);
+        check_equal("STATUS after frames D and E", data[5:0], 6'b111101);
+        reg_write(REG_STATUS, 32'h3F);
+        expect_read(REG_DROPPED, 32'd4, "DROPPED of frame E");
+        preamble_on = 1'b0;
+        payload_on = 1'b0;
 
         // Core reset with payload words waiting in the FIFO
         load_case("report_backpressure_reset");
@@ -1503,6 +1661,10 @@ module rxbb_tb;
         logic [15:0] memories [4] = '{WINDOW_PROFILE + 16'h0404, WINDOW_CODE + 16'h0124, WINDOW_RESULTS + 16'h1008,
                                       WINDOW_LOG + 16'h0050};
         logic [31:0] kept [4];
+        logic [15:0] scan_words [8] = '{WINDOW_PROFILE + 16'h0014, WINDOW_PROFILE + 16'h0414, WINDOW_PROFILE + 16'h0814,
+                                        WINDOW_PROFILE + 16'h0C14, WINDOW_CODE + 16'h0024, WINDOW_RESULTS + 16'h000C,
+                                        WINDOW_RESULTS + 16'h100C, WINDOW_LOG + 16'h0008};
+        logic [31:0] scan_kept [8];
 
         // Reset values and identification
         expect_read(REG_ID, 32'h5258_4201, "ID");
@@ -1576,9 +1738,27 @@ module rxbb_tb;
         expect_read(WINDOW_LOG + 16'h0054, 32'h0000_FFFF, "log half 1");
         axi_write(WINDOW_LOG + 16'h0054, 32'h0000_1200, 4'b0010, response, completed);
         expect_read(WINDOW_LOG + 16'h0054, 32'h0000_12FF, "log half 1 after a strobed write");
+        axi_write(WINDOW_CODE + 16'h0124, 32'h1234_5678, 4'b0000, response, completed);
+        check_equal("memory write with strobe 0000", response, RESP_OKAY);
+        expect_read(WINDOW_CODE + 16'h0124, 32'hDEAD_BEEF, "code table after a write with strobe 0000");
         axi_ready_delay = 0;
         foreach (memories[index])
             reg_read(memories[index], kept[index]);
+
+        // With scan_mode high every memory is disabled, so window writes are lost
+        foreach (scan_words[index])
+            reg_read(scan_words[index], scan_kept[index]);
+        @(negedge clk_core);
+        scan_mode = 1'b1;
+        foreach (scan_words[index]) begin
+            axi_write(scan_words[index], ~scan_kept[index], 4'hF, response, completed);
+            if (!completed)
+                fail($sformatf("write 0x%04h with scan_mode high did not complete", scan_words[index]));
+        end
+        @(negedge clk_core);
+        scan_mode = 1'b0;
+        foreach (scan_words[index])
+            expect_read(scan_words[index], scan_kept[index], "memory after a write with scan_mode high");
 
         // Memory windows while busy, then an abort by clearing rx_enable
         load_case("registers_0");
@@ -1619,11 +1799,219 @@ module rxbb_tb;
         run_case("registers_0");
     endtask
 
+    // Clear rx_enable and give the first cycle U in which the sequencer sees it at 0
+    task automatic abort_frame(output longint abort_cycle);
+        reg_write(REG_CTRL, 32'd0);
+        abort_cycle = bvalid_rise;
+    endtask
+
+    // A frame aborted at U after its timestamp word: decisions up to U + 1 are
+    // packed and counted, the open payload word is flushed, no trigger follows
+    task automatic check_aborted_payload(input longint abort_cycle);
+        logic [63:0] expected [$];
+        logic [63:0] word;
+        logic [31:0] status;
+        int          dropped;
+        int          count;
+        int          flagged;
+        int          payload_words;
+        longint      next_due;
+        count = decisions.size();
+        flagged = 0;
+        for (int index = 0; index < count; index++) begin
+            if (decisions[index].at > abort_cycle + 1)
+                fail($sformatf("decision %0d at cycle %0d, after the abort at %0d", index, decisions[index].at,
+                               abort_cycle));
+            flagged += int'(case_mem[S_FLAGGED + index / 32][index % 32]);
+        end
+        next_due = payload_cycle + longint'(count + 1) * field(F_BIT_CYCLES) + 3;
+        if (count < field(F_PAYLOAD_BITS) && next_due <= abort_cycle + 1)
+            fail($sformatf("decision %0d due at cycle %0d missing before the abort at %0d", count, next_due,
+                           abort_cycle));
+        check_decisions(count, 1'b0);
+
+        expected_words(-1, expected, dropped);
+        payload_words = (count + 55) / 56;
+        check_equal("words of a frame aborted in its payload", reports.size(), 4 + payload_words + 1);
+        for (int index = 0; index < reports.size() && index < 4 + payload_words; index++) begin
+            word = expected[index];
+            if (index == 1)
+                word = reports[1].data;
+            if (index == 3 + payload_words && count % 56 != 0)
+                word[55:0] = word[55:0] & ((56'd1 << (count % 56)) - 56'd1);
+            check_equal($sformatf("word %0d of the aborted frame", index), reports[index].data, word);
+        end
+        if (reports.size() > 0)
+            check_equal("end-of-frame word of the aborted frame", reports[reports.size() - 1].data,
+                        {4'hF, 1'b0, 1'b1, 1'b0, 9'd0, 12'(flagged), 12'(count), 24'd0});
+        wait_idle();
+        reg_read(REG_STATUS, status);
+        check_equal("STATUS after an abort in the payload", status[5:0], 6'b011101);
+        reg_write(REG_STATUS, 32'h3F);
+        expect_read(REG_FRAME, {12'(flagged), 12'(count), 8'(frame_tag)}, "FRAME after an abort");
+        $display("frame %s aborted at cycle %0d: %0d decisions, %0d flagged, %0d words", case_name, abort_cycle,
+                 count, flagged, reports.size());
+    endtask
+
+    // Abort in acquisition at cycle A + 256k + at, with k the first upward phase
+    // wrap when symbol is negative. At 251 the update of loop window k is still
+    // in the loop and must not reach adc_phase. At 253 the update and its slip
+    // come out at U + 1, and the slip must not outlive the frame.
+    task automatic abort_in_acquisition(input int symbol, input int at);
+        logic [63:0] expected [$];
+        logic [31:0] status;
+        longint      target;
+        longint      abort_cycle;
+        int          dropped;
+        start_frame(0);
+        follow_detection();
+        if (symbol < 0)
+            symbol = upward_wrap(frame_candidate);
+        if (symbol < 0)
+            fatal("no upward phase wrap in the modelled acquisition");
+        target = frame_acquire + 256 * symbol + at;
+        if (((target - bvalid_rise) & 1) != 0)
+            fatal($sformatf("acquisition cycle %0d is not a clk_cfg edge", at));
+        write_at(REG_CTRL, 32'd0, target);
+        abort_cycle = bvalid_rise;
+        wait_end_of_frame(2000);
+        core_cycles(TRIGGER_WINDOW);
+        check_phase(at >= 253 ? symbol + 2 : symbol + 1);
+        expected_words(-1, expected, dropped);
+        check_equal("words of a frame aborted in acquisition", reports.size(), 2);
+        check_equal("detection word of a frame aborted in acquisition", reports[0].data, expected[0]);
+        check_equal("end-of-frame word of a frame aborted in acquisition", reports[reports.size() - 1].data,
+                    {4'hF, 1'b0, 1'b1, 1'b0, 57'd0});
+        wait_idle();
+        reg_read(REG_STATUS, status);
+        check_equal("STATUS after an abort in acquisition", status[5:0], 6'b010001);
+        reg_write(REG_STATUS, 32'h3F);
+        $display("frame %s aborted at cycle %0d, acquisition symbol %0d cycle %0d", case_name, abort_cycle, symbol,
+                 abort_cycle - frame_acquire - 256 * symbol);
+        preamble_on = 1'b0;
+    endtask
+
+    // First loop update of the candidate that wraps the phase upwards
+    function automatic int upward_wrap(input int candidate);
+        logic [4:0] phase_before;
+        logic [4:0] phase_after;
+        for (int update = 0; update + 1 < 64; update++) begin
+            phase_before = 5'(case_mem[S_PHASES + 64 * candidate + update]);
+            phase_after = 5'(case_mem[S_PHASES + 64 * candidate + update + 1]);
+            if (phase_after < phase_before && phase_before - phase_after > 5'd16)
+                return update;
+        end
+        return -1;
+    endfunction
+
+    // Enable cycle at least 300 cycles ahead at this position in its symbol,
+    // or one later to fall on a clk_cfg edge
+    function automatic longint enable_cycle(input int position);
+        longint target;
+        target = cycle + 300;
+        target = target + ((longint'(position) - target) % 256 + 256) % 256;
+        if (((target - bvalid_rise) & 1) != 0)
+            target++;
+        return target;
+    endfunction
+
+    // Aborts in acquisition, detection, mid-payload and just before the trigger,
+    // then a full frame
+    task automatic test_abort();
+        longint      abort_cycle;
+        logic [31:0] status;
+        longint      last_decision;
+        longint      delay [2];
+        longint      target;
+        int          turnaround;
+
+        load_case("clock_offset_plus");
+        program_case();
+        abort_in_acquisition(2, 251);
+        abort_in_acquisition(-1, 253);
+
+        // The enable write keeps the first detection cycle, which still takes the
+        // old adc_phase, away from the pulse
+        load_case("abort_payload");
+        program_case();
+        frame_enable_target = enable_cycle(99);
+        start_frame(0);
+        frame_enable_target = 0;
+        follow_frame();
+        delay[0] = frame_detect_visible - frame_enable_cycle;
+        wait_cycle(payload_cycle + 70 * field(F_BIT_CYCLES) + 1);
+        abort_frame(abort_cycle);
+        wait_end_of_frame(2000);
+        core_cycles(TRIGGER_WINDOW);
+        check_aborted_payload(abort_cycle);
+        payload_on = 1'b0;
+
+        start_frame(0);
+        core_cycles(300);
+        abort_frame(abort_cycle);
+        wait_end_of_frame(2000);
+        core_cycles(TRIGGER_WINDOW);
+        check_equal("words of a frame aborted in detection", reports.size(), 1);
+        check_equal("end-of-frame word of a frame aborted in detection", reports[0].data,
+                    {4'hF, 1'b0, 1'b1, 1'b0, 57'd0});
+        wait_idle();
+        reg_read(REG_STATUS, status);
+        check_equal("STATUS after an abort in detection", status[5:0], 6'b010000);
+        reg_write(REG_STATUS, 32'h3F);
+        expect_read(REG_FRAME, {24'd0, 8'(frame_tag)}, "FRAME after an abort in detection");
+
+        // Aborts three and two cycles before the trigger is due, which cancel it.
+        // The turnaround is lengthened by one for the second, to meet the clk_cfg edges.
+        for (int extra = 0; extra < 2; extra++) begin
+            turnaround = field(F_TURNAROUND) + extra;
+            reg_write(REG_TURNAROUND, turnaround);
+            start_frame(0);
+            follow_frame();
+            delay[1] = frame_detect_visible - frame_enable_cycle;
+            check_equal("cycles from the enable write to the detection word", delay[1], delay[0]);
+            last_decision = payload_cycle + longint'(field(F_PAYLOAD_BITS)) * field(F_BIT_CYCLES) + 3;
+            target = last_decision + turnaround - 3;
+            if (((target - bvalid_rise) & 1) != 0)
+                target++;
+            write_at(REG_CTRL, 32'd0, target);
+            abort_cycle = bvalid_rise;
+            wait_end_of_frame(2000);
+            wait_cycle(last_decision + turnaround + TRIGGER_WINDOW);
+            check_aborted_payload(abort_cycle);
+            $display("abort %0d cycles before the trigger", last_decision + turnaround - abort_cycle);
+            preamble_on = 1'b0;
+            payload_on = 1'b0;
+        end
+        reg_write(REG_TURNAROUND, field(F_TURNAROUND));
+
+        run_case("abort_payload");
+    endtask
+
+    // Repeat the last case with its enable write placed so that the detection
+    // decision at R + 3 falls on the last cycle of a symbol, and acquisition
+    // starts in the next cycle. The frame timing is fixed from the enable write.
+    task automatic run_case_at_symbol_end(input string name);
+        longint delay;
+        longint target;
+        delay = frame_detect_visible - frame_enable_cycle;
+        target = cycle + 300;
+        target = target + ((257 - delay - target) % 256 + 256) % 256;
+        if (((target - bvalid_rise) & 1) != 0)
+            fatal($sformatf("a decision at the end of a symbol needs the other clk_cfg parity (%0d cycles to the detection word)",
+                            delay));
+        frame_enable_target = target;
+        run_case(name);
+        frame_enable_target = 0;
+        check_equal("cycles from the enable write to the detection word", frame_detect_visible - frame_enable_cycle, delay);
+        check_equal("acquisition start after a decision at the end of a symbol", frame_acquire, frame_detect_visible - 1);
+    endtask
+
     task automatic test_payload();
         run_case("payload_ook");
         axi_ready_delay = 2;
         run_case("payload_ppm");
         axi_ready_delay = 0;
+        run_case_at_symbol_end("payload_ppm");
     endtask
 
     // ------------------------------------------------------------------------
@@ -1672,6 +2060,8 @@ module rxbb_tb;
             "report_backpressure": begin cycle_limit = 200000; test_report_backpressure(); end
             "registers":           begin cycle_limit = 100000; test_registers(); end
             "payload":             begin cycle_limit = 100000; test_payload(); end
+            "abort":               begin cycle_limit = 200000; test_abort(); end
+            "profile_range":       begin cycle_limit = 500000; run_case("profile_range_0"); end
             default:               fatal($sformatf("unknown test %s", test_name));
         endcase
         finish_bench();

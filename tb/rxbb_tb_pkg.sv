@@ -56,6 +56,8 @@ package rxbb_tb_pkg;
     localparam int F_PAYLOAD_WORDS    = 75;
     localparam int F_END_LO           = 76;
     localparam int F_END_HI           = 77;
+    localparam int F_FIRST_LAG        = 78;
+    localparam int F_FIRST_VALUE      = 79;
 
     localparam int C_BASE             = 'h200;
     localparam int C_STRIDE           = 32;
@@ -72,6 +74,7 @@ package rxbb_tb_pkg;
     localparam int C_PEAK_BIN         = 10;
 
     localparam int S_DECISIONS        = 'h400;
+    localparam int S_FLAGGED          = 'h600;
     localparam int S_RESULTS          = 'h800;
     localparam int S_PROFILE          = 'h1000;
     localparam int S_PHASES           = 'h4800;
@@ -90,6 +93,7 @@ package rxbb_tb_pkg;
     localparam int FL_TIMEOUT         = 1 << 9;
     localparam int FL_PROPERTY        = 1 << 10;
     localparam int FL_COARSE          = 1 << 11;
+    localparam int FL_CHECK_DETECTION = 1 << 12;
 
     localparam int unsigned CASE_MAGIC = 32'h52584243;
 
