@@ -251,8 +251,8 @@ class Settings:
         self.code_index = 0
         self.fraction = 26
         self.window = 29
-        self.kp = 2
-        self.ki = 6
+        self.kp = 3
+        self.ki = 11
         self.bit_cycles = 32
         self.payload_bits = 0
         self.start_symbols = 1
