@@ -1,0 +1,23 @@
+==========
+Run table
+==========
+
+Every run that decided something is listed below with the stage it reached.
+Records of each group of runs are kept beside this table.
+
+=========  ===========  =======  ========  ========  ========  ========  =====  ==================
+Run        Stage        Commit   WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Cell area (um2)
+=========  ===========  =======  ========  ========  ========  ========  =====  ==================
+synth-l32  synthesis    fd9eb3d  n/a       n/a       n/a       n/a       n/a    624,734
+synth-l64  synthesis    fd9eb3d  n/a       n/a       n/a       n/a       n/a    780,645
+synth-l96  synthesis    fd9eb3d  n/a       n/a       n/a       n/a       n/a    1,108,935
+place-1    placement    tree     -4.016    -268.779  not run   not run   n/a    1,018,537
+place-2    placement    fd9eb3d  -4.112    -175.747  not run   not run   n/a    819,176
+place-3    placement    fda8c34  -2.45     -44.65    not run   not run   n/a    819,176
+place-4    placement    97555c8  -0.020    -0.035    not run   not run   n/a    835,684
+place-5    placement    b5dfb4b  -0.059    -0.168    not run   not run   n/a    850,640
+=========  ===========  =======  ========  ========  ========  ========  =====  ==================
+
+Timing is setup at the slow corner in func mode. The synthesis runs are
+recorded in "Run record: lane count from first synthesis" and the placement
+runs in "Run record: trial placement".
