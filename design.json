@@ -70,7 +70,9 @@
       "+test=reset_isolation",
       "+test=report_backpressure",
       "+test=registers",
-      "+test=payload"
+      "+test=payload",
+      "+test=abort",
+      "+test=profile_range"
     ]
   },
   "spec": "doc/specification.rst",

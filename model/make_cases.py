@@ -128,6 +128,16 @@ def frames():
             flags=fl["FL_PERIODIC"] | fl["FL_DRIFT"] | fl["FL_LOOP"] | fl["FL_CHECK_PROFILE"]
             | fl["FL_PROPERTY"],
             candidates=range(12, 12 + MAX_CANDIDATES), detect_starts=tuple(range(0, 1025, 128))))
+
+    # The earlier loop gains drive the move to its limit of four codes both ways
+    for index, ppm in enumerate((40, -40)):
+        offset_frames.append(Frame(
+            "clock_offset_gain_%s" % ("plus" if ppm > 0 else "minus"),
+            model.Settings(loop_enable=1, acq_symbols=64, code_index=32 + index, kp=2, ki=6),
+            model.Stimulus(seed=302 + index, noise_mask=3, position=32 * (1200 + 300 * index) + 12,
+                           paths=((0, 20),), chips=chips, ppm=ppm),
+            flags=fl["FL_PERIODIC"] | fl["FL_DRIFT"] | fl["FL_LOOP"] | fl["FL_CHECK_PROFILE"],
+            candidates=range(12, 12 + MAX_CANDIDATES), detect_starts=tuple(range(0, 1025, 128))))
     runs["clock_offset"] = offset_frames
 
     # first path: zero-sum code with noise, and a leading edge across lag 0

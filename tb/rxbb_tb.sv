@@ -189,7 +189,8 @@ module rxbb_tb;
     int          frame_candidate = 0;
     longint      frame_detect_visible = 0;
     longint      frame_enable_cycle = 0;
-    longint      frame_enable_target = 0;
+    int          frame_enable_position = -1;
+    bit          frame_enable_exact = 1'b0;
     longint      frame_timestamp_visible = 0;
     int          frame_ready_after = 0;
     int          frame_ready_initial = 0;
@@ -776,8 +777,8 @@ module rxbb_tb;
         preamble_on = 1'b1;
         payload_on = 1'b0;
         frame_tag = (frame_tag + 1) & 255;
-        if (frame_enable_target > 0) begin
-            write_at(REG_CTRL, case_mem[F_REGISTERS], frame_enable_target);
+        if (frame_enable_position >= 0) begin
+            write_at(REG_CTRL, case_mem[F_REGISTERS], enable_cycle(frame_enable_position, frame_enable_exact));
         end else begin
             issued = cycle;
             reg_write(REG_CTRL, case_mem[F_REGISTERS]);
@@ -1320,9 +1321,15 @@ module rxbb_tb;
         run_case("detect_timeout");
     endtask
 
+    // The frames at the earlier loop gains start so that the first detection
+    // cycle, which still takes the old adc_phase, misses the pulse
     task automatic test_clock_offset();
         run_case("clock_offset_plus");
         run_case("clock_offset_minus");
+        frame_enable_position = 58;
+        run_case("clock_offset_gain_plus");
+        run_case("clock_offset_gain_minus");
+        frame_enable_position = -1;
     endtask
 
     // Configuration reset during a search and a core reset during memory reads,
@@ -1904,14 +1911,18 @@ module rxbb_tb;
         return -1;
     endfunction
 
-    // Enable cycle at least 300 cycles ahead at this position in its symbol,
-    // or one later to fall on a clk_cfg edge
-    function automatic longint enable_cycle(input int position);
+    // Enable cycle a little ahead at this position in its symbol. Unless the
+    // position is exact, one cycle later is taken to fall on a clk_cfg edge.
+    function automatic longint enable_cycle(input int position, input bit exact);
         longint target;
-        target = cycle + 300;
+        target = cycle + 32;
         target = target + ((longint'(position) - target) % 256 + 256) % 256;
-        if (((target - bvalid_rise) & 1) != 0)
-            target++;
+        if (((target - bvalid_rise) & 1) != 0) begin
+            if (exact)
+                fail($sformatf("symbol position %0d needs the other clk_cfg parity", position));
+            else
+                target++;
+        end
         return target;
     endfunction
 
@@ -1934,9 +1945,9 @@ module rxbb_tb;
         // old adc_phase, away from the pulse
         load_case("abort_payload");
         program_case();
-        frame_enable_target = enable_cycle(99);
+        frame_enable_position = 99;
         start_frame(0);
-        frame_enable_target = 0;
+        frame_enable_position = -1;
         follow_frame();
         delay[0] = frame_detect_visible - frame_enable_cycle;
         wait_cycle(payload_cycle + 70 * field(F_BIT_CYCLES) + 1);
@@ -1992,16 +2003,12 @@ module rxbb_tb;
     // starts in the next cycle. The frame timing is fixed from the enable write.
     task automatic run_case_at_symbol_end(input string name);
         longint delay;
-        longint target;
         delay = frame_detect_visible - frame_enable_cycle;
-        target = cycle + 300;
-        target = target + ((257 - delay - target) % 256 + 256) % 256;
-        if (((target - bvalid_rise) & 1) != 0)
-            fatal($sformatf("a decision at the end of a symbol needs the other clk_cfg parity (%0d cycles to the detection word)",
-                            delay));
-        frame_enable_target = target;
+        frame_enable_position = int'(((257 - delay) % 256 + 256) % 256);
+        frame_enable_exact = 1'b1;
         run_case(name);
-        frame_enable_target = 0;
+        frame_enable_position = -1;
+        frame_enable_exact = 1'b0;
         check_equal("cycles from the enable write to the detection word", frame_detect_visible - frame_enable_cycle, delay);
         check_equal("acquisition start after a decision at the end of a symbol", frame_acquire, frame_detect_visible - 1);
     endtask
@@ -2053,7 +2060,7 @@ module rxbb_tb;
         case (test_name)
             "workload":            begin cycle_limit = 200000; test_workload(); end
             "detect_offsets":      begin cycle_limit = 200000; test_detect_offsets(); end
-            "clock_offset":        begin cycle_limit = 200000; test_clock_offset(); end
+            "clock_offset":        begin cycle_limit = 300000; test_clock_offset(); end
             "zero_sum_code":       begin cycle_limit = 100000; frame_ready_initial = 1; run_case("zero_sum_code_0"); end
             "first_path_wrap":     begin cycle_limit = 100000; frame_ready_initial = 1; run_case("first_path_wrap_0"); end
             "reset_isolation":     begin cycle_limit = 200000; test_reset_isolation(); end
