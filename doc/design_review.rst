@@ -97,8 +97,9 @@ DR-12  With the slip sign of the first           serious    An upward wrap is a 
        and the profile smeared at +40 ppm in
        the clock_offset run.
 DR-13  At 32 lanes the detection search takes    serious    Early and late gates three bins wide on   Bench run clock_offset at -40 ppm.
-       4,096 cycles, 16 symbols, in which a 40              each side, and a move limit of four
-       ppm offset moves the pulse by about 1.3              codes an update (section 2.4).
+       4,096 cycles, 16 symbols, in which a 40              each side, a move limit of four codes     The model still misses at 1 of 14
+       ppm offset moves the pulse by about 1.3              an update and gains kp 3, ki 11 by        acquisition starts (the latest), so
+                                                            default (section 2.4).                    this row stays open.
        windows. Early and late gates one bin
        wide then miss the pulse at the start of
        acquisition, and the loop cannot capture
