@@ -16,8 +16,13 @@ place-2    placement    fd9eb3d  -4.112    -175.747  not run   not run   n/a    
 place-3    placement    fda8c34  -2.45     -44.65    not run   not run   n/a    819,176
 place-4    placement    97555c8  -0.020    -0.035    not run   not run   n/a    835,684
 place-5    placement    b5dfb4b  -0.059    -0.168    not run   not run   n/a    850,640
+ci-1       placement    dbb96b3  -0.059    -0.168    not run   not run   n/a    850,640
 =========  ===========  =======  ========  ========  ========  ========  =====  ==================
 
-Timing is setup at the slow corner in func mode. The synthesis runs are
+Timing is setup at the slow corner in func mode. ci-1 is .ci/run on a clean
+clone with an empty HOME, which passed in 926 s: the bench (11 runs) and
+mutants (27 of 30, 16 of 20), the flow through placement with its checks,
+the early sign-off run (sdc, constrained and exceptions) and the floorplan
+check with its self-test. Its placement repeated place-5 exactly. The synthesis runs are
 recorded in "Run record: lane count from first synthesis" and the placement
 runs in "Run record: trial placement".

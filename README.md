@@ -32,9 +32,9 @@ clocks and placement parasitics, so they are not sign-off figures.
 | Utilization | 52% at the final database | 50.39% placed, before the clock tree | place-5, b5dfb4b |
 | Outline | 2:1 rectangle | 2,630 x 1,315 um die (first floorplan, not yet re-derived) | place-5, b5dfb4b |
 | Unlisted masters | 0 in every netlist, database and GDS | 0 in the netlist and every database up to placement | place-5, b5dfb4b |
-| Bench on the RTL | every run passes | 9 of 9 runs pass | signoff --only bench, b5dfb4b |
-| Coverage (lines, branches) | at least 90% | 98.6%, 97.7% | signoff --only coverage, b5dfb4b |
-| Mutants (all, control) | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | signoff --only mutants, b5dfb4b |
+| Bench on the RTL | every run passes | 11 of 11 runs pass | ci-1, dbb96b3 |
+| Coverage (lines, branches) | at least 90% | 99.0%, 98.3% | signoff --only coverage, dbb96b3 |
+| Mutants (all, control) | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | ci-1, dbb96b3 |
 | Hold at fast, routed timing, IR drop, DRC, LVS | see the specification | not yet run | |
 
 ## Status
@@ -76,7 +76,8 @@ make ci
 It runs `signoff run signoff/rxbb.toml --only lock,design,bench,mutants`, the
 flow through placement with its checks and the cell-list audit,
 `signoff run --early` on the placed database, and the floorplan check with its
-deliberately broken input. `.ci/run` installs what it needs and calls it.
+deliberately broken input. `.ci/run` installs what it needs and calls it. On
+a clean clone with an empty HOME it passed in 15.4 minutes (run ci-1).
 
 ## Layout of the repository
 
