@@ -12,7 +12,7 @@ reports leave on a 64-bit valid/ready stream.
 
 ![Placed layout](runs/place.png)
 
-The placed layout above comes from run place-5 (runs/placement.rst), commit
+The placed layout above comes from run place-5 ("Run record: trial placement"), commit
 b5dfb4b. SRAMs are grey, standard cells blue.
 
 ## Targets and results
