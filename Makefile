@@ -21,7 +21,7 @@ YOSYS     := yosys -q -l
 AUDIT     := $(PYTHON) scripts/audit_cells.py --approved $(APPROVED)/approved.txt --macro 'RM_IHPSG13_*'
 
 .DELETE_ON_ERROR:
-.PHONY: all approved synth floorplan scan pdn place audit audit-selftest check ci-flow check-floorplan \
+.PHONY: all approved synth floorplan scan pdn place stitch cts route fill gds audit audit-selftest check ci-flow check-floorplan \
 	check-floorplan-selftest signoff-function signoff-early ci clean FORCE
 
 all: place
@@ -162,12 +162,81 @@ $(BUILD)/5_place.odb: $(BUILD)/5_place.stamp
 	    { tail $(BUILD)/logs/5_place_image.log; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Scan stitching, clock tree, routing, fill and GDS
+# ----------------------------------------------------------------------------
+
+stitch: $(BUILD)/6_stitch.odb
+
+$(BUILD)/6_stitch.stamp: flow/scripts/stitch.tcl $(FLOW_LIB) $(SDC_FUNC) $(BUILD)/5_place.odb FORCE
+	$(call stamp,$(OPENROAD_VERSION))
+
+$(BUILD)/6_stitch.odb: $(BUILD)/6_stitch.stamp
+	$(call openroad_stage,stitch)
+	@cat $(BUILD)/reports/stitch_summary.txt
+
+cts:   $(BUILD)/7_cts.odb
+route: $(BUILD)/8_route.odb
+fill:  $(BUILD)/final.odb
+gds:   $(BUILD)/final.gds
+
+$(BUILD)/7_cts.stamp: flow/scripts/cts.tcl flow/$(DESIGN)/clock.tcl $(FLOW_LIB) $(SDC_FUNC) \
+		$(BUILD)/6_stitch.odb FORCE
+	$(call stamp,$(OPENROAD_VERSION))
+
+$(BUILD)/7_cts.odb: $(BUILD)/7_cts.stamp
+	$(call openroad_stage,cts)
+	@cat $(BUILD)/reports/cts_summary.txt
+
+$(BUILD)/8_route.stamp: flow/scripts/route.tcl flow/scripts/layout_image.py $(FLOW_LIB) $(SDC_FUNC) \
+		$(BUILD)/7_cts.odb FORCE
+	$(call stamp,$(OPENROAD_VERSION))
+
+$(BUILD)/8_route.odb: $(BUILD)/8_route.stamp
+	$(call openroad_stage,route)
+	@cat $(BUILD)/reports/route_summary.txt
+	@klayout -zz -r flow/scripts/layout_image.py -rd def_file=$(BUILD)/8_route.def \
+	    -rd png_file=$(BUILD)/reports/8_route.png > $(BUILD)/logs/8_route_image.log 2>&1 || \
+	    { tail $(BUILD)/logs/8_route_image.log; exit 1; }
+
+$(BUILD)/9_fill.stamp: flow/scripts/fill.tcl $(FLOW_LIB) $(BUILD)/8_route.odb FORCE
+	$(call stamp,$(OPENROAD_VERSION))
+
+$(BUILD)/9_fill.odb: $(BUILD)/9_fill.stamp
+	$(call openroad_stage,fill)
+	@cat $(BUILD)/reports/fill_summary.txt
+
+$(BUILD)/final.odb: $(BUILD)/9_fill.odb
+	cp $< $@
+
+$(BUILD)/final.def: $(BUILD)/9_fill.odb ;
+
+# The kit's cell layouts replace the LEF abstracts in the stream
+KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_*_c2_bm_bist.gds)
+
+$(BUILD)/final.gds.stamp: flow/scripts/stream.py $(BUILD)/final.def $(KIT_GDS) FORCE
+	$(call stamp,$(shell klayout -v))
+
+$(BUILD)/final.gds: $(BUILD)/final.gds.stamp
+	@echo "[$(DESIGN)] final.gds"
+	@klayout -zz -r flow/scripts/stream.py -rd def_file=$(BUILD)/final.def -rd gds_file=$@.tmp \
+	    -rd top=$(DESIGN) > $(BUILD)/logs/final_gds.log 2>&1 || { tail $(BUILD)/logs/final_gds.log; exit 1; }
+	@mv $@.tmp $@
+	@grep '^stream' $(BUILD)/logs/final_gds.log
+	@klayout -zz -r flow/scripts/layout_image.py -rd def_file=$(BUILD)/final.def \
+	    -rd png_file=$(BUILD)/reports/final.png > $(BUILD)/logs/final_image.log 2>&1 || \
+	    { tail $(BUILD)/logs/final_image.log; exit 1; }
+	@$(AUDIT) --top $(DESIGN) $@ > $(BUILD)/reports/audit_final_gds.txt || \
+	    { cat $(BUILD)/reports/audit_final_gds.txt; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Cell-list audit
 # ----------------------------------------------------------------------------
 
 audit: $(APPROVED)/approved.txt
 	@found=0; status=0; for file in $(BUILD)/1_synth.v $(BUILD)/2_floorplan.odb $(BUILD)/3_scan.odb \
-	        $(BUILD)/4_pdn.odb $(BUILD)/5_place.odb; do \
+	        $(BUILD)/4_pdn.odb $(BUILD)/5_place.odb $(BUILD)/6_stitch.odb $(BUILD)/7_cts.odb \
+	        $(BUILD)/8_route.odb $(BUILD)/9_fill.odb $(BUILD)/final.gds; do \
 	    [ -f $$file ] || continue; found=1; \
 	    $(AUDIT) $$file > $(BUILD)/reports/audit.txt 2>&1 || status=1; \
 	    grep -E '^audit |UNLISTED' $(BUILD)/reports/audit.txt; \

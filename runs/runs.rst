@@ -17,9 +17,14 @@ place-3    placement    fda8c34  -2.45     -44.65    not run   not run   n/a    
 place-4    placement    97555c8  -0.020    -0.035    not run   not run   n/a    835,684
 place-5    placement    b5dfb4b  -0.059    -0.168    not run   not run   n/a    850,640
 ci-1       placement    dbb96b3  -0.059    -0.168    not run   not run   n/a    850,640
+cts-1      clock tree   tree     -0.303    -0.303    0.000     not run   n/a    852,645
+route-1    global rt.   tree     -4.429    -134.157  -0.279    0         n/a    not recorded
+route-2    global rt.   tree     -0.10     -0.35     -0.033    0         n/a    not recorded
 =========  ===========  =======  ========  ========  ========  ========  =====  ==================
 
-Timing is setup at the slow corner in func mode. ci-1 is .ci/run on a clean
+Timing is setup at the slow corner in func mode, and hold is the worse of
+the slow and fast corners. The runs marked "tree" ran on a working tree, as
+their record says ("Run record: first pass of scan, clock tree and route"). ci-1 is .ci/run on a clean
 clone with an empty HOME, which passed in 926 s: the bench (11 runs) and
 mutants (27 of 30, 16 of 20), the flow through placement with its checks,
 the early sign-off run (sdc, constrained and exceptions) and the floorplan

@@ -96,3 +96,67 @@ set test_ports          {scan_en scan_mode}
 set scan_chains         {clk_core 8 clk_cfg 1}
 set repair_slew_margin  20
 set repair_cap_margin   20
+
+# ----------------------------------------------------------------------------
+# Scan stitching
+# ----------------------------------------------------------------------------
+
+set scan_port_buffer    sg13g2_buf_2
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 holds on the tree too, so clusters are eight
+# sinks at most. Clock wires are estimated on Metal4, where they are routed.
+set cts_root_buffer         sg13g2_buf_8
+set cts_buffers             sg13g2_buf_8
+set cts_cluster_size        8
+set cts_cluster_diameter    60
+set cts_buffer_distance     200
+set clock_wire_layer        Metal4
+set clock_layers            {Metal4 Metal5}
+
+# SRAM clocks lead their registers (specification, section 4). The fast
+# corner binds: the slow lead follows at about twice the fast one.
+set sram_clock_buffer       sg13g2_buf_8
+set sram_repeater_distance  400
+set sram_lead_fast          0.45
+set sram_lead_spread        0.10
+set clock_delay_buffer      sg13g2_buf_4
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+set repair_corners          {slow fast}
+set setup_margin            0.05
+set hold_margin             0.05
+set hold_delay_cell         sg13g2_dlygate4sd1_1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Metal1 is kept light, as the cell list asks, and Metal2 and Metal3 keep
+# room for pin access, which shortens the detailed route.
+set route_adjustments {
+    Metal1  0.80
+    Metal2  0.65
+    Metal3  0.50
+    Metal4  0.15
+    Metal5  0.15
+}
+set route_iterations  100
+set route_repair_rounds 3
+set antenna_cell        sg13g2_antennanp
+set antenna_iterations  5
+set antenna_margin      20
+set antenna_rounds      2
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Plain fill only: decap cells break Metal1 spacing in this kit
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

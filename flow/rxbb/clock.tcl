@@ -1,0 +1,213 @@
+# ============================================================================
+# clock.tcl
+# Clock trees, early SRAM branch and clk_cfg matching
+# ============================================================================
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Register and clock gate trees
+# ----------------------------------------------------------------------------
+
+# The SRAM clock pins are held out of the tree and get their own branch
+# below, since the tree builder would balance them with the registers.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]]} {
+            lappend sram_clock_pins $iterm
+            $iterm disconnect
+        }
+    }
+}
+puts "clock  [llength $sram_clock_pins] SRAM clock pins held out of the tree"
+
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance \
+    -balance_levels -apply_ndr none -dont_use_dummy_load
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# SRAM clock branch
+# ----------------------------------------------------------------------------
+
+# One branch leaves the clk_core port ahead of the tree, with repeaters to
+# a buffer in each stack's channel, which drives the clock pins of both
+# SRAMs of the stack.
+proc port_center {name} {
+    set box [lindex [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBoxes] 0]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc inside_core {location} {
+    set core [[ord::get_db_block] getCoreArea]
+    set margin [ord::microns_to_dbu 5]
+    lassign $location x y
+    return [list [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}] \
+                 [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]]
+}
+
+proc add_clock_buffer {name master input_net location} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation {*}[inside_core $location]
+    $inst setPlacementStatus PLACED
+    $inst setSourceType TIMING
+    [$inst findITerm A] connect $input_net
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$inst findITerm X] connect $output
+    return $output
+}
+
+set core_port_net [[$block findBTerm clk_core] getNet]
+set core_port     [port_center clk_core]
+set sram_root_net [add_clock_buffer sram_clock_root $sram_clock_buffer $core_port_net $core_port]
+
+# Stacks by quarter of the core
+set core [$block getCoreArea]
+set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set stacks {}
+foreach iterm $sram_clock_pins {
+    lassign [$iterm getAvgXY] found x y
+    set stack [expr {$y > $middle_y ? "north" : "south"}]_[expr {$x > $middle_x ? "east" : "west"}]
+    dict lappend stacks $stack $iterm
+}
+
+dict for {stack pins} $stacks {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set target_x [expr {$sum_x / [llength $pins]}]
+    set target_y [expr {$sum_y / [llength $pins]}]
+
+    # Repeaters along an L from the port, across first, then up or down
+    lassign $core_port start_x start_y
+    set across [expr {abs($target_x - $start_x)}]
+    set length [expr {$across + abs($target_y - $start_y)}]
+    set count  [expr {int($length / [ord::microns_to_dbu $sram_repeater_distance])}]
+    set net $sram_root_net
+    for {set step 1} {$step <= $count} {incr step} {
+        set along [expr {$length * $step / ($count + 1)}]
+        if {$along <= $across} {
+            set x [expr {$start_x + ($target_x > $start_x ? $along : -$along)}]
+            set y $start_y
+        } else {
+            set x $target_x
+            set y [expr {$start_y + ($target_y > $start_y ? 1 : -1) * ($along - $across)}]
+        }
+        set net [add_clock_buffer sram_clock_${stack}_$step $sram_clock_buffer $net [list $x $y]]
+    }
+
+    set net [add_clock_buffer sram_clock_$stack $sram_clock_buffer $net [list $target_x $target_y]]
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+    puts "clock  $stack stack: [llength $pins] SRAM clock pins behind $count repeaters"
+}
+
+# ----------------------------------------------------------------------------
+# Delay buffers
+# ----------------------------------------------------------------------------
+
+# Buffers in series in front of the given clock pins
+proc add_delay {loads count name location} {
+    for {set index 0} {$index < $count} {incr index} {
+        set net [get_nets -of [lindex $loads 0]]
+        insert_buffer -net $net -load_pins $loads -buffer_cell $::clock_delay_buffer \
+            -location [lmap value [inside_core $location] {ord::dbu_to_microns $value}] \
+            -buffer_name ${name}_[incr ::delay_buffers]
+    }
+}
+set delay_buffers 0
+
+proc sta_loads {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return $pins
+}
+
+# Adds buffers until the measure reaches the target, from the step that the
+# first buffer gives. The measure rises with delay when the sign is 1, and
+# falls when it is -1.
+proc delay_to_target {measure sign target loads name location} {
+    set step 0.0
+    set count 0
+    set previous ""
+    while {1} {
+        estimate_parasitics -placement
+        set value [uplevel #0 $measure]
+        puts [format "clock  %s: %.3f ns against %.3f ns after %d delay buffers" $name $value $target $::delay_buffers]
+        if {$previous ne ""} {
+            set step [expr {abs($value - $previous) / $count}]
+        }
+        set missing [expr {$sign * ($target - $value)}]
+        if {$missing <= $step / 2} break
+        set count [expr {$step > 0 ? max(1, int(round($missing / $step))) : 1}]
+        set previous $value
+        add_delay $loads $count $name $location
+    }
+    return $value
+}
+
+# ----------------------------------------------------------------------------
+# Early SRAM clock
+# ----------------------------------------------------------------------------
+
+# Delay buffers go in at the root of the register tree until every SRAM
+# leads its own registers by the fast corner's margin. The delay is common
+# to every register path, so pessimism removal takes its derate out again.
+set sram_registers {}
+foreach iterm $sram_clock_pins {
+    set macro [get_cells [[$iterm getInst] getName]]
+    dict set sram_registers [get_full_name $macro] [macro_registers $macro]
+}
+
+set tree_roots [lmap pin [sta_loads $core_port_net] {
+    expr {[get_full_name $pin] eq "sram_clock_root/A" ? [continue] : $pin}
+}]
+delay_to_target {sram_lead $sram_registers fast} 1 $sram_lead_fast $tree_roots clock_delay $core_port
+
+# The stacks nearer the port lead by more. Delay ahead of their channel
+# buffers brings each within the spread of the margin.
+dict for {stack pins} $stacks {
+    set stack_registers {}
+    foreach iterm $pins {
+        set macro [[$iterm getInst] getName]
+        dict set stack_registers $macro [dict get $sram_registers $macro]
+    }
+    set stack_buffer [$block findInst sram_clock_$stack]
+    set stack_input [get_pins sram_clock_$stack/A]
+    delay_to_target [list sram_lead $stack_registers fast] -1 [expr {$sram_lead_fast + $sram_lead_spread}] \
+        $stack_input sram_clock_${stack}_delay [lrange [$stack_buffer getOrigin] 0 1]
+}
+
+# ----------------------------------------------------------------------------
+# clk_cfg matched to clk_core
+# ----------------------------------------------------------------------------
+
+# clk_cfg has a shallow tree of its own. Delay buffers at its root bring its
+# registers to the clk_core insertion delay of the registers that it
+# exchanges data with, at the slow corner.
+set cfg_registers [clock_registers clk_cfg]
+set crossing_registers [crossing_registers $cfg_registers clk_core]
+set cfg_port_net [[$block findBTerm clk_cfg] getNet]
+set cfg_port     [port_center clk_cfg]
+puts "clock  [llength $crossing_registers] clk_core registers exchange data with [llength $cfg_registers] clk_cfg registers"
+
+delay_to_target {dict get [arrival_spread $cfg_registers slow] mean} 1 \
+    [dict get [arrival_spread $crossing_registers slow] mean] [sta_loads $cfg_port_net] cfg_clock_delay $cfg_port
