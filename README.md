@@ -43,14 +43,16 @@ The design is not signed off. The RTL, the reference model, the testbench,
 the constraints for both modes and the flow through placement are in place.
 What is open is listed in signoff/pending and below.
 
-- The clock tree, routing, fill, GDS and the whole sign-off run have not
-  been run. Hold, IR drop, DRC, LVS, gate-level simulation and equivalence
-  are therefore open.
+- Scan stitching and the clock tree have run once ("Run record: first pass
+  of scan, clock tree and route"): nine chains, the SRAM clocks leading by
+  0.42 to 0.58 ns at the fast corner, hold met and setup -0.30 ns after the
+  tree. Routing stopped at global route, so there is no routed database, no
+  GDS and no whole sign-off run. Routed timing, IR drop, DRC, LVS, gate-level
+  simulation and equivalence are therefore open.
 - Placed setup misses by 59 ps on five slicer endpoints, which timing repair
   after the clock tree is expected to recover.
-- The scan chains are replaced but not yet stitched, so the scan shift
-  simulation and the four-state reset simulation of the project's own
-  scripts have not run.
+- The project's own scan shift simulation, four-state reset simulation and
+  skew and insertion-delay checks have not been written yet.
 - The correlator is placed as one mass, not as the U-shaped ring of the
   floorplan, and the outline is the first floorplan's, to be re-derived
   from the measured area at RTL freeze.
