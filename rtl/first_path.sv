@@ -144,6 +144,7 @@ module first_path #(
     logic [4:0]         phase_l;
     logic [24:0]        difference;
     logic [32:0]        product;
+    logic [7:0]         fraction_q;
     logic [2:0]         bit_index;
     logic [10:0]        peak_index;
     logic [11:0]        fp_index;
@@ -449,11 +450,14 @@ module first_path #(
         end
     end
 
-    // Fraction times (peak - noise), one bit a cycle from the top
+    // Fraction times (peak - noise), one bit a cycle from the top. The
+    // fraction is copied into this clock domain first, so that the adder
+    // is not on a path from the clk_cfg register.
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             difference <= '0;
             product    <= '0;
+            fraction_q <= '0;
             bit_index  <= '0;
             threshold  <= '0;
         end else begin
@@ -461,10 +465,11 @@ module first_path #(
                 DRAIN: begin
                     difference <= {peak_value[23], peak_value} - {1'b0, noise};
                     product    <= '0;
+                    fraction_q <= fraction;
                     bit_index  <= 3'd7;
                 end
                 MULTIPLY: begin
-                    product   <= {product[31:0], 1'b0} + (fraction[bit_index] ? {{8{difference[24]}}, difference} : 33'd0);
+                    product   <= {product[31:0], 1'b0} + (fraction_q[bit_index] ? {{8{difference[24]}}, difference} : 33'd0);
                     bit_index <= bit_index - 3'd1;
                 end
                 THRESHOLD: begin

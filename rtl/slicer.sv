@@ -75,6 +75,36 @@ module slicer (
     );
 
     // ========================================================================
+    // Payload settings
+    // ========================================================================
+
+    // The settings are copied from the clk_cfg registers while the slicer is
+    // idle and held while it runs, which keeps the slot counter and window
+    // logic off the paths from the other clock. They may change only while
+    // no frame runs, so the copy is current at every payload start.
+    logic [7:0]  period_ook_q;
+    logic [7:0]  period_ppm_q;
+    logic [11:0] last_bit_index_q;
+    logic [10:0] window_start_q;
+    logic [11:0] window_end_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            period_ook_q     <= '0;
+            period_ppm_q     <= '0;
+            last_bit_index_q <= '0;
+            window_start_q   <= '0;
+            window_end_q     <= '0;
+        end else if (!busy_q) begin
+            period_ook_q     <= bit_cycles - 8'd1;
+            period_ppm_q     <= {1'b0, bit_cycles[7:1]} - 8'd1;
+            last_bit_index_q <= payload_bits - 12'd1;
+            window_start_q   <= window_start;
+            window_end_q     <= {1'b0, window_start} + {1'b0, window_length};
+        end
+    end
+
+    // ========================================================================
     // Payload start
     // ========================================================================
 
@@ -120,14 +150,13 @@ module slicer (
     logic [7:0]  slot_cycle_d;
     logic        half_d;
     logic [11:0] bit_d;
-    logic [11:0] window_end;
     logic [7:0]  mask_d;
 
     // A PPM bit is two half slots of bit_cycles/2 cycles
-    assign period_last = (ook ? bit_cycles : {1'b0, bit_cycles[7:1]}) - 8'd1;
+    assign period_last = ook ? period_ook_q : period_ppm_q;
     assign slot_end    = slot_active_q & (slot_cycle_q == period_last);
     assign bit_end     = slot_end & (ook | half_q);
-    assign final_bit   = (bit_q == payload_bits - 12'd1);
+    assign final_bit   = (bit_q == last_bit_index_q);
 
     always_comb begin
         slot_active_d = slot_active_q;
@@ -154,14 +183,12 @@ module slicer (
     end
 
     // Sample s of slot cycle j sits at u = 8j + s from the slot start.
-    assign window_end = {1'b0, window_start} + {1'b0, window_length};
-
     always_comb begin
         for (int s = 0; s < 8; s++) begin
-            mask_d[s] = ((slot_cycle_d > window_start[10:3])
-                         | ((slot_cycle_d == window_start[10:3]) & (3'(s) >= window_start[2:0])))
-                      & (({1'b0, slot_cycle_d} < window_end[11:3])
-                         | (({1'b0, slot_cycle_d} == window_end[11:3]) & (3'(s) < window_end[2:0])));
+            mask_d[s] = ((slot_cycle_d > window_start_q[10:3])
+                         | ((slot_cycle_d == window_start_q[10:3]) & (3'(s) >= window_start_q[2:0])))
+                      & (({1'b0, slot_cycle_d} < window_end_q[11:3])
+                         | (({1'b0, slot_cycle_d} == window_end_q[11:3]) & (3'(s) < window_end_q[2:0])));
         end
     end
 
