@@ -120,7 +120,15 @@ module slicer (
     assign seeking      = (pay_go & ~no_payload) | seek_q;
     assign symbols_left = pay_go ? start_symbols : symbols_left_q;
     assign base_next    = ((cycle_q + 8'd1 + offset[10:3]) == fp_lag[10:3]);
-    assign start_next   = seeking & base_next & (symbols_left == 4'd0);
+
+    // Both outcomes are formed ahead of pay_go, which arrives late from the
+    // sequencer and only selects between them.
+    logic start_on_go;
+    logic start_seeking;
+
+    assign start_on_go   = (~no_payload | seek_q) & base_next & (start_symbols == 4'd0);
+    assign start_seeking = seek_q & base_next & (symbols_left_q == 4'd0);
+    assign start_next    = pay_go ? start_on_go : start_seeking;
 
     always_ff @(posedge slicer_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -182,15 +190,22 @@ module slicer (
         end
     end
 
-    // Sample s of slot cycle j sits at u = 8j + s from the slot start.
-    always_comb begin
+    // Sample s of slot cycle j sits at u = 8j + s from the slot start. The
+    // masks of the next count and of count 0 are formed apart, so that the
+    // payload start only selects between them.
+    function automatic logic [7:0] window_mask(input logic [7:0] slot_cycle);
         for (int s = 0; s < 8; s++) begin
-            mask_d[s] = ((slot_cycle_d > window_start_q[10:3])
-                         | ((slot_cycle_d == window_start_q[10:3]) & (3'(s) >= window_start_q[2:0])))
-                      & (({1'b0, slot_cycle_d} < window_end_q[11:3])
-                         | (({1'b0, slot_cycle_d} == window_end_q[11:3]) & (3'(s) < window_end_q[2:0])));
+            window_mask[s] = ((slot_cycle > window_start_q[10:3])
+                              | ((slot_cycle == window_start_q[10:3]) & (3'(s) >= window_start_q[2:0])))
+                           & (({1'b0, slot_cycle} < window_end_q[11:3])
+                              | (({1'b0, slot_cycle} == window_end_q[11:3]) & (3'(s) < window_end_q[2:0])));
         end
-    end
+    endfunction
+
+    logic slot_restart;
+
+    assign slot_restart = ~abort & (start_next | slot_end);
+    assign mask_d       = slot_restart ? window_mask(8'd0) : window_mask(slot_cycle_q + 8'd1);
 
     always_ff @(posedge slicer_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -212,6 +227,9 @@ module slicer (
     // Slot sum (E1)
     // ========================================================================
 
+    logic [5:0]  masked [8];
+    logic [6:0]  pair_sum [4];
+    logic [7:0]  quad_sum [2];
     logic [8:0]  cycle_sum;
     logic [16:0] slot_sum_d;
     logic [16:0] slot_sum_q;
@@ -219,11 +237,19 @@ module slicer (
     logic        decide_q;
     logic        decide_last_q;
 
+    // Cycle sum as a balanced tree. Written as a running sum, it was
+    // mapped as a chain of seven adders that missed the period.
     always_comb begin
-        cycle_sum = '0;
         for (int s = 0; s < 8; s++) begin
-            cycle_sum = cycle_sum + (mask_q[s] ? 9'(sample[6*s +: 6]) : 9'd0);
+            masked[s] = mask_q[s] ? sample[6*s +: 6] : 6'd0;
         end
+        for (int p = 0; p < 4; p++) begin
+            pair_sum[p] = {1'b0, masked[2*p]} + {1'b0, masked[2*p + 1]};
+        end
+        for (int q = 0; q < 2; q++) begin
+            quad_sum[q] = {1'b0, pair_sum[2*q]} + {1'b0, pair_sum[2*q + 1]};
+        end
+        cycle_sum = {1'b0, quad_sum[0]} + {1'b0, quad_sum[1]};
     end
 
     assign slot_sum_d = (slot_cycle_q == 8'd0) ? 17'(cycle_sum) : slot_sum_q + 17'(cycle_sum);
