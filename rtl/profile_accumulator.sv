@@ -59,7 +59,6 @@ module profile_accumulator (
     logic [9:0] last_symbol_q;
     logic       active_d1_q;
     logic       last_d1_q;
-    logic       read_q;
 
     logic       active;
     logic       coarse;
@@ -111,13 +110,11 @@ module profile_accumulator (
     // Read enable, done and busy
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_q      <= 1'b0;
             active_d1_q <= 1'b0;
             last_d1_q   <= 1'b0;
             acc_done    <= 1'b0;
             acc_busy    <= 1'b0;
         end else begin
-            read_q      <= read_ahead;
             active_d1_q <= active;
             last_d1_q   <= last_cycle & ~abort;
             acc_done    <= last_d1_q;
@@ -286,30 +283,6 @@ module profile_accumulator (
     );
 
     // ========================================================================
-    // Read-modify-write addresses
-    // ========================================================================
-
-    logic [7:0] read_addr_q [4];
-    logic [7:0] write_addr_q [4];
-    logic       write_q [4];
-
-    always_ff @(posedge adder_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int k = 0; k < 4; k++) begin
-                read_addr_q[k]  <= '0;
-                write_addr_q[k] <= '0;
-                write_q[k]      <= 1'b0;
-            end
-        end else begin
-            for (int k = 0; k < 4; k++) begin
-                read_addr_q[k]  <= read_addr_d[k];
-                write_addr_q[k] <= write_addr_d[k];
-                write_q[k]      <= write_d[k];
-            end
-        end
-    end
-
-    // ========================================================================
     // Column and memory window requests
     // ========================================================================
 
@@ -317,10 +290,7 @@ module profile_accumulator (
     logic [1:0]  read_bank_q;
     logic        mem_valid_q;
     logic        mem_read_q;
-    logic        mem_write_q;
     logic [1:0]  mem_bank_q;
-    logic [7:0]  mem_word_q;
-    logic [31:0] mem_wdata_q;
     logic        mem_valid_q2;
     logic [1:0]  mem_bank_q2;
     logic        mem_valid_q3;
@@ -336,16 +306,13 @@ module profile_accumulator (
         end
     end
 
-    // The window request is registered next to the banks, so the bank pins
-    // see flops only.
+    // Read data of a window request return through these registers. Each
+    // bank registers the request for its own pins.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             mem_valid_q  <= 1'b0;
             mem_read_q   <= 1'b0;
-            mem_write_q  <= 1'b0;
             mem_bank_q   <= '0;
-            mem_word_q   <= '0;
-            mem_wdata_q  <= '0;
             mem_valid_q2 <= 1'b0;
             mem_read_q2  <= 1'b0;
             mem_bank_q2  <= '0;
@@ -354,11 +321,8 @@ module profile_accumulator (
         end else begin
             mem_valid_q <= mem_req;
             mem_read_q  <= mem_req & ~mem_write;
-            mem_write_q <= mem_req & mem_write;
             if (mem_req) begin
                 mem_bank_q  <= mem_addr[9:8];
-                mem_word_q  <= mem_addr[7:0];
-                mem_wdata_q <= mem_wdata;
             end
             mem_valid_q2 <= mem_valid_q;
             mem_read_q2  <= mem_read_q;
@@ -369,7 +333,7 @@ module profile_accumulator (
     end
 
     // ========================================================================
-    // Bank ports
+    // Banks and their port logic
     // ========================================================================
 
     logic        a_read [4];
@@ -379,32 +343,6 @@ module profile_accumulator (
     logic [7:0]  b_addr [4];
     logic [31:0] b_wdata [4];
     logic [31:0] stored_data [4];
-    logic [31:0] sum_data [4];
-
-    // Port A serves the accumulator, the column port and the window reads.
-    // Port B serves the accumulator and the window writes.
-    always_comb begin
-        for (int k = 0; k < 4; k++) begin
-            a_read[k] = read_q
-                      | (col_req & (col_bank == 2'(k)))
-                      | (mem_read_q & (mem_bank_q == 2'(k)));
-            if (read_q) begin
-                a_addr[k] = read_addr_q[k];
-            end else if (col_req) begin
-                a_addr[k] = col_addr;
-            end else begin
-                a_addr[k] = mem_word_q;
-            end
-
-            b_write[k] = write_q[k] | (mem_write_q & (mem_bank_q == 2'(k)));
-            b_addr[k]  = mem_write_q ? mem_word_q : write_addr_q[k];
-            b_wdata[k] = mem_write_q ? mem_wdata_q : sum_data[k];
-        end
-    end
-
-    // ========================================================================
-    // Banks and their adders
-    // ========================================================================
 
     ram_2p_256x32 u_profile_bank0 (
         .clk       (clk),
@@ -420,15 +358,33 @@ module profile_accumulator (
         .b_wmask   (32'hFFFF_FFFF)
     );
 
-    profile_bank_adder u_bank_adder0 (
-        .clk         (adder_clk),
-        .rst_n       (rst_n),
-        .read_data   (a_rdata[0]),
-        .half0_in    (half0_in[0]),
-        .half1_in    (half1_in[0]),
-        .replace     (first_symbol),
-        .stored_data (stored_data[0]),
-        .write_data  (sum_data[0])
+    profile_bank_adder #(
+        .BANK (2'd0)
+    ) u_bank_adder0 (
+        .clk          (clk),
+        .adder_clk    (adder_clk),
+        .rst_n        (rst_n),
+        .read_ahead   (read_ahead),
+        .read_addr_d  (read_addr_d[0]),
+        .write_addr_d (write_addr_d[0]),
+        .write_d      (write_d[0]),
+        .col_req      (col_req),
+        .col_bank     (col_bank),
+        .col_addr     (col_addr),
+        .mem_req      (mem_req),
+        .mem_write    (mem_write),
+        .mem_addr     (mem_addr[9:0]),
+        .mem_wdata    (mem_wdata),
+        .read_data    (a_rdata[0]),
+        .half0_in     (half0_in[0]),
+        .half1_in     (half1_in[0]),
+        .replace      (first_symbol),
+        .a_read       (a_read[0]),
+        .a_addr       (a_addr[0]),
+        .b_write      (b_write[0]),
+        .b_addr       (b_addr[0]),
+        .b_wdata      (b_wdata[0]),
+        .stored_data  (stored_data[0])
     );
 
     ram_2p_256x32 u_profile_bank1 (
@@ -445,15 +401,33 @@ module profile_accumulator (
         .b_wmask   (32'hFFFF_FFFF)
     );
 
-    profile_bank_adder u_bank_adder1 (
-        .clk         (adder_clk),
-        .rst_n       (rst_n),
-        .read_data   (a_rdata[1]),
-        .half0_in    (half0_in[1]),
-        .half1_in    (half1_in[1]),
-        .replace     (first_symbol),
-        .stored_data (stored_data[1]),
-        .write_data  (sum_data[1])
+    profile_bank_adder #(
+        .BANK (2'd1)
+    ) u_bank_adder1 (
+        .clk          (clk),
+        .adder_clk    (adder_clk),
+        .rst_n        (rst_n),
+        .read_ahead   (read_ahead),
+        .read_addr_d  (read_addr_d[1]),
+        .write_addr_d (write_addr_d[1]),
+        .write_d      (write_d[1]),
+        .col_req      (col_req),
+        .col_bank     (col_bank),
+        .col_addr     (col_addr),
+        .mem_req      (mem_req),
+        .mem_write    (mem_write),
+        .mem_addr     (mem_addr[9:0]),
+        .mem_wdata    (mem_wdata),
+        .read_data    (a_rdata[1]),
+        .half0_in     (half0_in[1]),
+        .half1_in     (half1_in[1]),
+        .replace      (first_symbol),
+        .a_read       (a_read[1]),
+        .a_addr       (a_addr[1]),
+        .b_write      (b_write[1]),
+        .b_addr       (b_addr[1]),
+        .b_wdata      (b_wdata[1]),
+        .stored_data  (stored_data[1])
     );
 
     ram_2p_256x32 u_profile_bank2 (
@@ -470,15 +444,33 @@ module profile_accumulator (
         .b_wmask   (32'hFFFF_FFFF)
     );
 
-    profile_bank_adder u_bank_adder2 (
-        .clk         (adder_clk),
-        .rst_n       (rst_n),
-        .read_data   (a_rdata[2]),
-        .half0_in    (half0_in[2]),
-        .half1_in    (half1_in[2]),
-        .replace     (first_symbol),
-        .stored_data (stored_data[2]),
-        .write_data  (sum_data[2])
+    profile_bank_adder #(
+        .BANK (2'd2)
+    ) u_bank_adder2 (
+        .clk          (clk),
+        .adder_clk    (adder_clk),
+        .rst_n        (rst_n),
+        .read_ahead   (read_ahead),
+        .read_addr_d  (read_addr_d[2]),
+        .write_addr_d (write_addr_d[2]),
+        .write_d      (write_d[2]),
+        .col_req      (col_req),
+        .col_bank     (col_bank),
+        .col_addr     (col_addr),
+        .mem_req      (mem_req),
+        .mem_write    (mem_write),
+        .mem_addr     (mem_addr[9:0]),
+        .mem_wdata    (mem_wdata),
+        .read_data    (a_rdata[2]),
+        .half0_in     (half0_in[2]),
+        .half1_in     (half1_in[2]),
+        .replace      (first_symbol),
+        .a_read       (a_read[2]),
+        .a_addr       (a_addr[2]),
+        .b_write      (b_write[2]),
+        .b_addr       (b_addr[2]),
+        .b_wdata      (b_wdata[2]),
+        .stored_data  (stored_data[2])
     );
 
     ram_2p_256x32 u_profile_bank3 (
@@ -495,15 +487,33 @@ module profile_accumulator (
         .b_wmask   (32'hFFFF_FFFF)
     );
 
-    profile_bank_adder u_bank_adder3 (
-        .clk         (adder_clk),
-        .rst_n       (rst_n),
-        .read_data   (a_rdata[3]),
-        .half0_in    (half0_in[3]),
-        .half1_in    (half1_in[3]),
-        .replace     (first_symbol),
-        .stored_data (stored_data[3]),
-        .write_data  (sum_data[3])
+    profile_bank_adder #(
+        .BANK (2'd3)
+    ) u_bank_adder3 (
+        .clk          (clk),
+        .adder_clk    (adder_clk),
+        .rst_n        (rst_n),
+        .read_ahead   (read_ahead),
+        .read_addr_d  (read_addr_d[3]),
+        .write_addr_d (write_addr_d[3]),
+        .write_d      (write_d[3]),
+        .col_req      (col_req),
+        .col_bank     (col_bank),
+        .col_addr     (col_addr),
+        .mem_req      (mem_req),
+        .mem_write    (mem_write),
+        .mem_addr     (mem_addr[9:0]),
+        .mem_wdata    (mem_wdata),
+        .read_data    (a_rdata[3]),
+        .half0_in     (half0_in[3]),
+        .half1_in     (half1_in[3]),
+        .replace      (first_symbol),
+        .a_read       (a_read[3]),
+        .a_addr       (a_addr[3]),
+        .b_write      (b_write[3]),
+        .b_addr       (b_addr[3]),
+        .b_wdata      (b_wdata[3]),
+        .stored_data  (stored_data[3])
     );
 
     // ========================================================================
