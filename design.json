@@ -72,7 +72,8 @@
       "+test=registers",
       "+test=payload",
       "+test=abort",
-      "+test=profile_range"
+      "+test=profile_range",
+      "+test=drift"
     ]
   },
   "spec": "doc/specification.rst",

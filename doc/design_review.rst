@@ -10,9 +10,11 @@ The plan was checked before design work by working concrete cases through it:
 area and pins against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards. DR-1 to DR-11
 come from that check. DR-12 to DR-15 were found later in the design as built.
-Each finding below was shown with a case that fails. All but the last are fixed
-in the specification, and the last was not taken for the reason given. Sections
-cited are those of the specification unless another document is named.
+DR-16 to DR-20 come from a second check of the plan, whose cases were each run
+on the design as built. A finding marked none did not hold there. DR-13, DR-16
+and DR-19 are open, and the last row was not taken for the reason given. The
+others are fixed in the specification. Sections cited are those of the
+specification unless another document is named.
 
 =====  ========================================  =========  ========================================  ==================================
 ID     Failing case                              Severity   Fix or reason for none                    Test or run
@@ -114,6 +116,64 @@ DR-15  clk_cfg written as 16.667 ns has no       minor      The constraints writ
        short common period with the 8.333 ns of             ns, exactly twice clk_core (section       the clocks.
        clk_core, so the timer paired edges 1 ps             5.1).
        apart on the paths between the clocks.
+DR-16  Nothing in the frame marks the timestamp  serious    Open. The fix is a search for the start-  Planned bench run sfd (section
+       or the first payload bit. With 4 symbols             of-frame delimiter that decides symbols   11). Not built.
+       a try, an identical frame detected on                at the tracked bin from the end of
+       its second try ends acquisition 4                    acquisition, moves the timestamp to the
+       symbols later, so its timestamp moves by             symbol after the delimiter by the
+       1,024 cycles (8.5 us) against the frame              counted symbols and starts the payload
+       and no field shows it. The payload grid              grid there (section 2.9). It changes
+       counts from the first path, so the                   four units and the report words, so it
+       slicer can start in the preamble or                  gets its own review before its RTL is
+       inside the payload.                                  written.
+DR-17  A phase slip was said to need two words   minor      The claimed loss does not occur. Section  Bench run drift, frame
+       of one bank in a cycle, so that one                  2.1 now names the lost sample of a +1     clock_offset_slips: the profile
+       sample in eight would be lost or added 8             slip from an odd offset, one sample a     against the bank-rule model and
+       bins away. The profile read through the              slip like the named loss of a -1 slip,    against the ideal accumulation,
+       memory window equals the bank-rule                   and the bank rule is kept. Section 11.1   short by exactly the named sample
+       model, and at a constant offset, odd or              lists every named loss with the exact     at each named bin (passes). A -1
+       even, every sample is added once.                    sample.                                   slip from an odd offset is checked
+       Against an ideal accumulation (sample n                                                        on the model only (section 11.1).
+       into bin (n + o(n)) mod 2048) a +1 slip
+       from an odd offset also drops the last
+       sample of the cycle before, which the
+       straddling bank had left for the next
+       cycle. Section 2.1 named only the empty
+       bin of a +1 slip. In the drift run bin
+       2046 held 172 against an ideal 174.
+DR-18  After a near OOK frame (ones about 400,   none       The levels restart at lvl1 = OOK_LEVEL    Bench run payload: a strong and a
+       zeros 40) a weaker frame (ones 150) was              and lvl0 = 0 at every payload start       weak OOK frame back to back with
+       said to decide every bit 0, because the              (section 2.5), so nothing carries over.   OOK_LEVEL 150. Every decision
+       threshold would carry over.                                                                    matches the model and the bits
+                                                                                                      sent, and the weak frame's first
+                                                                                                      three ones (window sums 140 to
+                                                                                                      148) would be 0 under the carried
+                                                                                                      threshold of 210.
+DR-19  Detection places the pulse only within a  serious    Open. The gates of section 2.4 cover      Bench run drift, twelve frames
+       group of four windows, and the tracked               every window of the group at -40 ppm (6   from detection to first path,
+       bin is the detection lag plus one. At                of 6 within one window) and the first     fails for detect_drift_plus_2 and
+       +40 ppm the pulse drifts by about 1.6                two windows and both group edges at +40   detect_drift_plus_3. The gain
+       windows between the detection                        ppm (4 of 6). Other reset values of LOOP  study of section 11.2 on the
+       accumulation and the start of                        do not help. Nine pairs with kp 2 or 3    model.
+       acquisition. With the pulse in window 2              and ki 8 to 12 all miss
+       or 3 of its group the loop moves the                 detect_drift_plus_3 on the model, and
+       phase by about 2 codes a symbol against              those that pull detect_drift_plus_2 in
+       a drift of 2.6, the pulse leaves the                 pass 8 to 11 fewer of the 14 starts at
+       late gate and the timestamp is 80/32 and             -40 ppm (section 11.2). A later tracked
+       149/32 of a window early.                            bin for late pulses, or more gain during
+                                                            pull-in only, remains to be studied.
+DR-20  With rpt_ready low, a frame that finds    none       The end-of-frame word waits in the end    Bench run report_backpressure:
+       the FIFO full after the previous frame's             state for a free entry, STATUS.busy       frame A fills the FIFO with
+       truncated end-of-frame word was said to              stays 1 and no frame starts before it is  rpt_ready low from its start,
+       lose its own end-of-frame word, or to                written (the interface specification,     frame B drops all ten of its other
+       start the next frame before it.                      section 4).                               words, and a start request waits
+                                                                                                      until the FIFO drains. Both frames
+                                                                                                      match the model word by word. The
+                                                                                                      part fails on a copy of the RTL
+                                                                                                      that writes the end word without a
+                                                                                                      free entry, and on an expected end
+                                                                                                      word of frame B with one bit
+                                                                                                      changed (section 11.3).
 Cells  The specification's cell limit is         not taken  None. The 31,000 is an estimate, and      Cell count of the first synthesis,
        62,000, twice the 31,000 of the                      synthesis settings alone can move a cell  31,726 at 32 lanes, reported
        requirements, so a design far above the              count by half, so the limit is a ceiling  against 31,000.

@@ -154,8 +154,17 @@ Without slips every sample is added once. Bank k straddles two cycles when
 o mod 8 = 2k + 1, because its bits 15:0 then take the last sample of the
 previous cycle. In the first cycle after a +1 slip the bank that straddles at the new
 offset writes 0 to bits 15:0, which leaves one bin without a sample for that
-symbol. After a -1 slip that bank writes nothing in that cycle, which drops one
-sample. When the last sample of the last cycle maps to a word whose odd bin
+symbol. After a -1 slip from an even offset that bank writes nothing in that
+cycle, which drops the later of the two samples that meet in one bin. A slip
+of either sign from an odd offset drops the last sample of the symbol before
+the slip instead. The bank that straddled at the old offset holds that sample
+for the first cycle of the next symbol, where no bank straddles any more, so
+its bin receives no sample from the symbol before the slip. Keeping it would
+take a second access to the same bank in that cycle. At 40 ppm a slip comes
+about every 12 symbols, so the slips of an acquisition of N symbols lose at
+most about N/12 of its 2,048 × N samples.
+
+When the last sample of the last cycle maps to a word whose odd bin
 would fall in the next cycle, it is not added.
 
 In detection (coarse mode) the offset is 0 and four adjacent windows are summed
@@ -487,6 +496,29 @@ ready flags cover the resets as follows:
 * cfg_ready is a clk_cfg flop that is 0 in reset. While it is low the bridge
   abandons an access in flight, with no merged write and no response.
 
+2.9 Frame marker (open)
+-----------------------
+
+The timestamp and the payload grid count from the first path in the last
+acquired symbol (sections 2.3 and 2.5). Which preamble symbol that is depends
+on the number of detection tries, so two identical frames can give timestamps
+that differ by whole symbols against the frame, and the payload grid is right
+only when start_symbols matches the preamble left after the first path. This
+revision does not yet tie the timestamp or the first bit to a fixed position in
+the frame (the design review, DR-16).
+
+The planned fix searches for the start-of-frame delimiter (SFD). From the end
+of acquisition each symbol is decided at the tracked bin, as a preamble symbol
+or an inverted one, by comparing the energy at its +1 chips with that at its
+-1 chips, with symbol boundaries midway between chips. When the last SFD length
+decisions equal the SFD pattern, the symbol after the delimiter is the marker.
+The timestamp then marks the first path in the marker symbol, n_fp + 2,048 m
+for the m symbols counted from the last acquired symbol, and the payload grid
+starts start_symbols symbols after it. A frame whose delimiter is not found
+within a set number of symbols ends with an end-of-frame word flagged for it.
+Registers, report fields and cycle timing are fixed in that revision, after
+its own review.
+
 ================================
 3. Pipeline and decision latency
 ================================
@@ -608,6 +640,19 @@ every path between the clocks, in both directions, and the clk_cfg tree is built
 to the clk_core insertion delay at the crossing registers. Hold that remains on
 crossing bits is repaired with the delay cell. The SRAM clock pins are clocked
 early (section 4).
+
+The clock trees are held to the targets below at the slow and fast corners.
+The first two are measured by the project's clock script on the routed
+database, and the lead by the clock tree stage.
+
+===============================================================  ===============
+Target                                                           Limit
+===============================================================  ===============
+Spread of clock arrival over the port registers of each clock    at most 0.35 ns
+clk_cfg mean arrival against clk_core at the crossing registers  within 0.15 ns
+SRAM clock lead over the registers that feed and read them       at least 0.4 ns
+                                                                 at fast
+===============================================================  ===============
 
 5.2 Resets
 ----------
@@ -858,6 +903,7 @@ scan_* (south), shift      10 ns input and output, sg13g2_buf_4, 20 fF         s
 Clock ports                driven by sg13g2_buf_8                              sign-off timing
 Other ports                40% of the period, sg13g2_buf_4, 10 fF              sign-off timing
 Outline                    2:1, 52% utilization, fixed at RTL freeze (open)    the project's utilization script
+Clock trees                section 5.1                                         the project's clock script
 Cells                      at most 62,000, reported against 31,000 (31,726     sign-off
                            at first synthesis)
 Layers                     signals on Metal1 to Metal5, supply up to           sign-off routing
@@ -884,8 +930,9 @@ reset check and the cell-list audit.
 The reference model (model/rxbb_model.py) computes the profiles, correlations,
 first path, timestamp and decisions of this specification. It writes the cases
 of the self-checking testbench, with the stimulus, the register settings and
-the expected report words, registers and port events of each frame. The testbench drives the ports only, and its runs are listed below
-with the review findings they cover (the design review, section 1).
+the expected report words, registers and port events of each frame. The
+testbench drives the ports only, and its runs are listed below with the review
+findings they cover (the design review, section 1).
 
 ===================  ==================================================================  =========================
 Run                  Covers                                                              Review findings
@@ -899,19 +946,29 @@ detect_offsets       a pulse at each of the four offsets between searched lags, 
 clock_offset         +40 and -40 ppm between the ends, tracking, slips and the           DR-3, DR-12, DR-13
                      timestamp
 zero_sum_code        a zero-sum code with noise, the noise estimate and threshold        DR-4
-first_path_wrap      the peak near lag 0 and a search-back across the symbol start       DR-7
+first_path_wrap      the peak near lag 0 and a search-back across the symbol start,      DR-7
+                     then the peak at lag 2047, the last result of the search, after
+                     1,024 symbols, with an early path within 250 of the threshold
 reset_isolation      a configuration reset during a search, which aborts the frame, a    DR-5, DR-14
                      core reset during memory reads, and an access in the first cycle
                      after each reset
-report_backpressure  rpt_ready held low until the FIFO overflows, an abort with the      DR-6
-                     FIFO full and a core reset mid-frame, word by word
+report_backpressure  rpt_ready held low until the FIFO overflows, an abort with the      DR-6, DR-20
+                     FIFO full and a core reset mid-frame, word by word, then rpt_ready
+                     low from the start of a frame, a second frame that finds the FIFO
+                     full and a start request while its end-of-frame word waits
 registers            reset values, every writable bit, strobes, decode errors, the       DR-14
-                     memory windows, accesses while busy and an abort
-payload              OOK and PPM payloads, decisions, flags, latency and trigger
+                     memory windows, accesses while busy, a write waiting beside
+                     back-to-back reads, and an abort
+payload              a strong and a weak OOK frame back to back, OOK and PPM payloads,   DR-18
+                     decisions, flags, latency and trigger
 abort                aborts in detection, acquisition (around a phase update and a       DR-14
                      slip), payload and before the trigger, then a full frame
 profile_range        1,024 acquisition symbols of saturated pulses, every bank half at
                      64,512 and correlations near their bound
+drift                slips both ways through odd and even offsets with the profile       DR-17, DR-19
+                     against the model and an ideal accumulation, then detection to
+                     first path with the pulse at each window of a coarse group and at
+                     both group edges, at +40 and -40 ppm
 ===================  ==================================================================  =========================
 
 The lane count cannot be changed by a bench run, so the unload schedule at 96
@@ -919,37 +976,260 @@ lanes is checked on the model with ``python3 model/rxbb_model.py --schedule 96``
 which gives three hold chains and a 1,408-cycle span. With ``--chains 1`` it
 reproduces the failure of DR-1.
 
-The timing loop was checked on the model over 14 acquisition starts at each
-clock offset by the case generator (python3 model/make_cases.py --summary, at
-commit dbb96b3). With the default gains (kp 3, ki 11) the timestamp stays within one window of the true leading edge at 14 of 14
-starts at +40 ppm and 13 of 14 at -40 ppm. The miss is the latest start, 41/32
-of a window early, where the pulse has drifted furthest from the tracked bin
-before acquisition begins. With the former gains (kp 2, ki 6) no start passed
-at -40 ppm, because the integrator winds up while the move stays at its limit.
+11.1 Profile against an ideal accumulation
+------------------------------------------
 
-Coverage and mutants were run by the sign-off command at commit dbb96b3. The
-runs cover 99.0% of the lines and 98.3% of the branches. Mutants were caught 27
-of 30 over all modules and 16 of 20 in control logic. The surviving mutants are
-listed below with the reason that no bench run shows them. Each still needs a
-better test, and none is waived.
+The frame clock_offset_slips of the drift run is received at -20 ppm with the
+earlier loop gains (kp 2, ki 6), so the loop slips -1 to offset 2047, then +1 to
+0 and +1 to 1. Its profile, read through the memory window, must equal the
+bank-rule model word for word. The testbench also builds an ideal accumulation
+from the samples it drove, with sample n added once into bin (n + o(n)) mod
+2048 and the offset o taken from the adc_phase wraps at the port.
 
-=====================================================  ==========================================================
-Survivor                                               Reason no run shows it
-=====================================================  ==========================================================
-memory_bridge, discard stuck at 0                      needs a configuration reset shorter than the two clk_cfg
-                                                       cycles that the interface requires
-profile_accumulator, pending slip kept at frame start  a slip is left pending only if it misses its boundary,
-                                                       which the loop's fixed update cycle prevents
-first_path, result_count bit 7 inverted                every gap in the 32-lane result schedule has an even
-                                                       length, so the inversion cancels
-first_path, DRAIN state constant                       the values loaded are final before the first path starts
-slicer, start_next with seeking stuck at 1             after a start the symbol count wraps to 15, so it cannot
-                                                       fire again within a frame
-axi_lite_slave, write_served_last stuck at 1           the order of a read and a write pending together is free,
-                                                       and the bench's master never has both pending
-receive_sequencer, acc_pending not cleared             acc_busy keeps the sequencer waiting in the same way
-=====================================================  ==========================================================
+The bank rule of section 2.1 loses one sample at each of the bins listed below.
+There the profile must be short of the ideal sum by exactly that sample, and
+every other bin must hold the ideal sum. A slip comes in cycle c, the first
+cycle of a symbol, o is the offset before it, and e is the last cycle of the
+accumulation.
+
+=========================================  ==========  ===================================
+Event                                      Bin         Lost sample
+=========================================  ==========  ===================================
+Slip from an odd offset, +1 or -1          8c - 1 + o  8c - 1, the last before the slip
+-1 slip from an even offset                8c - 1 + o  8c, the first after the slip
+Odd offset at the end of the accumulation  8e + 7 + o  8e + 7
+=========================================  ==========  ===================================
+
+After a -1 slip from an even offset, samples 8c - 1 and 8c meet in one bin. The
+bank that straddles at the new offset writes nothing in cycle c, so the later
+sample is lost. After a slip from an odd offset no bank straddles any more, and
+the sample that the old straddling bank held for cycle c is never written.
+Section 2.1 states this for a +1 slip. For a -1 slip from an odd offset the same
+bank rule gives it, because bits 15:0 of that word take sample 8c. The empty bin
+of a +1 slip from an even offset is empty in the ideal accumulation too, and the
+noise at the symbol start is nonzero, so a lost sample shows.
+
+The drift run has no -1 slip from an odd offset. Every row is checked on the
+model with ``python3 model/rxbb_model.py --slips``, which slips once each way
+from all 16 offsets of a word and compares the bank rule with the ideal
+accumulation less the named losses.
+
+The checks were seen to fail on bad inputs. A bank rule that drops bits 15:0 of
+the straddling bank fails the check at 413 bins in the model, and the testbench
+check fails in the same way on a copy of the RTL with that change. A copy of the
+testbench that moves the loss of a slip to its other sample fails the drift run
+at the named bins. Moved to the first sample after the +1 slip from offset 2047,
+the loss shows at bin 2046 and at bin 0, which also holds the named loss of the
+odd final offset::
+
+    ERROR [clock_offset_slips] cycle 42855 (357237000): profile bin 0 holds 166, the ideal
+    sum is 171, short by 5 where the named loss is 2
+    ERROR [clock_offset_slips] cycle 42855 (357237000): profile bin 2046 holds 174, the
+    ideal sum is 174, short by 0 where the named loss is 2
+
+Moved to the last sample before the -1 slip from offset 0, it shows at bin
+2047::
+
+    ERROR [clock_offset_slips] cycle 42855 (357237000): profile bin 2047 holds 165, the
+    ideal sum is 167, short by 2 where the named loss is 3
+
+The profile equals the bank-rule model, and against the ideal accumulation it
+loses exactly the named samples (DR-17)::
+
+    slip -1 at acquisition symbol 8, offset 2047
+    slip +1 at acquisition symbol 26, offset 0
+    slip +1 at acquisition symbol 43, offset 1
+    ideal profile: 2 slips up, 1 down, 3 named bins, 0 bins off
+
+11.2 Detection to first path at clock offset
+--------------------------------------------
+
+The drift run then receives twelve frames with the loop on, each from detection
+to first path. The pulse sits at each window of a coarse group of four and on
+both group edges, at +40 and -40 ppm. The first path lag and the timestamp must
+match the model, and the timestamp must lie within one window of the true
+leading edge. The timestamp errors are listed below in 1/32 of a window.
+
+====================================  ============  ============
+Pulse place in the coarse group       +40 ppm       -40 ppm
+====================================  ============  ============
+window 0                              -19           16
+window 1                              6             -6
+window 2                              -80 (fails)   -13
+window 3                              -149 (fails)  18
+edge between windows -1 and 0         -18           20
+edge between windows 3 and 4          -20           20
+within one window                     4 of 6        6 of 6
+====================================  ============  ============
+
+Both failures are the same weakness (DR-19). The pulse is in the late half of
+its group and drifts later during the detection search, so it reaches the edge
+of the late gate before acquisition starts, and the loop does not pull it in.
+Every frame matches the model, so the model shows the weakness as well.
+
+The timing loop was also checked on the model over 14 acquisition starts at
+each clock offset by the case generator (python3 model/make_cases.py
+--summary, at commit dbb96b3). With the default gains (kp 3, ki 11) the
+timestamp stays within one window of the true leading edge at 14 of 14 starts
+at +40 ppm and 13 of 14 at -40 ppm. The miss is the latest start, 41/32 of a
+window early, where the pulse has drifted furthest from the tracked bin before
+acquisition begins. With the former gains (kp 2, ki 6) no start passed at -40
+ppm, because the integrator winds up while the move stays at its limit.
+
+The default gains were then compared on the model with nearby pairs, a larger
+proportional gain (kp 2) or a larger integral gain (lower ki), with ``python3
+model/make_cases.py --gains KP,KI``. It runs the 14 starts of each clock offset
+and the twelve drift frames with the given gains and judges them as the
+testbench does. A start of the sweep passes when the pulse image lies within
+one window and the timestamp within one window of the true leading edge, and a
+drift frame when its timestamp does. The drift frames are counted at the
+acquisition start that the testbench reaches (symbol 21) and over all four
+modelled starts. The passes are listed below.
+
+=====  =====  ==========  ==========  ===============  ================  ==================================
+kp     ki     +40 ppm     -40 ppm     Drift frames     Drift, 4 starts   Drift misses at symbol 21
+=====  =====  ==========  ==========  ===============  ================  ==================================
+3      8      14 of 14    3 of 14     9 of 12          36 of 48          plus_3 -136, minus_0 -60,
+                                                                         minus_1 -60
+3      9      14 of 14    2 of 14     10 of 12         39 of 48          plus_3 -144, minus_1 -39
+3      10     14 of 14    2 of 14     10 of 12         41 of 48          plus_2 -55, plus_3 -147
+3      11     14 of 14    13 of 14    10 of 12         39 of 48          plus_2 -80, plus_3 -149
+3      12     14 of 14    13 of 14    10 of 12         39 of 48          plus_2 -90, plus_3 -150
+2      9      14 of 14    5 of 14     10 of 12         40 of 48          plus_3 -124, minus_0 -61
+2      10     14 of 14    5 of 14     10 of 12         40 of 48          plus_3 -131, minus_0 -60
+2      11     14 of 14    5 of 14     10 of 12         40 of 48          plus_3 -134, minus_0 -48
+2      12     14 of 14    5 of 14     10 of 12         40 of 48          plus_3 -135, minus_0 -44
+=====  =====  ==========  ==========  ===============  ================  ==================================
+
+No pair passes every case, and none passes more than the default pair without
+losing elsewhere, so the reset values of LOOP stay at kp 3 and ki 11 and DR-19
+stays open. The frame detect_drift_plus_3 misses with every pair, by 124/32 to
+150/32 of a window. More gain pulls detect_drift_plus_2 in (18/32 at kp 3, ki 9)
+but passes 8 to 11 fewer starts at -40 ppm, where the misses land 34/32 to
+78/32 of a window early. The gains alone cannot close DR-19.
+
+11.3 Results
+------------
+
+The bench was last run on 20 December 2026 with ``signoff run
+signoff/rxbb.toml --only design,bench``, at commit 59c2b6e with this revision's bench, after
+the named losses of section 11.1 were made exact. Every run passes except drift,
+and drift fails only at the two frames of section 11.2 (DR-19)::
+
+    FAIL  bench        15 of 16 items passed, 44 s
+            fail run/test=drift: BENCH FAIL, after: ERROR [detect_drift_plus_2] cycle
+            121777 (1014973000): first path at lag 1083: timestamp -80/32 window from
+            the true leading edge, tolerance 32/32
+
+Its frame clock_offset_slips passes, where the run before the change failed at
+bin 2046 (DR-17). No run takes more than 4.5 s, and the twelve take about 20 s
+together. The other review findings do not hold:
+
+* In the payload run the weak OOK frame decides its first three ones (window
+  sums 146, 148 and 140) as 1, where the strong frame's threshold of 210 would
+  give 0 (DR-18).
+* In the report_backpressure run frame B drops its ten other words and its
+  end-of-frame word waits with STATUS.busy at 1. It leaves after the eight words
+  of frame A with truncated set and 10 dropped words, and the third frame starts
+  only after it (DR-20).
+
+The two-frame part of report_backpressure was seen to fail on bad inputs. A
+copy of the testbench that expects one more decision in the end-of-frame word
+of frame B fails at that word alone::
+
+    ERROR [report_backpressure_1] cycle 53116 (960410000): end word of frame B:
+    expected 0xf80002312d00000a, seen 0xf80002312c00000a
+
+A copy of the RTL whose report stream writes the end-of-frame word without a
+free entry, run with only the last frame before the two-frame part, lets the
+third frame start while the end word of frame B should wait, and the drained
+FIFO then holds one word instead of nine::
+
+    ERROR [report_backpressure_1] cycle 39529 (329518000): busy and state after a start
+    request while the end word of frame B waits: expected 0x1, seen 0x3
+    ERROR [report_backpressure_1] cycle 39539 (329601000): frame tag while the end word
+    of frame B waits: expected 0x3, seen 0x4
+    ERROR [report_backpressure_1] cycle 41540 (346278000): 1 report words after 2000
+    cycles, 9 expected
+
+Coverage and mutants were run on the same day at commit c598d7f, before the
+change of section 11.1, with ``signoff run signoff/rxbb.toml --only
+design,bench,coverage,mutants``. The drift run was left out of the bench,
+because a mutant run needs every run to pass with no mutant on. The figures are compared below with the earlier bench. Its coverage
+is from commit dbb96b3, and its mutants from the same command run on the same
+day at commit 8317d0e, which drew the same seven survivors as at dbb96b3. The
+draw follows the RTL, which changed in the slicer and the first path unit
+between the two commits, so two of the seven are no longer drawn.
+
+====================  ==============  =========================
+Figure                Earlier bench   Commit c598d7f, new tests
+====================  ==============  =========================
+Lines covered         99.0%           99.1% (1,778 of 1,795)
+Branches covered      98.3%           98.3% (689 of 701)
+Mutants, all modules  27 of 30        28 of 30
+Mutants, control      16 of 20        18 of 20
+====================  ==============  =========================
+
+The mutants that survived either draw are listed below. A mutant is taken as
+equivalent only with the reason given, and none is waived.
+
+============================================  ==============  ========================================================
+Mutant                                        Now             Reason or test
+============================================  ==============  ========================================================
+axi_lite_slave, write_served_last stuck at 1  caught          Bench run registers holds a write beside back-to-back
+                                                              reads with arvalid high from one read to the next. With
+                                                              the mutant the reads always win and the write waits
+                                                              beyond 16 reads. The bound is the testbench's, because
+                                                              the interface specification leaves the order free.
+memory_bridge, discard stuck at 0             equivalent      discard changes the outcome only if cfg_ready falls and
+                                              under the       rises again while an access waits the four clk_core
+                                              reset rule      cycles for its unit. cfg_ready stays low for at least
+                                                              three clk_cfg cycles (two of reset and its own flop),
+                                                              six clk_core cycles, so the answer always finds it low
+                                                              and the access is abandoned either way. With a
+                                                              configuration reset of one clk_cfg cycle, below the
+                                                              minimum of the interface specification (section 11), the
+                                                              merged-write sweep of reset_isolation shows the mutant
+                                                              (a merged write leaves 0). At the minimum length no
+                                                              offset of the sweep does.
+profile_accumulator, pending -1 slip never    equivalent      A slip pulse comes only in cycle 254 of a symbol other
+kept ('~frame_start' stuck at 0)                              than the last, which is the cycle of the accumulator's
+                                                              own boundary, and an abort stops the loop and the
+                                                              accumulator in the same cycle. No pulse ever waits, so
+                                                              the pending flags stay 0 in the design as built. A probe
+                                                              in a scratch copy of the RTL counted no pending slip in
+                                                              any run, the aborts at cycles 251 and 253 included.
+first_path, DRAIN constant bit 0 inverted in  equivalent      product is then cleared in IDLE instead of DRAIN. The
+the product logic                                             unit leaves IDLE only on fp_go, which enables the gated
+                                                              clock and so clears product at that edge, and DRAIN does
+                                                              not change product. MULTIPLY starts from 0 in both
+                                                              designs.
+receive_sequencer, acc_pending not cleared    equivalent      acc_pending and acc_busy together differ from the mutant
+('!acc_done' stuck at 0)                                      only in the cycle that carries acc_done. The sequencer
+                                                              waits for acc_done in detect or acquire, so busy and
+                                                              quiet are set by the state in that cycle, and an abort
+                                                              clears acc_pending in both designs. A probe found no
+                                                              idle cycle with acc_done in any run.
+first_path, result_count bit 7 inverted       not drawn       Not in the draw of the current RTL. On the earlier RTL a
+                                                              shadow counter with the inversion gave the same
+                                                              last-write pulse at every result of every search in all
+                                                              runs. The result schedule and the clock gate of a search
+                                                              do not depend on the data, so this covers every case.
+                                                              Each gap between result bursts has three hold cycles,
+                                                              not an even number as stated before.
+slicer, start_next with seeking stuck at 1    not drawn       Not in the draw of the current RTL, whose payload start
+                                                              was rewritten. On the earlier RTL a probe found no cycle
+                                                              with symbols_left at 0 outside seeking.
+============================================  ==============  ========================================================
 
 Gate-level simulation, equivalence and the checks of the layout stage (routed
 timing at both corners, hold on the SRAM inputs, the power grid, IR drop, DRC
 and LVS) have not been run yet.
+
+11.4 Planned runs
+-----------------
+
+A bench run sfd is planned with the frame marker (section 2.9). It sends one
+frame that is detected on its first try and an identical one detected on a
+later try, and requires one timestamp against the frame for both, a payload
+that starts at the marker, a missed delimiter and a delimiter timeout.

@@ -27,10 +27,11 @@ FIELDS = {
     "F_DELAY0": 6, "F_AMP0": 7, "F_DELAY1": 8, "F_AMP1": 9, "F_PPM": 10, "F_CHIP_START": 11,
     "F_CODE0": 12, "F_PLUS_LO": 16, "F_PLUS_HI": 17,
     "F_PAY_OOK": 18, "F_PAY_BIT_CYCLES": 19, "F_PAY_BITS": 20, "F_PAY_SEED": 21, "F_PAY_POSITION": 22,
-    "F_PAY_STRONG": 23, "F_PAY_WEAK": 24, "F_PAY_NOISE_MASK": 25, "F_PAY_NOISE_SEED": 26,
+    "F_PAY_STRONG": 23, "F_PAY_WEAK": 24, "F_PAY_NOISE_MASK": 25, "F_PAY_NOISE_SEED": 26, "F_PAY_BURST": 27,
     "F_REGISTERS": 32,
     "F_ACQ_SYMBOLS": 44, "F_TURNAROUND": 45, "F_BIT_CYCLES": 46, "F_PAYLOAD_BITS": 47,
-    "F_START_SYMBOLS": 48, "F_CODE_INDEX": 49, "F_DET_SYMBOLS": 50, "F_DET_TRIES": 51,
+    "F_START_SYMBOLS": 48, "F_CODE_INDEX": 49, "F_DET_SYMBOLS": 50, "F_DET_TRIES": 51, "F_OOK_CARRIED": 52,
+    "F_OOK_FLIPPED": 53,
     "F_TRIES": 64, "F_DET_LAG": 65, "F_DET_VALUE": 66, "F_DET_VALUE_MAX": 67, "F_TIMEOUT": 68,
     "F_DECISIONS": 69, "F_FLAGGED": 70, "F_CANDIDATES": 71, "F_CAND_FIRST": 72, "F_TRACK_BIN": 73,
     "F_TS_TOLERANCE": 74, "F_PAYLOAD_WORDS": 75, "F_END_LO": 76, "F_END_HI": 77, "F_FIRST_LAG": 78,
@@ -44,7 +45,7 @@ FIELDS = {
     "FL_PERIODIC": 1 << 0, "FL_GAPS": 1 << 1, "FL_PAY_GAPS": 1 << 2, "FL_CHECK_DET_VALUE": 1 << 3,
     "FL_CHECK_RESULTS": 1 << 4, "FL_CHECK_PROFILE": 1 << 5, "FL_DRIFT": 1 << 6, "FL_PAYLOAD": 1 << 7,
     "FL_LOOP": 1 << 8, "FL_TIMEOUT": 1 << 9, "FL_PROPERTY": 1 << 10, "FL_COARSE": 1 << 11,
-    "FL_CHECK_DETECTION": 1 << 12,
+    "FL_CHECK_DETECTION": 1 << 12, "FL_IDEAL": 1 << 13, "FL_CHECK_BITS": 1 << 14, "FL_TRUTH": 1 << 15,
 }
 
 MAGIC = 0x52584243
@@ -52,10 +53,13 @@ MAX_CANDIDATES = 14
 PROFILE_WORDS = 1024
 TS_TOLERANCE = 32
 
+# Acquisition start (in symbols) that the drift frames reach in the testbench
+DRIFT_BENCH_START = 21
+
 
 class Frame:
     def __init__(self, name, settings, stimulus, flags=0, tries=1, candidates=None,
-                 detect_starts=(0,), first_starts=None, nominal_start=14 * 256):
+                 detect_starts=(0,), first_starts=None, nominal_start=14 * 256, after=None):
         self.name = name
         self.settings = settings
         self.stimulus = stimulus
@@ -65,6 +69,7 @@ class Frame:
         self.detect_starts = detect_starts
         self.first_starts = first_starts
         self.nominal_start = nominal_start
+        self.after = after
 
 
 # ----------------------------------------------------------------------------
@@ -114,7 +119,23 @@ def frames():
                        chip_start=320),
         flags=fl["FL_PERIODIC"] | fl["FL_TIMEOUT"] | fl["FL_COARSE"] | fl["FL_CHECK_DETECTION"], tries=2,
         detect_starts=tuple(range(2304, 4609, 256)), first_starts=tuple(range(0, 1025, 256))))
+
     runs["detect_offsets"] = detection
+
+    # Each window of a coarse group and both group edges, tracked at +40 and -40 ppm
+    chips = model.random_code(36)
+    drift = []
+    places = [(k, 32 * k) for k in range(4)] + [("low_edge", -16), ("high_edge", 3 * 32 + 16)]
+    for sign, ppm in (("plus", 40), ("minus", -40)):
+        for index, (place, fine) in enumerate(places):
+            base = 4 * (150 + 60 * index) + (120 if ppm < 0 else 0)
+            drift.append(Frame(
+                "detect_drift_%s_%s" % (sign, place),
+                model.Settings(loop_enable=1, acq_symbols=64, code_index=110 + index + (6 if ppm < 0 else 0)),
+                model.Stimulus(seed=220 + index + (10 if ppm < 0 else 0), noise_mask=3, position=32 * base + fine,
+                               paths=((0, 16),), chips=chips, ppm=ppm),
+                flags=fl["FL_PERIODIC"] | fl["FL_DRIFT"] | fl["FL_LOOP"] | fl["FL_TRUTH"],
+                candidates=range(20, 24), detect_starts=tuple(range(0, 301, 50))))
 
     # clock offset: loop on, drift both ways
     chips = model.random_code(45)
@@ -140,6 +161,16 @@ def frames():
             candidates=range(12, 12 + MAX_CANDIDATES), detect_starts=tuple(range(0, 1025, 128))))
     runs["clock_offset"] = offset_frames
 
+    # Slips both ways through odd and even offsets, with the profile against the
+    # ideal accumulation. The noise at the symbol start is nonzero, so a lost
+    # sample shows.
+    runs["drift"] = [Frame(
+        "clock_offset_slips",
+        model.Settings(loop_enable=1, acq_symbols=64, code_index=34, kp=2, ki=6),
+        model.Stimulus(seed=302, noise_mask=3, position=32 * 1203 + 16, paths=((0, 20),), chips=chips, ppm=-20),
+        flags=fl["FL_PERIODIC"] | fl["FL_DRIFT"] | fl["FL_LOOP"] | fl["FL_CHECK_PROFILE"] | fl["FL_IDEAL"],
+        candidates=range(12, 12 + MAX_CANDIDATES), detect_starts=tuple(range(0, 1025, 128)))] + drift
+
     # first path: zero-sum code with noise, and a leading edge across lag 0
     zero_sum = model.random_code(57, zero_sum=True, zeros=8)
     chips = model.random_code(58)
@@ -156,6 +187,18 @@ def frames():
                              chips=chips),
               flags=fl["FL_PERIODIC"] | fl["FL_CHECK_DET_VALUE"] | fl["FL_CHECK_RESULTS"]),
     ]
+
+    # The peak at lag 2047, the last result of the search, with 1,024 symbols so
+    # that the last result moves the noise estimate by about 1,000. An early path
+    # at lag 2035 lies within 250 above the threshold, so the first path depends
+    # on the final noise.
+    runs["first_path_wrap"].append(
+        Frame("first_path_last_lag",
+              model.Settings(acq_symbols=1024, code_index=126, fraction=65, window=29),
+              model.Stimulus(seed=403, noise_mask=3, position=32 * 2047 + 12, paths=((-384, 16), (0, 60)),
+                             chips=chips),
+              flags=fl["FL_PERIODIC"] | fl["FL_CHECK_DET_VALUE"] | fl["FL_CHECK_RESULTS"],
+              nominal_start=8 * 256))
 
     # resets: short frames that the resets cut, then complete frames
     chips = model.random_code(61)
@@ -201,7 +244,24 @@ def frames():
                         noise_mask=3, noise_seed=44, gaps=True)
     ppm = model.Payload(ook=False, bit_cycles=10, bits=90, seed=32, position=38, strong=12, weak=1,
                         noise_mask=7, noise_seed=45)
-    runs["payload"] = [
+    # OOK after a strong frame: a weak frame whose first bits are ones, which the
+    # strong frame's threshold would decide 0
+    strong = model.Payload(ook=True, bit_cycles=16, bits=48, seed=50, position=20, strong=45, weak=45,
+                           noise_mask=3, noise_seed=47, burst=4)
+    weak = model.Payload(ook=True, bit_cycles=16, bits=48, seed=66, position=20, strong=14, weak=14,
+                         noise_mask=3, noise_seed=48, burst=4)
+    ook_frames = []
+    for index, (name, bits) in enumerate((("payload_ook_strong", strong), ("payload_ook_weak", weak))):
+        ook_frames.append(Frame(
+            name,
+            model.Settings(acq_symbols=4, code_index=82 + index, ook=1, payload_bits=48, bit_cycles=16,
+                           start_symbols=1, turnaround=40, window_start=14, window_length=24, ook_level=150,
+                           ook_shift=2),
+            model.Stimulus(seed=802 + index, noise_mask=3, position=32 * (1700 + 40 * index) + 6, paths=((0, 16),),
+                           chips=chips, payload=bits),
+            flags=fl["FL_PERIODIC"] | fl["FL_CHECK_DET_VALUE"] | fl["FL_PAYLOAD"] | fl["FL_CHECK_BITS"],
+            after="payload_ook_strong" if index else None))
+    runs["payload"] = ook_frames + [
         Frame("payload_ook",
               model.Settings(acq_symbols=4, code_index=80, ook=1, payload_bits=150, bit_cycles=16,
                              start_symbols=2, turnaround=0, window_start=122, window_length=20,
@@ -364,6 +424,7 @@ def words_of(frame, record, outcomes):
         put(fl["F_PAY_WEAK"], payload.weak)
         put(fl["F_PAY_NOISE_MASK"], payload.noise_mask)
         put(fl["F_PAY_NOISE_SEED"], payload.noise_seed)
+        put(fl["F_PAY_BURST"], payload.burst)
     for index, (_, value) in enumerate(settings.register_words()):
         put(fl["F_REGISTERS"] + 1 + index, value)
     put(fl["F_REGISTERS"], settings.control())
@@ -497,7 +558,15 @@ def main():
     parser = argparse.ArgumentParser(description="write tests/cases from the reference model")
     parser.add_argument("--run", action="append", help="only these runs")
     parser.add_argument("--summary", action="store_true", help="print the main expectations")
+    parser.add_argument("--gains", action="append", metavar="KP,KI",
+                        help="pass counts of the clock offset sweep and the drift frames at these loop gains,"
+                             " writing no case")
     arguments = parser.parse_args()
+    if arguments.gains:
+        for pair in arguments.gains:
+            kp, ki = (int(value) for value in pair.split(","))
+            study_gains(kp, ki)
+        return 0
 
     errors = check_package()
     if errors:
@@ -507,12 +576,15 @@ def main():
 
     os.makedirs(CASES, exist_ok=True)
     total = 0
+    levels = {}
     for run, run_frames in frames().items():
         if arguments.run and run not in arguments.run:
             continue
         for frame in run_frames:
             record, outcomes = evaluate(frame)
             words = words_of(frame, record, outcomes)
+            if frame.flags & FIELDS["FL_CHECK_BITS"]:
+                levels[frame.name] = check_bits(frame, outcomes[0], levels.get(frame.after), words)
             path = os.path.join(CASES, frame.name + ".hex")
             write_case(path, frame, words)
             total += os.path.getsize(path)
@@ -522,7 +594,86 @@ def main():
     return 0
 
 
+def check_bits(frame, outcome, carried, words):
+    """OOK decisions equal the sent bits, and levels carried over from the frame before would not.
+
+    Returns the levels at the end of the frame.
+    """
+    settings = frame.settings
+    payload = frame.stimulus.payload
+    sent = [payload.bit(index) for index in range(settings.payload_bits)]
+    if outcome["decisions"] != sent:
+        raise AssertionError("%s: decisions differ from the sent bits" % frame.name)
+    totals = [total for total, _ in outcome["slot_sums"]]
+    decisions, level_one, level_zero = model.ook_decisions(totals, settings.ook_level, 0, settings.ook_shift)
+    if decisions != sent:
+        raise AssertionError("%s: OOK levels do not reproduce the model" % frame.name)
+    if carried is not None:
+        wrong, _, _ = model.ook_decisions(totals, carried[0], carried[1], settings.ook_shift)
+        flipped = 0
+        while flipped < len(sent) and sent[flipped] == 1 and wrong[flipped] == 0:
+            flipped += 1
+        if flipped == 0:
+            raise AssertionError("%s: carried-over levels would decide the first bit correctly" % frame.name)
+        words[FIELDS["F_OOK_CARRIED"]] = (carried[0] + carried[1]) >> 1
+        words[FIELDS["F_OOK_FLIPPED"]] = flipped
+        print("%-24s first %d bits are ones with window sums %s; the threshold %d carried over from %s decides them 0"
+              % (frame.name, flipped, totals[:flipped], (carried[0] + carried[1]) >> 1, frame.after))
+    return level_one, level_zero
+
+
+def timestamp_errors(frame, outcomes):
+    """Timestamp error (1/32 window) and pulse image property of each acquisition start."""
+    rows = []
+    for index, outcome in enumerate(outcomes):
+        start = 256 * frame.candidates[index]
+        last = 8 * (start + 256 * (frame.settings.acq_symbols - 1))
+        truth = model.true_first_path(frame.stimulus, last // 8, 0) - 32 * last
+        fine = 32 * (outcome["fp_sample_rel"] - last) + outcome["phase_last"]
+        holds, _ = drift_property(outcome["profile"], frame.stimulus.chips, outcome["track_bin"])
+        rows.append((frame.candidates[index], fine - truth, holds))
+    return rows
+
+
+def study_gains(kp, ki):
+    """Loop gains on the frames that use the default ones, judged as the testbench does."""
+    runs = frames()
+    sweep = [frame for frame in runs["clock_offset"] if frame.settings.kp == 3 and frame.settings.ki == 11]
+    drift = [frame for frame in runs["drift"] if frame.flags & FIELDS["FL_TRUTH"]]
+    counts = {}
+    for frame in sweep + drift:
+        frame.settings.kp, frame.settings.ki = kp, ki
+        _, outcomes = evaluate(frame)
+        rows = timestamp_errors(frame, outcomes)
+        if frame in sweep:
+            passed = sum(holds and abs(error) <= TS_TOLERANCE for _, error, holds in rows)
+            counts[frame.name] = (passed, len(rows))
+        else:
+            bench = [error for start, error, _ in rows if start == DRIFT_BENCH_START][0]
+            counts.setdefault("drift", [0, 0, 0, 0])
+            counts["drift"][0] += abs(bench) <= TS_TOLERANCE
+            counts["drift"][1] += 1
+            counts["drift"][2] += sum(abs(error) <= TS_TOLERANCE for _, error, _ in rows)
+            counts["drift"][3] += len(rows)
+        print("kp %d ki %2d %-28s %s" % (kp, ki, frame.name,
+                                         " ".join("%d:%+d%s" % (start, error, "" if holds else "*")
+                                                  for start, error, holds in rows)))
+    plus, minus = counts["clock_offset_plus"], counts["clock_offset_minus"]
+    bench, frames_total, every, starts = counts["drift"]
+    print("kp %d ki %2d passes: +40 ppm %d of %d, -40 ppm %d of %d, drift frames %d of %d at start %d,"
+          " %d of %d at every start"
+          % (kp, ki, plus[0], plus[1], minus[0], minus[1], bench, frames_total, DRIFT_BENCH_START, every, starts))
+
+
 def summarize(frame, record, outcomes):
+    if frame.flags & FIELDS["FL_IDEAL"]:
+        for index, outcome in enumerate(outcomes):
+            offsets = outcome["offsets"]
+            steps = [(b - a) % model.BINS for a, b in zip(offsets, offsets[1:])]
+            deviations = model.ideal_deviations(outcome["profile"], outcome["ideal"], outcome["named"])
+            print("%-24s start %d: slips +1 %d, -1 %d, named bins %s, other bins off the ideal sum %s"
+                  % (frame.name, frame.candidates[index], steps.count(1), steps.count(model.BINS - 1),
+                     sorted(outcome["named"]), deviations))
     if not outcomes:
         print("%-24s time-out, first try %4d %7d, last try %4d %7d"
               % (frame.name, record["first_lag"], record["first_value"], record["det_lag"], record["det_value"]))

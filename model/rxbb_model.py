@@ -187,11 +187,11 @@ class Payload:
 
     Bit k has value r & 1 with r = hash(k, seed). Its pulse has amplitude weak when
     (r >> 8) & 7 == 0, else strong, at slot offset position (PPM: plus half a slot for
-    a one, OOK: only for a one).
+    a one, OOK: only for a one). A burst repeats the pulse every three windows.
     """
 
     def __init__(self, ook=False, bit_cycles=32, bits=0, seed=7, position=3,
-                 strong=24, weak=2, noise_mask=3, noise_seed=11, gaps=False):
+                 strong=24, weak=2, noise_mask=3, noise_seed=11, gaps=False, burst=1):
         self.ook = ook
         self.bit_cycles = bit_cycles
         self.bits = bits
@@ -202,6 +202,7 @@ class Payload:
         self.noise_mask = noise_mask
         self.noise_seed = noise_seed & MASK32
         self.gaps = gaps
+        self.burst = burst
 
     def bit(self, index):
         return keyed_hash(index, self.seed) & 1
@@ -227,7 +228,8 @@ class Payload:
             elif value_bit == 1:
                 centre += slot_samples // 2
             if present:
-                value += shape(offset - centre, self.amplitude(index))
+                for pulse in range(self.burst):
+                    value += shape(offset - centre - 3 * pulse, self.amplitude(index))
         return min(63, value)
 
     def cycle(self, cycle_rel):
@@ -347,6 +349,82 @@ class FullAccumulator:
                 self.profile[bin_index] = min(0xFFFF, self.profile[bin_index] + high)
         self.previous_words = words_now
         self.previous_last = (samples[7], bins[7])
+
+
+class IdealAccumulator:
+    """Every sample added once into bin (n + o(n)) mod 2048, without the bank rule.
+
+    It also names the bins at which the bank rule loses one sample, with that
+    sample. A slip in cycle c from an odd offset o loses sample 8c - 1, the last
+    of the symbol before, and a -1 slip from an even offset loses sample 8c. Both
+    fall in bin 8c - 1 + o. With an odd final offset the last sample is lost. The
+    empty bin of a +1 slip from an even offset is empty here too.
+    """
+
+    def __init__(self):
+        self.profile = [0] * BINS
+        self.previous = None
+        self.slips = []
+
+    def cycle(self, cycle, samples, offset):
+        if self.previous is not None:
+            before_cycle, before_samples, before_offset = self.previous
+            step = (offset - before_offset) % BINS
+            if step not in (0, 1, BINS - 1) or (step and cycle % SYMBOL_CYCLES):
+                raise ValueError("offset change of %d in cycle %d" % (step, cycle))
+            if step:
+                self.slips.append((cycle, 1 if step == 1 else -1, before_offset, samples[0], before_samples[7]))
+        for slot in range(8):
+            bin_index = (8 * cycle + slot + offset) % BINS
+            self.profile[bin_index] = min(0xFFFF, self.profile[bin_index] + samples[slot])
+        self.previous = (cycle, samples, offset)
+
+    def named_bins(self):
+        """Shortfall of the bank rule against the ideal sum at each named bin."""
+        named = {}
+        for cycle, direction, before_offset, first, before in self.slips:
+            bin_index = (8 * cycle - 1 + before_offset) % BINS
+            if before_offset & 1:
+                named[bin_index] = named.get(bin_index, 0) + before
+            elif direction < 0:
+                named[bin_index] = named.get(bin_index, 0) + first
+        if self.previous is not None:
+            cycle, samples, offset = self.previous
+            if offset & 1:
+                bin_index = (8 * cycle + 7 + offset) % BINS
+                named[bin_index] = named.get(bin_index, 0) + samples[7]
+        return named
+
+
+def slip_sweep():
+    """Bank rule against the ideal accumulation for one slip each way from every offset of a word.
+
+    Returns (start offset, direction, deviations) for each of the 16 offsets and both directions.
+    """
+    outcomes = []
+    for start in range(16):
+        for direction in (1, -1):
+            full = FullAccumulator()
+            ideal = IdealAccumulator()
+            offset = start
+            for cycle in range(3 * SYMBOL_CYCLES):
+                if cycle == SYMBOL_CYCLES:
+                    offset = (offset + direction) % BINS
+                samples = [1 + keyed_hash(8 * cycle + slot, 77 + start) % 63 for slot in range(8)]
+                full.cycle(cycle, samples, offset, cycle < SYMBOL_CYCLES)
+                ideal.cycle(cycle, samples, offset)
+            outcomes.append((start, direction, ideal_deviations(full.profile, ideal.profile, ideal.named_bins())))
+    return outcomes
+
+
+def ideal_deviations(profile, ideal, named):
+    """Bins where the bank-rule profile misses the ideal sum less the named loss."""
+    deviations = []
+    for bin_index in range(BINS):
+        shortfall = ideal[bin_index] - profile[bin_index]
+        if shortfall != named.get(bin_index, 0):
+            deviations.append((bin_index, ideal[bin_index], profile[bin_index]))
+    return deviations
 
 
 # ----------------------------------------------------------------------------
@@ -491,6 +569,19 @@ class TimingLoop:
 # Slicer and reports
 # ----------------------------------------------------------------------------
 
+def ook_decisions(totals, level_one, level_zero, shift):
+    """OOK decisions from window sums and the levels they start from, and the final levels."""
+    decisions = []
+    for total in totals:
+        decision = 1 if total > ((level_one + level_zero) >> 1) else 0
+        if decision:
+            level_one += (total - level_one) >> shift
+        else:
+            level_zero += (total - level_zero) >> shift
+        decisions.append(decision)
+    return decisions, level_one, level_zero
+
+
 def slice_payload(settings, payload):
     bit_cycles = settings.bit_cycles
     slot_samples = 8 * bit_cycles
@@ -581,6 +672,7 @@ def acquire(stimulus, settings, chips, start_cycle, track_bin):
     offsets = [0]
     errors = []
     tail = []
+    ideal = IdealAccumulator()
     for symbol in range(symbols):
         phase = loop.phase if settings.loop_enable else 0
         offset = loop.offset if settings.loop_enable else 0
@@ -591,6 +683,7 @@ def acquire(stimulus, settings, chips, start_cycle, track_bin):
             cycle = first_cycle + step
             samples = stimulus.preamble_cycle(cycle, phase)
             accumulator.cycle(cycle, samples, offset, symbol == 0)
+            ideal.cycle(cycle, samples, offset)
             bins = [(8 * cycle + slot + offset) % BINS for slot in range(8)]
             pair = list(zip(bins, samples))
             if step < SYMBOL_CYCLES - 4:
@@ -608,7 +701,8 @@ def acquire(stimulus, settings, chips, start_cycle, track_bin):
             phases.append(0)
             offsets.append(0)
     return {"profile": accumulator.profile, "phases": phases, "offsets": offsets, "errors": errors,
-            "phase_last": phases[-1], "offset_last": offsets[-1]}
+            "phase_last": phases[-1], "offset_last": offsets[-1], "ideal": ideal.profile,
+            "named": ideal.named_bins()}
 
 
 def run_frame(stimulus, settings, chips, detect_start, acquire_start, tries=1):
@@ -636,6 +730,8 @@ def run_frame(stimulus, settings, chips, detect_start, acquire_start, tries=1):
     frame["errors"] = acquisition["errors"]
     frame["phase_last"] = acquisition["phase_last"]
     frame["offset_last"] = acquisition["offset_last"]
+    frame["ideal"] = acquisition["ideal"]
+    frame["named"] = acquisition["named"]
 
     results = correlate(profile, chips)
     frame["results"] = [results[lag] for lag in range(BINS)]
@@ -689,7 +785,18 @@ def main():
     parser.add_argument("--schedule", type=int, metavar="LANES",
                         help="check the hold-chain unload of a full search at this lane count")
     parser.add_argument("--chains", type=int, help="hold chains (default one for each 32 lanes)")
+    parser.add_argument("--slips", action="store_true",
+                        help="check the named slip losses against the ideal accumulation")
     arguments = parser.parse_args()
+    if arguments.slips:
+        failed = 0
+        for start, direction, deviations in slip_sweep():
+            if deviations:
+                failed += 1
+                print("FAIL offset %d, slip %+d: bins off the named loss (bin, ideal, profile) %s"
+                      % (start, direction, deviations))
+        print("%s %d of 32 slips lose exactly the named samples" % ("FAIL" if failed else "PASS", 32 - failed))
+        return 1 if failed else 0
     if not arguments.schedule:
         parser.print_help()
         return 0

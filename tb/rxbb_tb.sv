@@ -206,6 +206,17 @@ module rxbb_tb;
     int          frame_request_accepted = -1;
     int          frame_requests = 0;
     int          frames_served = 0;
+    logic [63:0] frame_detect_word = 64'd0;
+
+    // Samples and ADC phase of every cycle of a frame, for the ideal profile
+    bit          ideal_on = 1'b0;
+    longint      ideal_first = 0;
+    logic [47:0] ideal_energy [$];
+    logic [4:0]  ideal_phase [$];
+
+    // Detection to first path at clock offset, passes by sign of the offset
+    int          truth_passed [2] = '{0, 0};
+    int          truth_frames [2] = '{0, 0};
 
     // ------------------------------------------------------------------------
     // Clocks
@@ -367,6 +378,12 @@ module rxbb_tb;
         end
         adc_energy = energy;
         adc_valid = valid;
+        if (ideal_on) begin
+            if (ideal_energy.size() == 0)
+                ideal_first = next_cycle;
+            ideal_energy.push_back(valid ? energy : 48'd0);
+            ideal_phase.push_back(phase_previous);
+        end
         phase_previous = adc_phase;
 
         // A register write takes effect in the cycle in which its response rises
@@ -753,6 +770,7 @@ module rxbb_tb;
         payload.weak_amplitude = field(F_PAY_WEAK);
         payload.noise_mask = case_mem[F_PAY_NOISE_MASK];
         payload.noise_seed = case_mem[F_PAY_NOISE_SEED];
+        payload.burst = field(F_PAY_BURST);
     endtask
 
     // ------------------------------------------------------------------------
@@ -772,6 +790,9 @@ module rxbb_tb;
         ready_mode = frame_ready_initial;
         frame_ready_after = ready_after;
         frame_latency = -1;
+        ideal_energy.delete();
+        ideal_phase.delete();
+        ideal_on = (frame_flags & FL_IDEAL) != 0;
         @(negedge clk_core);
         anchor = (cycle / 256) * 256;
         preamble_on = 1'b1;
@@ -827,6 +848,7 @@ module rxbb_tb;
         if (reports[0].data[63:60] != 4'd1)
             return;
         frame_detect_visible = reports[0].visible;
+        frame_detect_word = reports[0].data;
         frame_acquire = 256 * ((frame_detect_visible - 2) / 256 + 1);
         frame_candidate = 0;
         if (frame_flags & FL_DRIFT) begin
@@ -839,9 +861,6 @@ module rxbb_tb;
 
     // Follow a frame to its timestamp word, then set the payload grid from the first path
     task automatic follow_frame();
-        int     base;
-        longint base_cycle;
-
         follow_detection();
         if (reports[0].data[63:60] != 4'd1)
             return;
@@ -854,7 +873,13 @@ module rxbb_tb;
                            reports[3].data[39:0], expected_timestamp(frame_acquire, frame_candidate), frame_acquire,
                            frame_detect_visible));
 
-        // Payload grid: the first base cycle after first path done
+        set_payload_grid();
+    endtask
+
+    // Payload grid: the first base cycle after first path done
+    task automatic set_payload_grid();
+        int     base;
+        longint base_cycle;
         if (field(F_PAYLOAD_BITS) > 0) begin
             base = candidate_field(frame_candidate, C_PAYLOAD_BASE);
             base_cycle = frame_timestamp_visible - 16;
@@ -905,7 +930,7 @@ module rxbb_tb;
             words.push_back({case_mem[F_END_HI], case_mem[F_END_LO]});
             return;
         end
-        detection = int'(signed'(reports[0].data[23:0]));
+        detection = int'(signed'(frame_detect_word[23:0]));
         if (detection < int'(signed'(case_mem[F_DET_VALUE][23:0])) || detection > int'(signed'(case_mem[F_DET_VALUE_MAX][23:0])))
             detection = int'(signed'(case_mem[F_DET_VALUE][23:0]));
         words.push_back({4'd1, 8'(field(F_TRIES)), 17'd0, 11'(field(F_DET_LAG)), 24'(detection)});
@@ -977,6 +1002,26 @@ module rxbb_tb;
         end else if (decisions.size() > 0) begin
             check_equal("tx_trigger cycle", triggers[0], decisions[decisions.size() - 1].at + field(F_TURNAROUND));
         end
+    endtask
+
+    // OOK decisions against the bits sent. After a strong frame the first bits of
+    // a weak one are ones that the strong frame's threshold would decide 0.
+    task automatic check_sent_bits();
+        int flipped;
+        flipped = field(F_OOK_FLIPPED);
+        for (int index = 0; index < decisions.size(); index++) begin
+            if (decisions[index].value[0] !== payload_bit(payload, index)) begin
+                if (index < flipped)
+                    fail($sformatf("decision %0d is %0d, sent 1: the threshold %0d of the frame before was kept",
+                                   index, decisions[index].value[0], field(F_OOK_CARRIED)));
+                else
+                    fail($sformatf("decision %0d is %0d, sent %0d", index, decisions[index].value[0],
+                                   payload_bit(payload, index)));
+            end
+        end
+        if (flipped > 0)
+            $display("%s: first %0d decisions are ones, which the threshold %0d of the frame before would decide 0",
+                     case_name, flipped, field(F_OOK_CARRIED));
     endtask
 
     // adc_phase changes of the first symbols of the acquisition, and no others
@@ -1147,7 +1192,119 @@ module rxbb_tb;
             fail($sformatf("%0d profile words differ from the model", mismatches));
         if (frame_flags & FL_PROPERTY)
             check_drift(profile);
+        if (frame_flags & FL_IDEAL)
+            check_ideal(profile);
     endtask
+
+    // The profile against an ideal accumulation of the samples driven in the
+    // acquisition, each added once into bin (n + o(n)) mod 2048. The offset
+    // follows the adc_phase wraps at the ports. A slip from an odd offset loses
+    // the last sample of the symbol before it, a -1 slip from an even offset the
+    // first sample after it, and with an odd final offset the last sample is not
+    // added. Each named bin must be short by exactly that sample, every other bin
+    // must hold the ideal sum.
+    task automatic check_ideal(input logic [31:0] profile [1024]);
+        int unsigned ideal [2048];
+        int unsigned loss [2048];
+        bit          named_bin [2048];
+        int          offset;
+        int          step;
+        int          slips [2];
+        int          parity_seen [2];
+        int          bin_index;
+        int          shortfall;
+        int          named;
+        int          mismatches;
+        longint      first;
+        longint      last;
+        longint      index;
+        logic [47:0] energy;
+        logic [47:0] energy_before;
+        logic [4:0]  phase;
+        logic [4:0]  phase_before;
+
+        first = frame_acquire;
+        last = frame_acquire + 256 * field(F_ACQ_SYMBOLS) - 1;
+        if (ideal_energy.size() == 0 || first < ideal_first || last - ideal_first >= ideal_energy.size()) begin
+            fail("samples of the acquisition were not recorded");
+            return;
+        end
+        foreach (ideal[bin]) begin
+            ideal[bin] = 0;
+            loss[bin] = 0;
+            named_bin[bin] = 1'b0;
+        end
+        offset = 0;
+        slips = '{0, 0};
+        parity_seen = '{1, 0};
+        energy_before = 48'd0;
+        phase_before = 5'd0;
+        for (longint c = first; c <= last; c++) begin
+            index = c - ideal_first;
+            energy = ideal_energy[index];
+            phase = ideal_phase[index];
+            if (c == first && phase != 5'd0)
+                fail($sformatf("ADC phase %0d at the acquisition start", phase));
+            if (c > first && phase != phase_before) begin
+                step = 0;
+                if (phase < phase_before && phase_before - phase > 5'd16)
+                    step = -1;
+                else if (phase > phase_before && phase - phase_before > 5'd16)
+                    step = 1;
+                if ((c - first) % 256 != 0)
+                    fail($sformatf("ADC phase changed in cycle %0d of a symbol", (c - first) % 256));
+                if (step != 0) begin
+                    if (offset & 1)
+                        name_loss(loss, named_bin, int'((8 * c - 1 + offset) & 2047), int'(energy_before[47:42]));
+                    else if (step < 0)
+                        name_loss(loss, named_bin, int'((8 * c - 1 + offset) & 2047), int'(energy[5:0]));
+                    offset = (offset + step) & 2047;
+                    slips[step > 0]++;
+                    parity_seen[offset & 1] = 1;
+                    $display("slip %s1 at acquisition symbol %0d, offset %0d", (step > 0) ? "+" : "-",
+                             (c - first) / 256, offset);
+                end
+            end
+            for (int slot = 0; slot < 8; slot++) begin
+                bin_index = int'((8 * c + slot + offset) & 2047);
+                ideal[bin_index] = ideal[bin_index] + energy[6 * slot +: 6];
+                if (ideal[bin_index] > 32'hFFFF)
+                    ideal[bin_index] = 32'hFFFF;
+            end
+            phase_before = phase;
+            energy_before = energy;
+        end
+        if (offset & 1)
+            name_loss(loss, named_bin, int'((8 * last + 7 + offset) & 2047), int'(energy_before[47:42]));
+        if (slips[0] == 0 || slips[1] == 0 || !parity_seen[0] || !parity_seen[1])
+            fail($sformatf("the acquisition must slip both ways through odd and even offsets: %0d up, %0d down",
+                           slips[1], slips[0]));
+
+        named = 0;
+        mismatches = 0;
+        for (int bin = 0; bin < 2048; bin++) begin
+            shortfall = int'(ideal[bin]) - int'(profile_bin(profile, bin));
+            named += named_bin[bin];
+            if (shortfall != int'(loss[bin])) begin
+                mismatches++;
+                if (!named_bin[bin])
+                    fail($sformatf("profile bin %0d holds %0d, the ideal sum is %0d, and no slip names this bin",
+                                   bin, profile_bin(profile, bin), ideal[bin]));
+                else
+                    fail($sformatf("profile bin %0d holds %0d, the ideal sum is %0d, short by %0d where the named loss is %0d",
+                                   bin, profile_bin(profile, bin), ideal[bin], shortfall, loss[bin]));
+            end
+        end
+        $display("ideal profile: %0d slips up, %0d down, %0d named bins, %0d bins off",
+                 slips[1], slips[0], named, mismatches);
+    endtask
+
+    // Named loss of one sample, added to any loss already in the bin
+    function automatic void name_loss(ref int unsigned loss [2048], ref bit named_bin [2048], input int bin_index,
+                                      input int sample);
+        loss[bin_index] += sample;
+        named_bin[bin_index] = 1'b1;
+    endfunction
 
     function automatic int unsigned profile_bin(input logic [31:0] profile [1024], input int bin_index);
         int wrapped;
@@ -1197,6 +1354,29 @@ module rxbb_tb;
                            stamp_fine - truth, field(F_TS_TOLERANCE)));
         $display("clock offset %0d ppm: profile peak at tracked bin offset %0d, timestamp %0d/32 window from the edge",
                  int'(signed'(case_mem[F_PPM])), best, stamp_fine - truth);
+    endtask
+
+    // First path of a frame at clock offset against the true leading edge
+    task automatic check_truth();
+        logic [39:0] stamp;
+        longint      sample;
+        longint      stamp_fine;
+        longint      truth;
+        int          sign;
+        bit          near;
+        stamp = reports[3].data[39:0];
+        sample = {stamp[39:8], stamp[7:5]};
+        stamp_fine = 32 * (sample - 8 * (frame_acquire + 256 * (field(F_ACQ_SYMBOLS) - 1))) + stamp[4:0];
+        truth = longint'(signed'(case_mem[candidate_base + C_TRUTH]));
+        near = (stamp_fine - truth <= field(F_TS_TOLERANCE) && truth - stamp_fine <= field(F_TS_TOLERANCE));
+        sign = (int'(signed'(case_mem[F_PPM])) < 0);
+        truth_frames[sign]++;
+        truth_passed[sign] += near;
+        if (!near)
+            fail($sformatf("first path at lag %0d: timestamp %0d/32 window from the true leading edge, tolerance %0d/32",
+                           reports[3].data[58:48], stamp_fine - truth, field(F_TS_TOLERANCE)));
+        $display("%s: detection lag %0d, first path lag %0d, timestamp %0d/32 window from the edge",
+                 case_name, reports[0].data[34:24], reports[3].data[58:48], stamp_fine - truth);
     endtask
 
     // DETECT_LAG and DETECT_VALUE show a failed try until the next search replaces it
@@ -1254,6 +1434,10 @@ module rxbb_tb;
             check_decisions(field(F_PAYLOAD_BITS), 1'b1);
             check_phase(field(F_ACQ_SYMBOLS));
         end
+        if (frame_flags & FL_CHECK_BITS)
+            check_sent_bits();
+        if (frame_flags & FL_TRUTH)
+            check_truth();
         wait_idle();
         check_status(dropped);
         check_result_registers(dropped);
@@ -1266,6 +1450,7 @@ module rxbb_tb;
         reg_write(REG_CTRL, 32'd0);
         preamble_on = 1'b0;
         payload_on = 1'b0;
+        ideal_on = 1'b0;
         $display("frame %s: tag %0d, acquisition at %0d, %0d words, %0d decisions, search %0d/%0d cycles",
                  case_name, frame_tag, frame_acquire, reports.size(), decisions.size(), frame_search_cycles,
                  frame_search_total);
@@ -1330,6 +1515,19 @@ module rxbb_tb;
         run_case("clock_offset_gain_plus");
         run_case("clock_offset_gain_minus");
         frame_enable_position = -1;
+    endtask
+
+    // Slips both ways against the ideal profile, then detection to first path at
+    // each window of a coarse group and at both group edges, at +40 and -40 ppm
+    task automatic test_drift();
+        string places [6] = '{"0", "1", "2", "3", "low_edge", "high_edge"};
+        run_case("clock_offset_slips");
+        foreach (places[index])
+            run_case({"detect_drift_plus_", places[index]});
+        foreach (places[index])
+            run_case({"detect_drift_minus_", places[index]});
+        $display("first path within one window of the edge: %0d of %0d at +40 ppm, %0d of %0d at -40 ppm",
+                 truth_passed[0], truth_frames[0], truth_passed[1], truth_frames[1]);
     endtask
 
     // Configuration reset during a search and a core reset during memory reads,
@@ -1648,6 +1846,206 @@ module rxbb_tb;
 
         ready_seed = 32'h51DE;
         run_case("report_backpressure_1", 1);
+        test_reserved_end_word();
+    endtask
+
+    // Frame context of a frame whose words cannot be seen, from the leads of an
+    // earlier frame with the same settings. When shown, the detection word is on
+    // rpt_data but not taken.
+    task automatic follow_stalled(input longint detect_lead, input longint timestamp_lead, input bit shown);
+        int waited;
+        if (shown) begin
+            waited = 0;
+            while (!report_held) begin
+                @(negedge clk_core);
+                if (++waited > WORD_LIMIT)
+                    fatal("no detection word on rpt_data");
+            end
+            frame_detect_visible = report_visible;
+            frame_detect_word = report_held_data;
+            check_equal("cycles from the enable write to the detection word", frame_detect_visible - frame_enable_cycle,
+                        detect_lead);
+        end else begin
+            frame_detect_visible = frame_enable_cycle + detect_lead;
+            frame_detect_word = {4'd1, 8'(field(F_TRIES)), 17'd0, 11'(field(F_DET_LAG)), 24'(field(F_DET_VALUE))};
+        end
+        frame_acquire = 256 * ((frame_detect_visible - 2) / 256 + 1);
+        frame_candidate = 0;
+        candidate_base = C_BASE;
+        frame_timestamp_visible = frame_acquire + timestamp_lead;
+        set_payload_grid();
+    endtask
+
+    // rpt_ready stays low from the start of frame A, whose first seven words and
+    // truncated end word fill the FIFO. Frame B then loses every word but its end
+    // word, which waits in the end state, and a third start request waits for it.
+    task automatic test_reserved_end_word();
+        logic [63:0] expected [$];
+        logic [63:0] expected_a [$];
+        logic [63:0] end_b;
+        logic [63:0] search_word;
+        logic [39:0] stamp;
+        logic [31:0] data;
+        longint      detect_lead;
+        longint      timestamp_lead;
+        longint      payload_end;
+        int          dropped;
+        int          tag_b;
+        int          waited;
+        bit          states [8];
+
+        detect_lead = frame_detect_visible - frame_enable_cycle;
+        timestamp_lead = frame_timestamp_visible - frame_acquire;
+        search_word = {4'd2, 12'd0, 16'(SEARCH_TOTAL), 16'd0, 16'(64 * ((2048 + LANES - 1) / LANES))};
+
+        // Frame A
+        load_case("report_backpressure_0");
+        program_case();
+        frame_ready_initial = 2;
+        start_frame(2);
+        follow_stalled(detect_lead, timestamp_lead, 1'b1);
+        wait_cycle(payload_cycle + longint'(field(F_PAYLOAD_BITS)) * field(F_BIT_CYCLES) + field(F_TURNAROUND) + 64);
+        check_decisions(field(F_PAYLOAD_BITS), 1'b1);
+        expected_words(7, expected_a, dropped);
+        check_equal("dropped words of frame A with rpt_ready low from its start", dropped, field(F_PAYLOAD_WORDS) - 3);
+        expect_read(REG_DROPPED, dropped, "DROPPED of frame A");
+        reg_read(REG_STATUS, data);
+        check_equal("busy and state after frame A", data[11:8], 0);
+        reg_write(REG_STATUS, 32'h3F);
+        reg_write(REG_CTRL, 32'd0);
+        payload_on = 1'b0;
+
+        // Frame B with the FIFO full
+        load_case("report_backpressure_1");
+        program_case();
+        start_frame(2);
+        frame_ready_initial = 0;
+        tag_b = frame_tag;
+        follow_stalled(detect_lead, timestamp_lead, 1'b0);
+        states = '{default: 1'b0};
+        waited = 0;
+        do begin
+            reg_read(REG_STATUS, data);
+            states[data[11:9]] = 1'b1;
+            if (++waited > 20000)
+                fatal("frame B never reached the end state");
+        end while (data[11:9] != 3'd6);
+        foreach (states[state])
+            if (state >= 1 && state <= 5 && state != 4 && !states[state])
+                fail($sformatf("frame B was not seen in state %0d", state));
+        check_equal("busy while the end word of frame B waits", data[8], 1);
+        payload_end = payload_cycle + longint'(field(F_PAYLOAD_BITS)) * field(F_BIT_CYCLES) + field(F_TURNAROUND) + 64;
+        if (cycle < payload_end)
+            wait_cycle(payload_end);
+        check_decisions(field(F_PAYLOAD_BITS), 1'b1);
+        stamp = expected_timestamp(frame_acquire, 0);
+        expected_words(0, expected, dropped);
+        end_b = expected[expected.size() - 1];
+        check_equal("dropped words of frame B", dropped, 4 + field(F_PAYLOAD_WORDS));
+        expect_read(REG_DROPPED, dropped, "DROPPED of frame B");
+        expect_read(REG_PEAK, {1'b1, 20'd0, 11'(candidate_field(0, C_PEAK_LAG))}, "PEAK of frame B");
+        expect_read(REG_NOISE, {8'd0, 24'(candidate_field(0, C_NOISE))}, "NOISE of frame B");
+        expect_read(REG_FIRST_PATH_LAG, {21'd0, 11'(candidate_field(0, C_FP_LAG))}, "FIRST_PATH_LAG of frame B");
+        expect_read(REG_TIMESTAMP_LO, stamp[31:0], "TIMESTAMP_LO of frame B");
+        expect_read(REG_FRAME, {12'(field(F_FLAGGED)), 12'(field(F_DECISIONS)), 8'(tag_b)}, "FRAME of frame B");
+
+        // Third start request while the end word waits. Clearing rx_enable in the
+        // end state counts as an abort, so the state reads 0 and busy stays 1.
+        reg_write(REG_CTRL, 32'd0);
+        reg_write(REG_CTRL, case_mem[F_REGISTERS]);
+        core_cycles(400);
+        reg_read(REG_STATUS, data);
+        check_equal("busy and state after a start request while the end word of frame B waits", data[11:8],
+                    4'b0001);
+        reg_read(REG_FRAME, data);
+        check_equal("frame tag while the end word of frame B waits", data[7:0], tag_b);
+        check_equal("words taken while rpt_ready is low", reports.size(), 0);
+
+        // Drain: eight words of A, the end word of B, then the third frame starts
+        preamble_on = 1'b0;
+        payload_on = 1'b0;
+        ready_mode = 0;
+        wait_reports(9, 2000);
+        for (int index = 0; index < 8; index++)
+            check_equal($sformatf("frame A word %0d after the FIFO drained", index), reports[index].data,
+                        (index == 1) ? search_word : expected_a[index]);
+        check_equal("end word of frame B", reports[8].data, end_b);
+        waited = 0;
+        do begin
+            reg_read(REG_FRAME, data);
+            if (++waited > 200)
+                fatal("the third frame did not start after the end word of frame B left");
+        end while (data[7:0] != 8'(tag_b + 1));
+        frame_tag = tag_b + 1;
+        reg_read(REG_STATUS, data);
+        check_equal("state of the third frame", data[11:9], 1);
+        reg_write(REG_CTRL, 32'd0);
+        wait_reports(10, 2000);
+        check_equal("end word of the third frame", reports[9].data, {4'hF, 1'b0, 1'b1, 1'b0, 57'd0});
+        wait_idle();
+        reg_write(REG_STATUS, 32'h3F);
+        $display("reserved end word: frame A %0d words, frame B end word 0x%016h after %0d dropped", 8, reports[8].data,
+                 dropped);
+    endtask
+
+    // A write waits beside a stream of back-to-back reads, with arvalid held high
+    // from one read to the next. The write must be served while the reads go on.
+    task automatic write_beside_reads();
+        int issued;
+        int completed;
+        int limit;
+        bit write_sent;
+        bit write_done;
+        limit = 16;
+        issued = 0;
+        completed = 0;
+        write_sent = 1'b0;
+        write_done = 1'b0;
+        cfg_drive_point();
+        axi_awaddr = REG_OOK_LEVEL;
+        axi_wdata = 32'd777;
+        axi_wstrb = 4'hF;
+        axi_awvalid = 1'b1;
+        axi_wvalid = 1'b1;
+        axi_bready = 1'b1;
+        axi_araddr = REG_ID;
+        axi_arvalid = 1'b1;
+        axi_rready = 1'b1;
+        while (!write_done || completed < issued) begin
+            @(negedge clk_core);
+            if (clk_cfg !== 1'b0)
+                continue;
+
+            // Sample point just before a clk_cfg edge
+            if (axi_awvalid && axi_awready === 1'b1)
+                write_sent = 1'b1;
+            if (axi_arvalid && axi_arready === 1'b1)
+                issued++;
+            if (axi_bvalid === 1'b1 && axi_bready) begin
+                check_equal("write response beside reads", axi_bresp, RESP_OKAY);
+                write_done = 1'b1;
+            end
+            if (axi_rvalid === 1'b1) begin
+                check_equal("ID read beside a waiting write", axi_rdata, 32'h5258_4201);
+                completed++;
+            end
+            if (completed > 4 * limit)
+                fatal("reads beside a waiting write do not complete");
+
+            @(negedge clk_core);
+            if (write_sent) begin
+                axi_awvalid = 1'b0;
+                axi_wvalid = 1'b0;
+            end
+            if (write_done)
+                axi_bready = 1'b0;
+            if (write_done || completed >= limit)
+                axi_arvalid = 1'b0;
+        end
+        axi_rready = 1'b0;
+        if (issued >= limit)
+            fail($sformatf("write waited beside %0d back-to-back reads", issued));
+        $display("write beside a stream of reads served after %0d reads", issued);
     endtask
 
     task automatic test_registers();
@@ -1717,6 +2115,9 @@ module rxbb_tb;
             axi_write_skew = 0;
             expect_read(REG_OOK_LEVEL, 32'(1000 + skew), "OOK_LEVEL written with address and data apart");
         end
+        reg_write(REG_OOK_LEVEL, 32'd256);
+        write_beside_reads();
+        expect_read(REG_OOK_LEVEL, 32'd777, "OOK_LEVEL written beside a stream of reads");
         reg_write(REG_OOK_LEVEL, 32'd256);
 
         // Decode errors
@@ -2013,7 +2414,18 @@ module rxbb_tb;
         check_equal("acquisition start after a decision at the end of a symbol", frame_acquire, frame_detect_visible - 1);
     endtask
 
+    // The second frame puts the peak at lag 2047, the last result of the search,
+    // so the noise estimate still settles after the first path starts
+    task automatic test_first_path_wrap();
+        run_case("first_path_wrap_0");
+        run_case("first_path_last_lag");
+    endtask
+
+    // The OOK frames run back to back, so the weak one starts after the strong
+    // one's levels without a reset in between
     task automatic test_payload();
+        run_case("payload_ook_strong");
+        run_case("payload_ook_weak");
         run_case("payload_ook");
         axi_ready_delay = 2;
         run_case("payload_ppm");
@@ -2062,13 +2474,14 @@ module rxbb_tb;
             "detect_offsets":      begin cycle_limit = 200000; test_detect_offsets(); end
             "clock_offset":        begin cycle_limit = 300000; test_clock_offset(); end
             "zero_sum_code":       begin cycle_limit = 100000; frame_ready_initial = 1; run_case("zero_sum_code_0"); end
-            "first_path_wrap":     begin cycle_limit = 100000; frame_ready_initial = 1; run_case("first_path_wrap_0"); end
+            "first_path_wrap":     begin cycle_limit = 400000; frame_ready_initial = 1; test_first_path_wrap(); end
             "reset_isolation":     begin cycle_limit = 200000; test_reset_isolation(); end
             "report_backpressure": begin cycle_limit = 200000; test_report_backpressure(); end
             "registers":           begin cycle_limit = 100000; test_registers(); end
             "payload":             begin cycle_limit = 100000; test_payload(); end
             "abort":               begin cycle_limit = 200000; test_abort(); end
             "profile_range":       begin cycle_limit = 500000; run_case("profile_range_0"); end
+            "drift":               begin cycle_limit = 500000; test_drift(); end
             default:               fatal($sformatf("unknown test %s", test_name));
         endcase
         finish_bench();

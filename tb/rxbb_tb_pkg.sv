@@ -33,6 +33,7 @@ package rxbb_tb_pkg;
     localparam int F_PAY_WEAK         = 24;
     localparam int F_PAY_NOISE_MASK   = 25;
     localparam int F_PAY_NOISE_SEED   = 26;
+    localparam int F_PAY_BURST        = 27;
     localparam int F_REGISTERS        = 32;
     localparam int F_ACQ_SYMBOLS      = 44;
     localparam int F_TURNAROUND       = 45;
@@ -42,6 +43,8 @@ package rxbb_tb_pkg;
     localparam int F_CODE_INDEX       = 49;
     localparam int F_DET_SYMBOLS      = 50;
     localparam int F_DET_TRIES        = 51;
+    localparam int F_OOK_CARRIED      = 52;
+    localparam int F_OOK_FLIPPED      = 53;
     localparam int F_TRIES            = 64;
     localparam int F_DET_LAG          = 65;
     localparam int F_DET_VALUE        = 66;
@@ -94,6 +97,9 @@ package rxbb_tb_pkg;
     localparam int FL_PROPERTY        = 1 << 10;
     localparam int FL_COARSE          = 1 << 11;
     localparam int FL_CHECK_DETECTION = 1 << 12;
+    localparam int FL_IDEAL           = 1 << 13;
+    localparam int FL_CHECK_BITS      = 1 << 14;
+    localparam int FL_TRUTH           = 1 << 15;
 
     localparam int unsigned CASE_MAGIC = 32'h52584243;
 
@@ -166,6 +172,7 @@ package rxbb_tb_pkg;
         int          weak_amplitude;
         int unsigned noise_mask;
         int unsigned noise_seed;
+        int          burst;
     } payload_t;
 
     function automatic int unsigned mix32(int unsigned value);
@@ -274,7 +281,8 @@ package rxbb_tb_pkg;
             else if (payload_bit(payload, int'(index)))
                 centre = centre + slot_samples / 2;
             if (present)
-                value = value + shape(offset - centre, payload_amplitude(payload, int'(index)));
+                for (int pulse = 0; pulse < payload.burst; pulse++)
+                    value = value + shape(offset - centre - 3 * pulse, payload_amplitude(payload, int'(index)));
         end
         return (value > 63) ? 6'd63 : 6'(value);
     endfunction
