@@ -4,7 +4,7 @@
 # ============================================================================
 
 DESIGN    ?= rxbb
-THREADS   ?= 6
+THREADS   ?= 8
 BUILD     ?= build/$(DESIGN)
 APPROVED  ?= build/approved
 PYTHON    ?= python3
@@ -21,8 +21,8 @@ YOSYS     := yosys -q -l
 AUDIT     := $(PYTHON) scripts/audit_cells.py --approved $(APPROVED)/approved.txt --macro 'RM_IHPSG13_*'
 
 .DELETE_ON_ERROR:
-.PHONY: all approved synth floorplan scan pdn place stitch cts route fill gds audit audit-selftest check ci-flow check-floorplan \
-	check-floorplan-selftest signoff-function signoff-early ci clean FORCE
+.PHONY: all approved synth floorplan scan pdn place stitch cts route fill gds views audit audit-selftest check ci-flow check-floorplan \
+	check-floorplan-selftest signoff-function signoff-early ci signoff clean FORCE
 
 all: place
 
@@ -150,7 +150,7 @@ $(BUILD)/4_pdn.stamp: flow/scripts/pdn.tcl $(FLOW_LIB) $(BUILD)/3_scan.odb FORCE
 $(BUILD)/4_pdn.odb: $(BUILD)/4_pdn.stamp
 	$(call openroad_stage,pdn)
 
-$(BUILD)/5_place.stamp: flow/scripts/place.tcl flow/scripts/layout_image.py $(FLOW_LIB) $(SDC_FUNC) \
+$(BUILD)/5_place.stamp: flow/scripts/place.tcl flow/$(DESIGN)/place.tcl flow/scripts/layout_image.py $(FLOW_LIB) $(SDC_FUNC) \
 		$(BUILD)/4_pdn.odb FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 
@@ -209,6 +209,7 @@ $(BUILD)/final.odb: $(BUILD)/9_fill.odb
 	cp $< $@
 
 $(BUILD)/final.def: $(BUILD)/9_fill.odb ;
+$(BUILD)/final.v: $(BUILD)/9_fill.odb ;
 
 # The kit's cell layouts replace the LEF abstracts in the stream
 KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
@@ -228,6 +229,32 @@ $(BUILD)/final.gds: $(BUILD)/final.gds.stamp
 	    { tail $(BUILD)/logs/final_image.log; exit 1; }
 	@$(AUDIT) --top $(DESIGN) $@ > $(BUILD)/reports/audit_final_gds.txt || \
 	    { cat $(BUILD)/reports/audit_final_gds.txt; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS := $(BUILD)/views
+
+views: $(VIEWS)/$(DESIGN).gds
+
+$(VIEWS)/views.stamp: flow/scripts/views.tcl $(FLOW_LIB) $(SDC_FUNC) $(BUILD)/final.odb FORCE
+	$(call stamp,$(OPENROAD_VERSION))
+
+# The typical session writes the netlist, abstract and parasitics that the
+# others read, and each corner's timing model has a session of its own.
+$(VIEWS)/$(DESIGN).lef: $(VIEWS)/views.stamp
+	@mkdir -p $(BUILD)/logs
+	@echo "[$(DESIGN)] views"
+	@for corner in typ slow fast; do \
+	    VIEW_DIR=$(VIEWS) VIEW_CORNER=$$corner $(OPENROAD) -log $(BUILD)/logs/views_$$corner.log \
+	        flow/scripts/views.tcl > $(BUILD)/logs/views_$$corner.out 2>&1 || \
+	        { tail -20 $(BUILD)/logs/views_$$corner.out; exit 1; }; \
+	done
+	@ls $(VIEWS)
+
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds $(VIEWS)/$(DESIGN).lef
+	cp $(BUILD)/final.gds $@
 
 # ----------------------------------------------------------------------------
 # Cell-list audit
@@ -298,13 +325,37 @@ check-floorplan-selftest: $(BUILD)/5_place.odb
 SIGNOFF := signoff run signoff/$(DESIGN).toml -j $(THREADS)
 
 signoff-function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci-function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 signoff-early: $(BUILD)/5_place.odb
 	$(SIGNOFF) --early $(BUILD)/5_place.odb --out build/signoff/ci-early
 
 # The test command of the README, run by .ci/run
 ci: signoff-function ci-flow signoff-early check-floorplan check-floorplan-selftest
+
+# ----------------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------------
+
+include flow/checks.mk
+
+# Every stage to the GDS and the hand-off views, then the sign-off command,
+# the cell-list audit at every stage and the project's own checks, each with
+# its self-test. A failure does not stop the later checks, and the target
+# fails at the end. RECORD=--record renews runs/signoff.csv.
+RECORD      ?=
+SIGNOFF_OUT ?= build/signoff/full
+OWN_CHECKS  := audit audit-selftest check-layout check-layout-selftest check-scan check-scan-selftest \
+	check-reset check-reset-selftest check-skew check-skew-selftest
+
+signoff: gds views
+	@status=0; \
+	$(SIGNOFF) $(RECORD) --out $(SIGNOFF_OUT) || status=1; \
+	for target in $(OWN_CHECKS); do \
+	    echo "[$(DESIGN)] $$target"; \
+	    $(MAKE) --no-print-directory $$target || { status=1; echo "[$(DESIGN)] $$target FAILED"; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD) $(APPROVED)

@@ -102,3 +102,37 @@ proc report_cell_counts {file} {
     puts $handle [format "%-34s %7d" total $total]
     close $handle
 }
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Setup repair. The resizer can string a row of single-fanout buffers onto a
+# path and then fail on it (21 buf_1 in series, 2.3 ns, on the slicer's slot
+# sum after the tree). Each such row is taken out again, and its paths are
+# repaired once more without new buffers.
+proc repair_setup {} {
+    repair_timing -setup -setup_margin $::setup_margin -repair_tns 100
+
+    set chained {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match *rebuffer* [$inst getName]]} continue
+        set input [[$inst findITerm A] getNet]
+        if {$input eq "NULL" || [llength [$input getITerms]] != 2} continue
+        foreach iterm [$input getITerms] {
+            if {[$iterm isOutputSignal] && [string match *rebuffer* [[$iterm getInst] getName]]} {
+                lappend chained [$inst getName]
+            }
+        }
+    }
+    puts "repair  [llength $chained] chained buffers removed"
+    if {[llength $chained] == 0} {
+        return
+    }
+    set cells [get_cells $chained]
+    if {[llength $cells] != [llength $chained]} {
+        utl::error FLW 20 "chained buffers not found by name"
+    }
+    remove_buffers {*}$cells
+    repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -skip_buffering
+}

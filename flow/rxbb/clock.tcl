@@ -23,6 +23,8 @@ foreach inst [$block getInsts] {
 }
 puts "clock  [llength $sram_clock_pins] SRAM clock pins held out of the tree"
 
+# Dummy loads stop the builder with CTS-0118 on this kit, and a tree with
+# non-default rules can stop timing repair with ODB-0445, so neither is used.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
@@ -143,8 +145,8 @@ proc sta_loads {net} {
 
 # Adds buffers until the measure reaches the target, from the step that the
 # first buffer gives. The measure rises with delay when the sign is 1, and
-# falls when it is -1.
-proc delay_to_target {measure sign target loads name location} {
+# falls when it is -1. It may stop short by the given share of a step.
+proc delay_to_target {measure sign target loads name location {short 0.0}} {
     set step 0.0
     set count 0
     set previous ""
@@ -156,7 +158,7 @@ proc delay_to_target {measure sign target loads name location} {
             set step [expr {abs($value - $previous) / $count}]
         }
         set missing [expr {$sign * ($target - $value)}]
-        if {$missing <= $step / 2} break
+        if {$missing <= $step * $short} break
         set count [expr {$step > 0 ? max(1, int(round($missing / $step))) : 1}]
         set previous $value
         add_delay $loads $count $name $location
@@ -210,4 +212,4 @@ set cfg_port     [port_center clk_cfg]
 puts "clock  [llength $crossing_registers] clk_core registers exchange data with [llength $cfg_registers] clk_cfg registers"
 
 delay_to_target {dict get [arrival_spread $cfg_registers slow] mean} 1 \
-    [dict get [arrival_spread $crossing_registers slow] mean] [sta_loads $cfg_port_net] cfg_clock_delay $cfg_port
+    [dict get [arrival_spread $crossing_registers slow] mean] [sta_loads $cfg_port_net] cfg_clock_delay $cfg_port 0.5

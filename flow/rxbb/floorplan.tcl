@@ -122,6 +122,23 @@ foreach inst $srams {
     }
 }
 
+# The west channels belong to the profile bank logic, which the placement
+# script moves into them after global placement. Until then they are
+# blocked, so that other logic does not settle there and reach its
+# neighbours around the SRAMs.
+foreach {upper lower} {u_profile_bank0 u_profile_bank1 u_profile_bank2 u_profile_bank3} {
+    set upper_box [[sram_instance $upper] getBBox]
+    set lower_box [[sram_instance $lower] getBBox]
+    if {[$upper_box yMin] < [$lower_box yMin]} {
+        lassign [list $lower_box $upper_box] upper_box lower_box
+    }
+    create_blockage -region [list \
+        [ord::dbu_to_microns [expr {max([$lower_box xMin], [$upper_box xMin])}]] \
+        [ord::dbu_to_microns [$lower_box yMax]] \
+        [ord::dbu_to_microns [expr {min([$lower_box xMax], [$upper_box xMax])}]] \
+        [ord::dbu_to_microns [$upper_box yMin]]]
+}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------

@@ -20,8 +20,11 @@ set sram_masters    {
 # ----------------------------------------------------------------------------
 
 set synth_period_ps     8333
+# Lanes and profile bank adders stay whole, so that equal registers are not
+# merged across them. Merged, one replace flag drove all four banks across
+# the die.
 set synth_keep_cost     400
-set synth_keep_modules  {ram_* correlator_lane*}
+set synth_keep_modules  {ram_* correlator_lane* profile_bank_adder*}
 set synth_adder_map     +/choices/kogge-stone.v
 set synth_driver        sg13g2_buf_4
 set synth_load_ff       10
@@ -33,20 +36,23 @@ set synth_buffer        {sg13g2_buf_1 A X}
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Outline. The core must hold the standard cells after the clock tree and
-# repair (930,000 um2) and the eight SRAMs (849,300 um2) at 52% utilization:
-# 1,779,300 / 0.52 = 3.42 mm2. A 2:1 die of 2,630 x 1,315 um with the core
-# 10 um inside it gives 2,610 x 1,295 um (3.38 mm2), the first floorplan.
-# Re-derive both from the measured cell area at RTL freeze.
-set die_width           2630.0
-set die_height          1315.0
+# Outline, fixed at RTL freeze. After the clock tree of the frozen RTL the
+# standard cells took 933,400 um2 (run exp-4), and routing repair adds about
+# 1%, so the core must hold about 943,000 um2 of cells and the eight SRAMs'
+# 849,302 um2 at 52%, with some room below it: 1,792,300 / 0.518 = 3.46 mm2.
+# A 2:1 die of 2,664 x 1,332 um with the core 10 um inside it gives
+# 2,644 x 1,312 um (3.47 mm2).
+set die_width           2664.0
+set die_height          1332.0
 set core_margin         10.0
 set site                CoreSite
 
 # Macro keep-outs. Stacked SRAMs face their pins into a channel that also
 # holds their add logic, so only a strip along each pin edge is kept free.
+# Every net of a profile bank's logic leaves its channel through the mouth,
+# which overflowed horizontally at 90 um (745 overflows, run exp-4).
 set macro_halo          30.0
-set macro_channel       90.0
+set macro_channel       120.0
 set channel_keepout     10.0
 
 # Pins by die edge, between the SRAM stacks
@@ -123,7 +129,10 @@ set sram_clock_buffer       sg13g2_buf_8
 set sram_repeater_distance  400
 set sram_lead_fast          0.45
 set sram_lead_spread        0.10
-set clock_delay_buffer      sg13g2_buf_4
+
+# Delay buffers sit at the clock ports, and the last one drives the wire to
+# the tree's root in the middle of the die (a buf_4 gave it 0.44 ns of slew).
+set clock_delay_buffer      sg13g2_buf_8
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -138,17 +147,18 @@ set hold_delay_cell         sg13g2_dlygate4sd1_1
 # Routing
 # ----------------------------------------------------------------------------
 
-# Metal1 is kept light, as the cell list asks, and Metal2 and Metal3 keep
-# room for pin access, which shortens the detailed route.
+# Metal1 is kept light, as the cell list asks, and Metal2 keeps room for
+# pin access, which shortens the detailed route. Metal3 at 0.50 overflowed
+# at the mouth of the south-east channel, where the SRAM grid fills Metal5.
 set route_adjustments {
     Metal1  0.80
     Metal2  0.65
-    Metal3  0.50
+    Metal3  0.30
     Metal4  0.15
     Metal5  0.15
 }
 set route_iterations  100
-set route_repair_rounds 3
+set route_repair_rounds 1
 set antenna_cell        sg13g2_antennanp
 set antenna_iterations  5
 set antenna_margin      20

@@ -126,7 +126,7 @@ set test_inputs [get_ports $test_ports]
 unset_case_analysis $test_inputs
 estimate_parasitics -placement
 
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_setup
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 
 set_case_analysis 0 $test_inputs

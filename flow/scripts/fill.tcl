@@ -33,4 +33,5 @@ close $summary
 
 report_utilization
 write_def $build_dir/final.def
+write_verilog $build_dir/final.v
 save_stage 9_fill

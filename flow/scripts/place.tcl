@@ -27,6 +27,11 @@ place_pins -hor_layers $pin_layer_edge_we -ver_layers $pin_layer_edge_ns -min_di
 global_placement -timing_driven -routability_driven -density $place_density \
     -pad_left $place_pad_sites -pad_right $place_pad_sites
 
+# Block moves ahead of repair
+if {[file exists flow/$design/place.tcl]} {
+    source flow/$design/place.tcl
+}
+
 # ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------

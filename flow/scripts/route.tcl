@@ -53,32 +53,35 @@ proc route_globally {} {
 set overflow [route_globally]
 
 # Nets that the routes take around an SRAM are far longer than placement
-# saw. Each round repairs on the global route's parasitics, with the test
-# inputs free as at the tree, and routes again. The parasitics are read
-# back from SPEF over a placement estimate, because repair with the global
-# route's own estimate reroutes after every buffer and had not finished
-# the first repair after 15 minutes.
-set summary_lines {}
-for {set round 0} {1} {incr round} {
-    estimate_parasitics -global_routing -spef_file $build_dir/8_route_global.spef
-    lappend summary_lines [corner_slacks "route  global route $round"]
-    if {$round == $route_repair_rounds} break
-    if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} break
-
-    estimate_parasitics -placement
-    foreach corner $repair_corners {
-        read_spef -corner $corner $build_dir/8_route_global_$corner.spef
+# saw. They are repaired on the global route's own parasitics, with the
+# test inputs free as at the tree, and routed again. Repaired on placement
+# estimates, which cross the SRAMs, the worst path stayed at -1.19 ns; on
+# the global route it reached -0.80 ns, for about six minutes a round.
+proc repair_on_global_route {steps} {
+    unset_case_analysis $::test_inputs
+    if {"setup" in $steps} {
+        repair_design -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin
+        repair_setup
     }
-    unset_case_analysis $test_inputs
-    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-    repair_timing -hold -hold_margin $hold_margin -repair_tns 100
-    set_case_analysis 0 $test_inputs
+    repair_timing -hold -hold_margin $::hold_margin -repair_tns 100
+    set_case_analysis 0 $::test_inputs
     detailed_placement
     set overflow [route_globally]
+    estimate_parasitics -global_routing
+    return $overflow
 }
-foreach corner $repair_corners {
-    file delete $build_dir/8_route_global_$corner.spef
+
+estimate_parasitics -global_routing
+set summary_lines [list [corner_slacks "route  global route"]]
+for {set round 1} {$round <= $route_repair_rounds} {incr round} {
+    set overflow [repair_on_global_route {setup hold}]
+    lappend summary_lines [corner_slacks "route  repair $round"]
+}
+
+# Hold that the last route opens up
+if {[sta::worst_slack_cmd min] < 0} {
+    set overflow [repair_on_global_route hold]
+    lappend summary_lines [corner_slacks "route  hold repair"]
 }
 
 # ----------------------------------------------------------------------------
@@ -93,18 +96,26 @@ check_placement -verbose
 # Detailed route
 # ----------------------------------------------------------------------------
 
+# Detailed route, returning the wire length that the router reports
 set drc_report [report_file 8_route_drc.rpt]
-detailed_route -output_drc $drc_report -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer [lindex $signal_layers end] -save_guide_updates -verbose 1
+proc route_in_detail {} {
+    utl::teeStringBegin
+    detailed_route -output_drc $::drc_report -save_guide_updates -verbose 1
+    set wire_length 0
+    regexp {Total wire length = (\d+) um} [utl::teeStringEnd] -> wire_length
+    return $wire_length
+}
 
-# Each further round of diode repair reroutes what it touched
+set wire_length [route_in_detail]
+
+# Diodes for what the detailed route still breaks. On detailed routes the
+# repair takes one iteration, and each round routes the touched nets again.
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
     set antennas [check_antennas -report_file [report_file 8_route_antenna.rpt]]
     if {$antennas == 0} break
-    repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+    repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_margin
     global_connect
-    detailed_route -output_drc $drc_report -bottom_routing_layer [lindex $signal_layers 0] \
-        -top_routing_layer [lindex $signal_layers end] -save_guide_updates -verbose 1
+    set wire_length [route_in_detail]
 }
 set antennas [check_antennas -report_file [report_file 8_route_antenna.rpt]]
 
@@ -133,13 +144,6 @@ if {[file exists $drc_report]} {
 }
 
 set block [ord::get_db_block]
-set wire_length 0
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        incr wire_length [$wire getLength]
-    }
-}
 
 # Extraction with the kit's rules, nominal at both corners
 define_process_corner -ext_model_index 0 nominal
@@ -152,7 +156,7 @@ lappend summary_lines [corner_slacks "route  extracted   "]
 
 set figures [utilization]
 lappend summary_lines [format "route  overflow %d  DRC violations %d  antenna violations %d  wire length %.0f um  instances %d  utilization %.2f%%  unmatched constraints %d" \
-    $overflow $violations $antennas [ord::dbu_to_microns $wire_length] [llength [$block getInsts]] \
+    $overflow $violations $antennas $wire_length [llength [$block getInsts]] \
     [dict get $figures percent] $unmatched]
 
 set summary [open [report_file route_summary.txt] w]

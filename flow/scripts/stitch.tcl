@@ -20,7 +20,8 @@ set block [ord::get_db_block]
 
 # The pin placer bunched the unconnected scan ports at one end of the south
 # span. They are spread over it in chain order, west to east, with the
-# enables and the clk_cfg chain in the middle.
+# enables and the clk_cfg chain in the middle. A location names the pin's
+# center, so it sits half its length above the die edge.
 set south [split [lindex [split [edge_span bottom] :] 1] -]
 set pin_order {}
 foreach chain {0 1 2 3} {
@@ -34,7 +35,7 @@ set pin_pitch [expr {([lindex $south 1] - [lindex $south 0]) / [llength $pin_ord
 set pin_x [expr {[lindex $south 0] + $pin_pitch / 2}]
 foreach name $pin_order {
     set x [expr {round($pin_x / $track_pitch_x) * $track_pitch_x}]
-    place_pin -pin_name $name -layer $pin_layer_edge_ns -location [list $x 0.0] -pin_size {0.2 0.72}
+    place_pin -pin_name $name -layer $pin_layer_edge_ns -location [list $x 0.36] -pin_size {0.2 0.72}
     set pin_x [expr {$pin_x + $pin_pitch}]
 }
 
