@@ -53,16 +53,21 @@ proc route_globally {} {
 set overflow [route_globally]
 
 # Nets that the routes take around an SRAM are far longer than placement
-# saw. They are repaired on the global route's own parasitics, with the
+# saw. Setup is repaired on the global route's own parasitics, with the
 # test inputs free as at the tree, and routed again. Repaired on placement
 # estimates, which cross the SRAMs, the worst path stayed at -1.19 ns; on
 # the global route it reached -0.80 ns, for about six minutes a round.
+# Hold repair on the route's parasitics had not passed its first iteration
+# after 15 minutes, so the nets that it changes are estimated from their
+# placement instead, and the others, clock nets among them, keep the
+# route's values.
 proc repair_on_global_route {steps} {
     unset_case_analysis $::test_inputs
     if {"setup" in $steps} {
         repair_design -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin
         repair_setup
     }
+    est::set_parasitics_src placement
     repair_timing -hold -hold_margin $::hold_margin -repair_tns 100
     set_case_analysis 0 $::test_inputs
     detailed_placement
