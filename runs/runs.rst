@@ -20,6 +20,13 @@ ci-1       placement    dbb96b3  -0.059    -0.168    not run   not run   n/a    
 cts-1      clock tree   tree     -0.303    -0.303    0.000     not run   n/a    852,645
 route-1    global rt.   tree     -4.429    -134.157  -0.279    0         n/a    not recorded
 route-2    global rt.   tree     -0.10     -0.35     -0.033    0         n/a    not recorded
+cts-2      clock tree   tree     -0.298    -0.603    0.000     not run   n/a    910,469
+route-3    global rt.   tree     -3.820    -83.735   -0.235    0         n/a    not recorded
+exp-1      global rt.   tree     -3.820    -81.030   -0.157    0         n/a    not recorded
+exp-2      global rt.   tree     -4.123    -170.980  -0.414    0         n/a    not recorded
+exp-3      global rt.   59c2b6e  -0.795    not rec.  not run   0         n/a    not recorded
+exp-4      global rt.   tree     not run   not run   not run   745       n/a    not recorded
+exp-5      global rt.   tree     -0.163    not rec.  -1.097    0         n/a    not recorded
 =========  ===========  =======  ========  ========  ========  ========  =====  ==================
 
 Timing is setup at the slow corner in func mode, and hold is the worse of
@@ -30,4 +37,7 @@ mutants (27 of 30, 16 of 20), the flow through placement with its checks,
 the early sign-off run (sdc, constrained and exceptions) and the floorplan
 check with its self-test. Its placement repeated place-5 exactly. The synthesis runs are
 recorded in "Run record: lane count from first synthesis" and the placement
-runs in "Run record: trial placement".
+runs in "Run record: trial placement". cts-2, route-3 and the runs named exp
+are recorded in "Run record: profile bank channels and repair on the global
+route"; exp-1 and exp-2 were stopped before repair, and the hold of exp-5 is
+before hold repair.
