@@ -92,7 +92,7 @@ set expected {
     u_code_table    north_east 0 R0
     u_timestamp_log north_east 1 MX
 }
-set channel 90.0
+set channel 120.0
 set halo    30.0
 set tolerance 1.0
 

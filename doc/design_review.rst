@@ -75,11 +75,11 @@ DR-8   SRAM input hold reaches about 1.0 ns      serious    The SRAM clock pins 
        inputs would need the only hold cell on
        the list.
 DR-9   The outline was sized from the die and    minor      The core is sized at 52% with the tree    The project's utilization script
-       came to 53.2%, with a low cell area. The             and repair included, 2,630 × 1,315 um of  on the final database.
-       flops alone take about 537,000 um2, and              die for the first floorplan. The outline
-       the clock tree and repair add 15 to 20%.             is fixed from measured area at RTL
-                                                            freeze and is not yet declared (section
-                                                            7.1).
+       came to 53.2%, with a low cell area. The             and repair included. The first            on the final database.
+       flops alone take about 537,000 um2, and              floorplan was 2,630 × 1,315 um, and the
+       the clock tree and repair add 15 to 20%.             outline fixed at RTL freeze from the
+                                                            measured area is 2,664 × 1,332 um
+                                                            (section 7.1).
 DR-10  The 512x64 macro reads in 6.3 to 6.7 ns   minor      Access times are given for each macro,    Placed and routed timing at both
        at the slow corner, not in 5.3 ns.                   and read data are registered at the       corners, with slow-corner setup on
                                                             macro with no logic in front (section     every SRAM read path.

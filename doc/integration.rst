@@ -9,9 +9,9 @@ Solofrana-RXBB Integration Notes
 rxbb is the 802.15.4z LRP receive baseband, delivered as one flat hard block in
 IHP SG13G2 on the approved cell list. With its 32 correlator lanes it held
 31,726 cells at first synthesis, with eight SRAMs, and runs at 120 MHz. The
-first floorplan is 2,630 × 1,315 um. The outline is fixed at RTL freeze from
-the measured area at 52% utilization, keeping its 2:1 shape, and until then
-the final die size is open.
+outline was fixed at RTL freeze from the measured cell area at 52%
+utilization: a die of 2,664 × 1,332 um, twice as long west to east as it is
+high.
 
 The west edge faces the square-law detector and ADC, and the east edge the MAC
 and the transmitter's trigger input. The north edge carries the MCU's AXI4-Lite

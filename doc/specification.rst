@@ -740,31 +740,29 @@ Gated flops keep their asynchronous reset.
 The outline is a rectangle twice as long west to east as it is high, at 52%
 utilization. Utilization is the area of the standard cells (without fill, decap
 and tap cells) plus the macros, over the core area, measured on the final
-database. The first floorplan was sized from estimates, with about 930,000 um2
-of standard cells after the clock tree and repair, which gives
-(930,000 + 849,302) / 0.52 = 3.42 mm2 of core and a die of 2,630 × 1,315 um.
-The current floorplan and its measured areas are listed below.
+database. The outline was fixed at RTL freeze (commit 4c192f1) from the area
+measured after the clock tree of the frozen RTL, 933,400 um2 of standard cells,
+with about 1% more for routing repair and the macros' 849,302 um2. Sized for
+51.8%, which leaves a little room below 52%, that gives
+1,792,300 / 0.518 = 3.46 mm2 of core and a die of 2,664 × 1,332 um. The
+outline and its measured areas are listed below.
 
 =================================  ==========================================  ==============================
 Quantity                           Value                                       Basis
 =================================  ==========================================  ==============================
-Die                                2,630 × 1,315 um                            first floorplan
-Core                               10 um inside the die on every side,         first floorplan
+Die                                2,664 × 1,332 um                            RTL freeze
+Core                               10 um inside the die on every side,         RTL freeze
                                    rounded to rows (3.78 um) and sites
-                                   (0.48 um), 3,373,793 um2
+                                   (0.48 um), 3,457,825 um2
 Macros                             849,302 um2                                 kit LEF
 Standard cells at first synthesis  624,734 um2 (32 lanes)                      first synthesis
-Standard cells at first placement  about 833,000 um2                           placement, before clock tree
-                                                                               and repair
-Utilization at first placement     49.9%                                       placement, before clock tree
-                                                                               and repair
+Standard cells after the tree      935,600 um2                                 run exp-5, clock tree
+Utilization after the tree         51.62%                                      run exp-5, clock tree
 =================================  ==========================================  ==============================
 
-The outline is re-derived from the area measured at RTL freeze, with the same
-52%, the same 2:1 shape and the same margins. It is not yet declared, so the
-final die size is open and the die above is that of the first floorplan. All
-coordinates below are die coordinates, with the origin at the south-west corner
-of the die.
+The first floorplan, sized from estimates before synthesis, was 2,630 × 1,315
+um. All coordinates below are die coordinates, with the origin at the
+south-west corner of the die.
 
 7.2 Macro placement
 -------------------
@@ -773,23 +771,27 @@ The macros sit in four corner stacks, so that the west and east edges stay open
 in their middle for the ADC and MAC ports. Each stack starts in its core corner
 and grows toward the middle of its edge. Every macro has its signal pins on
 Metal2 along one long side, which is the south side in R0 and the north side
-after MX. Each pair of a stack faces its pins into a 90 um channel between the
-two macros. The placement is given below.
+after MX. Each pair of a stack faces its pins into a 120 um channel between the
+two macros. The profile banks' port registers, read registers and adders are
+placed in the channel that their bank faces, and the west channels hold no
+other logic at global placement. Every net of that logic leaves its channel
+through the mouth on the east, which overflowed at 90 um. The placement is
+given below.
 
 ===============  =============================  ==================  ===========  ==================================
 Macro            Place                          Lower left (um)     Orientation  Pins face
 ===============  =============================  ==================  ===========  ==================================
-u_profile_bank0  north-west corner              10.08, 1,167.13     R0           south, into the north-west channel
-u_profile_bank1  below bank0, across the        10.08, 940.16       MX           north, into the north-west channel
+u_profile_bank0  north-west corner              10.08, 1,182.25     R0           south, into the north-west channel
+u_profile_bank1  below bank0, across the        10.08, 925.28       MX           north, into the north-west channel
                  channel
 u_profile_bank3  south-west corner              10.08, 11.34        MX           north, into the south-west channel
-u_profile_bank2  above bank3, across the        10.08, 238.31       R0           south, into the south-west channel
+u_profile_bank2  above bank3, across the        10.08, 268.31       R0           south, into the south-west channel
                  channel
-u_result0        south-east corner              1,835.04, 11.34     MX           north, into the south-east channel
-u_result1        above result0, across the      1,835.04, 292.68    R0           south, into the south-east channel
+u_result0        south-east corner              1,869.12, 11.34     MX           north, into the south-east channel
+u_result1        above result0, across the      1,869.12, 322.68    R0           south, into the south-east channel
                  channel
-u_code_table     north-east corner              1,835.04, 1,185.32  R0           south, into the north-east channel
-u_timestamp_log  below the code table, across   2,023.20, 976.54    MX           north, into the north-east channel
+u_code_table     north-east corner              1,869.12, 1,200.44  R0           south, into the north-east channel
+u_timestamp_log  below the code table, across   2,057.28, 961.66    MX           north, into the north-east channel
                  the channel, against the east
                  side
 ===============  =============================  ==================  ===========  ==================================
@@ -902,7 +904,8 @@ axi_*, irq (north)         8.3 ns input and output, sg13g2_buf_4, 20 fF        s
 scan_* (south), shift      10 ns input and output, sg13g2_buf_4, 20 fF         sign-off timing
 Clock ports                driven by sg13g2_buf_8                              sign-off timing
 Other ports                40% of the period, sg13g2_buf_4, 10 fF              sign-off timing
-Outline                    2:1, 52% utilization, fixed at RTL freeze (open)    the project's utilization script
+Outline                    2:1, 52% utilization, 2,664 × 1,332 um die from     the project's utilization script
+                           RTL freeze (section 7.1)
 Clock trees                section 5.1                                         the project's clock script
 Cells                      at most 62,000, reported against 31,000 (31,726     sign-off
                            at first synthesis)

@@ -69,7 +69,7 @@ route-3  -0.059     -0.298      -5.251        -3.820             0
 exp-1    -0.879     -0.321      -3.820        not run            0
 exp-2    -0.721     0.000       -4.123        not run            0
 exp-3    -0.766     -0.042      -4.566        -1.193 / -0.795    0
-exp-4    -0.320     not run     not run       not run            745
+exp-4    -0.320     0.000       not run       not run            745
 exp-5    -1.169     -0.012      -2.544        -0.163             0
 =======  =========  ==========  ============  =================  ========
 
