@@ -220,9 +220,9 @@ $(BUILD)/final.gds.stamp: flow/scripts/stream.py $(BUILD)/final.def $(KIT_GDS) F
 
 $(BUILD)/final.gds: $(BUILD)/final.gds.stamp
 	@echo "[$(DESIGN)] final.gds"
-	@klayout -zz -r flow/scripts/stream.py -rd def_file=$(BUILD)/final.def -rd gds_file=$@.tmp \
+	@klayout -zz -r flow/scripts/stream.py -rd def_file=$(BUILD)/final.def -rd gds_file=$(BUILD)/final.tmp.gds \
 	    -rd top=$(DESIGN) > $(BUILD)/logs/final_gds.log 2>&1 || { tail $(BUILD)/logs/final_gds.log; exit 1; }
-	@mv $@.tmp $@
+	@mv $(BUILD)/final.tmp.gds $@
 	@grep '^stream' $(BUILD)/logs/final_gds.log
 	@klayout -zz -r flow/scripts/layout_image.py -rd def_file=$(BUILD)/final.def \
 	    -rd png_file=$(BUILD)/reports/final.png > $(BUILD)/logs/final_image.log 2>&1 || \
