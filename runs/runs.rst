@@ -27,6 +27,7 @@ exp-2      global rt.   tree     -4.123    -170.980  -0.414    0         n/a    
 exp-3      global rt.   59c2b6e  -0.795    not rec.  not run   0         n/a    not recorded
 exp-4      global rt.   tree     not run   not run   not run   745       n/a    not recorded
 exp-5      global rt.   tree     -0.163    not rec.  -1.097    0         n/a    not recorded
+signoff-1  GDS          2bf33bb  -2.038    -25.6     -0.012    0         0      948,844
 =========  ===========  =======  ========  ========  ========  ========  =====  ==================
 
 Timing is setup at the slow corner in func mode, and hold is the worse of
@@ -40,4 +41,6 @@ recorded in "Run record: lane count from first synthesis" and the placement
 runs in "Run record: trial placement". cts-2, route-3 and the runs named exp
 are recorded in "Run record: profile bank channels and repair on the global
 route"; exp-1 and exp-2 were stopped before repair, and the hold of exp-5 is
-before hold repair.
+before hold repair. signoff-1 is the first full run of make signoff on a
+clean checkout, recorded in "Run record: first full sign-off run", with
+sign-off's own figures (DRC is the router's count).
