@@ -1225,9 +1225,12 @@ slicer, start_next with seeking stuck at 1    not drawn       Not in the draw of
                                                               with symbols_left at 0 outside seeking.
 ============================================  ==============  ========================================================
 
-Gate-level simulation, equivalence and the checks of the layout stage (routed
-timing at both corners, hold on the SRAM inputs, the power grid, IR drop, DRC
-and LVS) have not been run yet.
+Gate-level simulation, equivalence and the checks of the layout stage ran in
+the first full sign-off run (signoff-1, "Run record: first full sign-off
+run"). Every bench run but drift passes on the synthesized and the final
+netlist, the final netlist is proved equal to the synthesized one and matches
+the RTL, and LVS, the power grid and IR drop pass. Routed timing misses setup
+and recovery on the profile bank channel registers, as signoff/pending lists.
 
 11.4 Planned runs
 -----------------

@@ -57,8 +57,15 @@ slack                                     setup -2.038 ns, recovery -0.768 ns, h
                                           slow and -0.006 ns fast
 clocks                                    slew 216 ps against 150 ps at 3 channel registers;
                                           port registers within their limit
-drc                                       see the end of this record
+drc                                       pass, the kit's decks on the streamed GDS (4,661 s)
+goals                                     pass: 131,072 lane-cycles, 106 cycles of overhead,
+                                          latency 4
 ========================================  ======================================================
+
+The command's verdict was::
+
+    SIGNOFF FAIL rxbb (not signed off): 20 passed; failed: gatesim, structure, slack,
+    clocks, electrical; open: bench, coverage, mutants
 
 The worst setup path (excerpt signoff-1_func_slow_worst_setup.txt) runs from
 the accumulator's offset register into a write address register of bank 2 in
@@ -82,8 +89,29 @@ recovery. The next flow change gives each channel its own clock and reset
 branch that enters at the mouth, so that the tree and the repairs see its
 real length, and repairs hold before setup on the route's parasitics.
 
-Not run or not judged
----------------------
+The project's checks
+--------------------
 
-Coverage and mutants were not judged, because they need every run to pass.
-The record figures were written to runs/signoff.csv by this run.
+make signoff then ran the project's checks (excerpt
+signoff-1_own_checks.txt). The cell-list audit found no unlisted master in
+any stage or in the GDS. The scan shift passed through all nine chains of the
+final netlist (7,584 flops), and the four-state reset check passed on the RTL
+and both netlists. Each self-test rejected its broken input. Two checks
+missed::
+
+    MISS  utilization 52.00% above 52.0% (cells 948844 um2, macros 849302 um2, core 3457825 um2)
+    MISS  clk_cfg crossing registers +0.245 ns from clk_core, beyond 0.150 ns
+
+The utilization is 52.003%. The final database holds 1,064 hold delay cells
+(15,444 um2), 446 of them before logic and 538 on scan inputs, most of them
+for the late channel clock. The clk_cfg delay was matched on the tree's
+placement estimate, which put the clk_core registers 0.30 ns later than the
+routed extraction does. Both are listed in signoff/pending.
+
+After the run
+-------------
+
+The 10 unread AXI inputs were listed under [[allow]] with their reason, and
+`signoff run --only structure` on the same database then passed (7 of 7).
+Coverage and mutants were not judged, because they need every bench run to
+pass. The run wrote its 21 figures to runs/signoff.csv.

@@ -31,16 +31,20 @@ failing test.
 | Search lane-cycles | at most 139,264 | 131,072 (4,096 x 32) | signoff-1, 2bf33bb |
 | Search overhead | at most 256 cycles | 106 cycles | signoff-1, 2bf33bb |
 | Decision latency | at most 5 cycles, same for every bit | 4 cycles for every bit | signoff-1, 2bf33bb |
-| Outline | 2:1 rectangle, 52%, fixed at RTL freeze | 2,664 x 1,332 um die, 52.00% routed | signoff-1, 2bf33bb |
+| Outline | 2:1 rectangle, 52%, fixed at RTL freeze | 2,664 x 1,332 um die, 52.003% routed (listed miss) | signoff-1, 2bf33bb |
 | Setup at slow, func | 0 | -2.038 ns, 38 endpoints on the profile bank registers | signoff-1, 2bf33bb |
 | Hold at slow and fast | 0 | -0.012 ns slow, -0.006 ns fast | signoff-1, 2bf33bb |
 | Recovery at slow | 0 | -0.768 ns on the reset into the profile bank channels | signoff-1, 2bf33bb |
 | Clock pin slew at typical | at most 150 ps | 216 ps at 3 of 7,584 pins | signoff-1, 2bf33bb |
 | Port-register arrival | within 300 ps of the mean | met | signoff-1, 2bf33bb |
+| Port-register skew, own check | at most 0.35 ns | 0.152 ns slow, 0.068 ns fast | signoff-1, 2bf33bb |
+| clk_cfg against clk_core at crossings | within 0.15 ns | +0.245 ns slow (listed miss), +0.086 ns fast | signoff-1, 2bf33bb |
+| Scan shift through every chain | every chain | 9 chains, 7,584 flops, pass | signoff-1, 2bf33bb |
+| Four-state reset | no control output unknown | pass on RTL, synthesized and final netlist | signoff-1, 2bf33bb |
 | Static IR drop | 3% (36 mV) per rail | met | signoff-1, 2bf33bb |
 | Layers | signals on Metal1 to Metal5 | met (sign-off routing) | signoff-1, 2bf33bb |
 | LVS, equivalence, netlist against RTL | clean | clean | signoff-1, 2bf33bb |
-| DRC | clean, no waivers | see signoff/pending | signoff-1, 2bf33bb |
+| DRC | clean, no waivers | clean (kit decks on the GDS) | signoff-1, 2bf33bb |
 | Unlisted masters | 0 in every netlist, database and GDS | 0 in every stage and the GDS | signoff-1, 2bf33bb |
 | Bench on RTL and both netlists | every run passes | 11 of 12 runs pass; drift misses (DR-19) | signoff-1, 2bf33bb |
 | Coverage (lines, branches) | at least 90% | 99.05%, 98.29% with drift left out | verification run of section 11, c598d7f |
@@ -95,7 +99,8 @@ checks: the cell-list audit of every stage, the final layout (utilization,
 outline, macros, pins, hold delay cells), the scan shift through every chain,
 the four-state reset simulation and the clock skew and insertion delay, each
 with a self-test on a broken input. `RECORD=--record` renews runs/signoff.csv.
-It takes about 90 minutes on eight threads.
+It took two and a half hours on eight threads (run signoff-1), 78 minutes of
+them in DRC.
 
 ## Layout of the repository
 
