@@ -13,12 +13,14 @@ CHECK_OPENROAD := openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 SCAN_ODB       ?= $(BUILD)/final.odb
 RESET_NETLISTS ?= $(BUILD)/1_synth.v $(BUILD)/final.v
 SKEW_ODB       ?= $(BUILD)/final.odb
-SKEW_SPEF      ?= $(BUILD)/8_eco.spef
+SKEW_SPEF      ?= $(BUILD)/8_eco
 SKEW_CORNERS   ?= slow fast
 LAYOUT_ODB     ?= $(BUILD)/final.odb
 
-# The parasitics are extracted beside the database after the ECO
-$(BUILD)/8_eco.spef: $(BUILD)/8_eco.odb ;
+# The parasitics of each corner are extracted beside the database after the
+# ECO, scaled as the sign-off scales them (SKEW_SPEF_CORNER.spef)
+$(BUILD)/8_eco_%.spef: $(BUILD)/8_eco.odb ;
+SKEW_SPEF_FILES = $(foreach corner,$(SKEW_CORNERS),$(SKEW_SPEF)_$(corner).spef)
 
 .PHONY: check-scan check-scan-selftest check-reset check-reset-selftest check-skew check-skew-selftest \
 	check-layout check-layout-selftest
@@ -74,21 +76,21 @@ check-reset-selftest:
 # ----------------------------------------------------------------------------
 
 # One session for each corner
-check-skew: $(SKEW_ODB) $(SKEW_SPEF)
+check-skew: $(SKEW_ODB) $(SKEW_SPEF_FILES)
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; for corner in $(SKEW_CORNERS); do \
-	    CHECK_ODB=$(SKEW_ODB) CHECK_SPEF=$(SKEW_SPEF) CHECK_CORNER=$$corner \
+	    CHECK_ODB=$(SKEW_ODB) CHECK_SPEF=$(SKEW_SPEF)_$$corner.spef CHECK_CORNER=$$corner \
 	        $(CHECK_OPENROAD) checks/clock_skew.tcl > $(CHECKS_DIR)/clock_skew_$$corner.log 2>&1 || status=1; \
 	    grep -E '^(clock arrival|group|all flops|port registers|crossing registers|MISS|CLOCK SKEW|Error)' \
 	        $(CHECKS_DIR)/clock_skew_$$corner.log; \
 	done; exit $$status
 
-check-skew-selftest: $(SKEW_ODB) $(SKEW_SPEF)
+check-skew-selftest: $(SKEW_ODB) $(SKEW_SPEF)_slow.spef
 	@mkdir -p $(CHECKS_DIR)
 	@CHECK_ODB=$(SKEW_ODB) CHECK_BAD_ODB=$(CHECKS_DIR)/clock_skew_bad.odb \
 	    $(CHECK_OPENROAD) tests/cases/clock_skew_bad.tcl > $(CHECKS_DIR)/clock_skew_bad.log 2>&1 || \
 	    { tail $(CHECKS_DIR)/clock_skew_bad.log; exit 1; }
-	@CHECK_ODB=$(CHECKS_DIR)/clock_skew_bad.odb CHECK_SPEF=$(SKEW_SPEF) CHECK_CORNER=slow \
+	@CHECK_ODB=$(CHECKS_DIR)/clock_skew_bad.odb CHECK_SPEF=$(SKEW_SPEF)_slow.spef CHECK_CORNER=slow \
 	    $(CHECK_OPENROAD) checks/clock_skew.tcl > $(CHECKS_DIR)/clock_skew_selftest.log 2>&1; status=$$?; \
 	grep -E '^(port registers|MISS|CLOCK SKEW)' $(CHECKS_DIR)/clock_skew_selftest.log; \
 	if [ $$status -eq 1 ] && grep -q '^MISS  port registers on clk_core spread' $(CHECKS_DIR)/clock_skew_selftest.log; then \

@@ -9,7 +9,7 @@ source flow/scripts/clocks.tcl
 load_stage 8_route
 read_kit_libraries $repair_corners
 apply_dont_use
-set_kit_rc
+set_kit_rc $repair_corners
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $route_adjustments {
@@ -35,16 +35,15 @@ proc corner_slacks {label} {
     return $line
 }
 
-define_process_corner -ext_model_index 0 nominal
-proc extract {} {
-    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-    write_spef $::build_dir/8_eco.spef
-    foreach corner $::repair_corners {
-        read_spef -corner $corner $::build_dir/8_eco.spef
-    }
-}
+# The repairs below read the routed extraction, each corner scaled as the
+# sign-off scales it, and estimate only the nets that they change, on a
+# global route of this database. Without a parasitics source they had read
+# wire-load models (EST-0027, run signoff-2), so that setup reached +0.054
+# ns in the repair and -0.687 ns again once routed.
+global_route -congestion_iterations $route_iterations
+extract_corners $build_dir/8_eco_routed $repair_corners
+est::set_parasitics_src detailed_routing
 
-extract
 set summary_lines [list [corner_slacks "eco  routed      "]]
 
 # ----------------------------------------------------------------------------
@@ -214,7 +213,7 @@ if {[file exists $drc_report]} {
     close $handle
 }
 
-extract
+extract_corners $build_dir/8_eco $repair_corners
 lappend summary_lines [corner_slacks "eco  extracted   "]
 lappend summary_lines [format "eco  clk_cfg against clk_core, slow %+.3f ns, fast %+.3f ns" \
     [cfg_offset slow] [cfg_offset fast]]

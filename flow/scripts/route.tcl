@@ -8,7 +8,7 @@ source flow/lib/stage.tcl
 load_stage 8_groute
 read_kit_libraries $repair_corners
 apply_dont_use
-set_kit_rc
+set_kit_rc $repair_corners
 set_wire_rc -clock -layer $clock_wire_layer
 
 set ::clock_tree_built 1
@@ -84,13 +84,8 @@ if {[file exists $drc_report]} {
 
 set block [ord::get_db_block]
 
-# Extraction with the kit's rules, nominal at both corners
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $build_dir/8_route.spef
-foreach corner $repair_corners {
-    read_spef -corner $corner $build_dir/8_route.spef
-}
+# Extraction with the kit's rules, each corner scaled as the sign-off does
+extract_corners $build_dir/8_route $repair_corners
 lappend summary_lines [corner_slacks "route  extracted   "]
 
 set figures [utilization]
