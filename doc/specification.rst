@@ -1350,14 +1350,19 @@ receive_sequencer, acc_pending not cleared    equivalent      acc_pending and ac
                                                               quiet are set by the state in that cycle, and an abort
                                                               clears acc_pending in both designs. A probe found no
                                                               idle cycle with acc_done in any run.
-first_path, result_count bit 7 inverted       survived at     Drawn again at commit 9c0ac66 and not caught. On an
-                                              9c0ac66,        earlier RTL a shadow counter with the inversion gave the
-                                              reason not re-  same last-write pulse at every result of every search in
-                                              checked         all runs, and the result schedule and the clock gate of
-                                                              a search do not depend on the data. The first path unit
-                                                              has not changed since, but the probe was not repeated on
-                                                              this RTL, so the mutant is listed as a survivor without
-                                                              a confirmed reason.
+first_path, result_count bit 7 inverted       equivalent      result_count has one reader, the count that raises
+                                                              last_write when it equals the search's total (512 or
+                                                              2,048). With one lane the count grows by at most one a
+                                                              cycle, so the mutant's count differs from the true one
+                                                              only in bit 7 and only at odd counts, and both totals
+                                                              are even. Probe run probe-30 on the RTL of commit
+                                                              ec2f16b carried a shadow counter with the inversion
+                                                              through all 12 bench runs: 0 cycles with a different
+                                                              last_write, while the raw count differed in half the
+                                                              result cycles. The same probe with bit 0 inverted
+                                                              reported 2 cycles a search in every run. The mutant
+                                                              would show with two or more lanes, which rxbb does not
+                                                              build.
 slicer, start_next with seeking stuck at 1    not drawn       Not in the draw of the current RTL, whose payload start
                                                               was rewritten. On the earlier RTL a probe found no cycle
                                                               with symbols_left at 0 outside seeking.

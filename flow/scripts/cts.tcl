@@ -45,24 +45,70 @@ incr unmatched [read_constraints $::env(SDC_FUNC)]
 source flow/scripts/chains.tcl
 set scan_arrival_weight [ord::microns_to_dbu 5000]
 
+# The stitch stage's design repair buffers some hops, so a chain is traced
+# from each flop's output through buffers to the next scan data input.
 proc chain_flops {chain} {
     set block [ord::get_db_block]
     set net [[[$block findInst scan_in_buffer_$chain] findITerm X] getNet]
     set flops {}
     while {1} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SCD"} {
-                set next [$iterm getInst]
+        set next {}
+        set queue [list $net]
+        while {[llength $queue]} {
+            set net [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "SCD"} {
+                    lappend next $inst
+                } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                    lappend ::hop_buffers [$inst getName]
+                    set output [[$inst getFirstOutput] getNet]
+                    if {$output ne "NULL"} {
+                        lappend queue $output
+                    }
+                }
             }
         }
-        if {$next eq ""} break
+        if {[llength $next] == 0} break
+        if {[llength $next] > 1} {
+            utl::error FLW 44 "chain $chain branches to [llength $next] scan inputs"
+        }
+        set next [lindex $next 0]
         lappend flops $next
         set net [[$next findITerm Q] getNet]
     }
     return $flops
 }
 
+# A buffer left without loads once the chains are joined again is removed
+proc remove_unloaded_buffers {names} {
+    set block [ord::get_db_block]
+    set removed 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach name $names {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} continue
+            set output [[$inst getFirstOutput] getNet]
+            if {$output ne "NULL" && ([llength [$output getBTerms]] > 0
+                    || [llength [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] > 0)} {
+                continue
+            }
+            odb::dbInst_destroy $inst
+            if {$output ne "NULL"} {
+                odb::dbNet_destroy $output
+            }
+            incr removed
+            set changed 1
+        }
+    }
+    return $removed
+}
+
+set hop_buffers {}
 set arrivals {}
 set chain 0
 set scan_port_nets {}
@@ -91,7 +137,8 @@ while {[$block findInst scan_in_buffer_$chain] ne "NULL"} {
     $tail_input connect $previous
     incr chain
 }
-puts "cts  $chain chains ordered again by clock arrival"
+set removed [remove_unloaded_buffers [lsort -unique $hop_buffers]]
+puts "cts  $chain chains ordered again by clock arrival, $removed hop buffers removed"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
