@@ -37,9 +37,11 @@ GDS and the hand-off views. The stage summaries were::
 
 The channel registers' clock now arrives 0.2 to 0.3 ns earlier at global
 route than the tree planned, where signoff-1 had it up to about 1 ns later.
-The ECO's repair, on the routed parasitics, added 70 buffers for slew and
-capacitance, 193 hold delay cells for the 0.05 ns hold margin and met setup
-at +0.054 ns. It then took up every signal wire and routed the block again
+The ECO's repair added 70 buffers for slew and capacitance, 193 hold delay
+cells for the 0.05 ns hold margin and met setup at +0.054 ns. That figure
+was not a routed one: the repair had no parasitics source and read
+wire-load models (EST-0027 in its log), as "Run record: ECO on the routed
+extraction" shows. It then took up every signal wire and routed the block again
 from a new global route, because an incremental route had stopped on wires
 bent across moved pins (GRT-0703 in exp-6, and DRT-1010 on untouched port
 and tie nets). The new route brought the setup miss back, on other nets into

@@ -35,14 +35,7 @@ proc corner_slacks {label} {
     return $line
 }
 
-# The repairs below read the routed extraction, each corner scaled as the
-# sign-off scales it, and estimate only the nets that they change, on a
-# global route of this database. Without a parasitics source they had read
-# wire-load models (EST-0027, run signoff-2), so that setup reached +0.054
-# ns in the repair and -0.687 ns again once routed.
-global_route -congestion_iterations $route_iterations
 extract_corners $build_dir/8_eco_routed $repair_corners
-est::set_parasitics_src detailed_routing
 
 set summary_lines [list [corner_slacks "eco  routed      "]]
 
@@ -130,11 +123,49 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# The repairs read the routed extraction, each corner scaled as the
+# sign-off scales it, and estimate only the nets that they change. Without
+# a parasitics source they had read wire-load models (EST-0027, run
+# signoff-2), so that setup reached +0.054 ns in the repair and -0.687 ns
+# again once routed. The block is routed again after the repair in any
+# case, so the wires are taken up here and a global route of this database
+# is made (with the wires in place, the resizer found routes to only some
+# pins of a net, RSZ-0074). Taking up the wires drops the extraction, which
+# is read again.
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -congestion_iterations $route_iterations
+foreach corner $repair_corners {
+    read_spef -corner $corner $build_dir/8_eco_routed_$corner.spef
+}
+lappend summary_lines [corner_slacks "eco  wires taken "]
+
+# Setup is repaired first by sizing cells only, with the nets of each
+# resized cell estimated on its global route, which keeps the detours round
+# the SRAM stacks that a placement estimate misses. This comes before any
+# other change to the netlist: the router's callbacks crashed on a net that
+# the design repair had made after the global route (signal 11 in
+# GlobalRouter::addDirtyNet). The design and hold repairs then estimate the
+# nets that they change from their placement: with the global route as the
+# source, the design repair stopped on a buffer it had just inserted
+# (ODB-1200), and incremental global routing of the hold repair had not
+# passed its first iteration in 15 minutes at global route. Any path left
+# then gets every move.
 unset_case_analysis $test_inputs
+est::set_parasitics_src detailed_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal \
+    -skip_buffering -skip_gate_cloning
+lappend summary_lines [corner_slacks "eco  sized       "]
+est::set_parasitics_src placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
+lappend summary_lines [corner_slacks "eco  design, hold"]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 set_case_analysis 0 $test_inputs
+lappend summary_lines [corner_slacks "eco  repaired    "]
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -169,16 +200,11 @@ foreach inst [$block getInsts] {
 # The patch is routed again from a new global route. An incremental global
 # and detailed route on this database stopped on wires that it had bent
 # across moved pins (GRT-0703 on merged nets, DRT-1010 on untouched port
-# and tie nets, run exp-6), so every signal wire is taken up and the block
-# is routed in detail again on the new guides.
+# and tie nets, run exp-6), so every signal wire was taken up above and the
+# block is routed in detail again on the new guides.
 set touched_nets [lsort -unique $touched_nets]
 lappend summary_lines [format "eco  %d cells added or resized, %d nets changed" \
     [expr {[llength [$block getInsts]] - [llength $locked]}] [llength $touched_nets]]
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
 global_route -guide_file $build_dir/eco.guide -congestion_iterations $route_iterations \
     -congestion_report_file [report_file 8_eco_congestion.rpt]
 repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
