@@ -38,6 +38,14 @@ ci-3       placement    bb67c0b  -1.041    -17.417   not run   not run   n/a    
 ring-0r    placement    tree     -4.003    -216.012  not run   13,306    n/a    876,907
 ring-1     placement    tree     -7.263    -598.006  not run   19,929    n/a    887,245
 ring-2     placement    tree     -7.797    -573.143  not run   19,145    n/a    887,443
+probe-30   bench        ec2f16b  n/a       n/a       n/a       n/a       n/a    n/a
+eco-2      ECO repair   tree     not run   not run   not run   n/a       n/a    not recorded
+eco-3      ECO repair   tree     not run   not run   not run   n/a       n/a    not recorded
+eco-4      ECO repair   tree     not run   not run   not run   n/a       n/a    not recorded
+eco-5      ECO repair   tree     not run   not run   not run   n/a       n/a    not recorded
+eco-6      ECO route    tree     -1.493    -144.600  0.000     0         0      not recorded
+eco-7      ECO repair   tree     not run   not run   not run   n/a       n/a    not recorded
+exp-8      global rt.   tree     -0.098    -0.275    0.000     0         n/a    not recorded
 =========  ===========  =======  ========  ========  ========  ========  =====  ==================
 
 Timing is setup at the slow corner in func mode, and hold is the worse of
@@ -65,4 +73,11 @@ clock buffer fix of 78164c1. The ring runs are
 recorded in "Run record: correlator ring floorplan at placement". Their
 overflow is that of a first global route without extra iterations, ring-1
 and ring-2 ran the region script before it was committed, and ring-0r a
-placement script with the timing-driven pass turned off.
+placement script with the timing-driven pass turned off. probe-30 is a probe of
+the first path's result_count mutant in a scratch copy of the RTL with all
+12 bench runs (specification, section 11.3). The runs named eco ran the ECO
+stage on the routed database of signoff-2 as its script changed, recorded
+in "Run record: ECO on the routed extraction"; eco-6 is the one that ran to
+the end, and its figures are the flow's on the scaled extraction. exp-8 is
+recorded in "Run record: repair transition limit and shared SRAM ties",
+with its global-route figures after repair.
