@@ -54,28 +54,30 @@ The steps of eco-6 were::
     eco  design, hold  slow setup WNS -0.849 TNS -19.037
     eco  repaired      slow setup WNS -0.199 TNS -1.900
     eco  252 cells added or resized, 505 nets changed
-    eco  extracted     slow setup WNS -1.493 TNS -144.600 hold WNS 0.000
-    eco  clk_cfg against clk_core, slow -0.138 ns, fast -0.026 ns
     eco  DRC violations 0  antenna violations 0  delay cells 335  utilization 51.96%
 
-Sizing on the global route took 0.6 ns off the worst path, by upsizing the
-buffers on the nets into the channels. The design repair then put 93 buffers
-on placement estimates, and the block was routed again from a new global
-route. On that route the worst endpoints are recovery checks on the bank 2
-channel registers, whose reset runs from the core reset synchronizer through
-five buf_1 cells, each driving about 200 fF round the stacks at 1.2 to
-1.6 ns of transition (excerpt eco-6_worst_recovery.txt). These nets were not
-touched by the repair and got longer in the new route: a weak driver on a
-long net makes the path sensitive to each detour.
+The routed result of eco-6 was extracted twice. In the ECO's own session,
+after the first extraction and its scaling, it read -1.493 ns (TNS -144.6),
+with the worst endpoints on recovery checks of the bank 2 channel registers
+(excerpt eco-6_worst_recovery.txt). In a session of its own, as the ECO's
+report now runs, it read::
+
+    eco  extracted     slow setup WNS -0.448 TNS -7.959 hold WNS 0.000
+    eco  clk_cfg against clk_core, slow -0.032 ns, fast +0.008 ns
+
+The second extraction in one session is wrong by about 1 ns on the long
+nets, and signoff-3 confirmed it: its ECO read -2.163 ns in its own session,
+-0.830 ns alone, and the sign-off -0.614 ns. Sizing on the global route took
+0.6 ns off the worst path by upsizing the buffers on the nets into the
+channels, and the whole ECO took the block from -1.259 to -0.448 ns.
 
 Findings
 --------
 
-* Repair on the routed extraction works only as sizing, with the global
-  route of the same database as the source and before any other change.
-* Routing the whole block again after the repair undoes it on the nets into
-  the channels. The ECO needs the guides of the route stage kept for nets
-  that it does not change, which this flow has not yet achieved (eco-1).
-* The nets into the channels must not be driven by buf_1 cells over a
-  millimetre. The flow's repairs accept them because the Liberty's
-  transition limit allows them.
+* Repair on the routed extraction works as sizing with the global route of
+  the same database as the source, before any other change. Design and hold
+  repair then run on placement estimates.
+* The ECO's routed result must be extracted in a session of its own.
+* The worst paths left run through buf_1 and buf_2 cells that drive about
+  200 fF each round the stacks, which the Liberty's transition limit allows
+  ("Run record: repair transition limit and shared SRAM ties").

@@ -43,7 +43,7 @@ eco-2      ECO repair   tree     not run   not run   not run   n/a       n/a    
 eco-3      ECO repair   tree     not run   not run   not run   n/a       n/a    not recorded
 eco-4      ECO repair   tree     not run   not run   not run   n/a       n/a    not recorded
 eco-5      ECO repair   tree     not run   not run   not run   n/a       n/a    not recorded
-eco-6      ECO route    tree     -1.493    -144.600  0.000     0         0      not recorded
+eco-6      ECO route    tree     -0.448    -7.959    0.000     0         0      not recorded
 eco-7      ECO repair   tree     not run   not run   not run   n/a       n/a    not recorded
 exp-8      global rt.   tree     -0.098    -0.275    0.000     0         n/a    not recorded
 =========  ===========  =======  ========  ========  ========  ========  =====  ==================
@@ -78,6 +78,7 @@ the first path's result_count mutant in a scratch copy of the RTL with all
 12 bench runs (specification, section 11.3). The runs named eco ran the ECO
 stage on the routed database of signoff-2 as its script changed, recorded
 in "Run record: ECO on the routed extraction"; eco-6 is the one that ran to
-the end, and its figures are the flow's on the scaled extraction. exp-8 is
+the end, and its figures are the flow's on the scaled extraction, made in a
+session of its own. exp-8 is
 recorded in "Run record: repair transition limit and shared SRAM ties",
 with its global-route figures after repair.

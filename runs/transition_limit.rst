@@ -2,8 +2,9 @@
 Run record: repair transition limit and shared SRAM ties
 ========================================================
 
-The worst setup and recovery paths of signoff-2 and of the ECO probes run
-from the band between the west stacks into the profile bank channels. On
+The worst setup and recovery paths of signoff-2, signoff-3 and the ECO
+probes run from the band between the west stacks into the profile bank
+channels. On
 each of them single buf_1 cells drive about 1 mm of wire (200 fF) round the
 stacks at 1.2 to 1.6 ns of transition, which the Liberty's limit of 2.5 ns
 allows, so no repair of the flow touches them ("Run record: ECO on the
