@@ -46,6 +46,7 @@ eco-5      ECO repair   tree     not run   not run   not run   n/a       n/a    
 eco-6      ECO route    tree     -0.448    -7.959    0.000     0         0      not recorded
 eco-7      ECO repair   tree     not run   not run   not run   n/a       n/a    not recorded
 exp-8      global rt.   tree     -0.098    -0.275    0.000     0         n/a    not recorded
+signoff-3  GDS          d2166f2  -0.614    -4.193    0.013     0         0      945,360
 =========  ===========  =======  ========  ========  ========  ========  =====  ==================
 
 Timing is setup at the slow corner in func mode, and hold is the worse of
@@ -81,4 +82,6 @@ in "Run record: ECO on the routed extraction"; eco-6 is the one that ran to
 the end, and its figures are the flow's on the scaled extraction, made in a
 session of its own. exp-8 is
 recorded in "Run record: repair transition limit and shared SRAM ties",
-with its global-route figures after repair.
+with its global-route figures after repair. signoff-3 is the third full
+run, recorded in "Run record: third full sign-off run" with sign-off's own
+figures.
