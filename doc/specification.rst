@@ -1369,12 +1369,13 @@ slicer, start_next with seeking stuck at 1    not drawn       Not in the draw of
 ============================================  ==============  ========================================================
 
 Gate-level simulation, equivalence and the checks of the layout stage ran in
-the second full sign-off run (signoff-2, "Run record: second full sign-off
+the third full sign-off run (signoff-3, "Run record: third full sign-off
 run"). Every bench run, drift included, passes on the synthesized and the
 final netlist, the final netlist is proved equal to the synthesized one and
-matches the RTL, and LVS, the power grid and IR drop pass. Routed timing
-misses setup and recovery on paths into the profile bank channels, as
-signoff/pending lists.
+matches the RTL, and LVS, the power grid and IR drop pass. Its mutant draw
+left survivors 4, 26 and 30 of all modules and 100 and 104 of the control
+modules, each with its reason above. Routed timing misses setup and
+recovery on paths into the profile bank channels, as signoff/pending lists.
 
 11.4 Planned runs
 -----------------
