@@ -128,7 +128,7 @@ The flow's stages are synthesis, floorplan, scan replacement, power grid,
 placement, scan stitching, clock tree, global route (with repair on the
 route's parasitics), detailed route, an ECO on the routed database (the
 clk_cfg root trim and the last timing repairs on the extraction, then a new
-route, extracted again in a session of its own), fill and the GDS stream. Each saves its database under build/rxbb and
+route), fill and the GDS stream. Each saves its database under build/rxbb and
 reruns only when the content of its inputs changes. `make place
 PLACE_REGIONS=ring` places the correlator as the ring that the plan drew,
 which was tried and not kept ("Run record: correlator ring floorplan at
