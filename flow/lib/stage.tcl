@@ -52,6 +52,12 @@ proc read_constraints {files} {
     return $unmatched
 }
 
+# The flow's own transition limit for repairs. It stays out of the views'
+# constraints.
+proc set_repair_limits {} {
+    set_max_transition $::repair_max_transition [current_design]
+}
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------

@@ -104,6 +104,13 @@ set scan_chains         {clk_core 8 clk_cfg 1}
 set repair_slew_margin  20
 set repair_cap_margin   20
 
+# Repairs hold every net to 1.0 ns of transition, under the Liberty's
+# 2.5 ns. At the Liberty's limit single buf_1 cells drove about 1 mm of wire
+# (200 fF) round the SRAM stacks at 1.2 to 1.6 ns, and those nets set the
+# worst setup and recovery paths. At 0.75 ns placement met setup and the
+# global route came within 0.1 ns, at 52.18% utilization (run exp-8).
+set repair_max_transition 1.0
+
 # ----------------------------------------------------------------------------
 # Scan stitching
 # ----------------------------------------------------------------------------

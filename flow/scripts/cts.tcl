@@ -13,6 +13,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 set unmatched [read_constraints $::env(SDC_FUNC)]
+set_repair_limits
 
 source flow/scripts/clocks.tcl
 
@@ -30,6 +31,7 @@ estimate_parasitics -placement
 # are read again now that it exists.
 set ::clock_tree_built 1
 incr unmatched [read_constraints $::env(SDC_FUNC)]
+set_repair_limits
 
 # ----------------------------------------------------------------------------
 # Scan chains in clock order

@@ -18,6 +18,7 @@ foreach {layer adjustment} $route_adjustments {
 
 set ::clock_tree_built 1
 set unmatched [read_constraints $::env(SDC_FUNC)]
+set_repair_limits
 set test_inputs [get_ports $test_ports]
 set block [ord::get_db_block]
 

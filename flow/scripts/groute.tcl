@@ -13,6 +13,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 set ::clock_tree_built 1
 set unmatched [read_constraints $::env(SDC_FUNC)]
+set_repair_limits
 set test_inputs [get_ports $test_ports]
 
 proc corner_slacks {label} {

@@ -12,6 +12,7 @@ set_kit_rc
 set_routing_layers -signal [join $signal_layers -]
 
 set unmatched [read_constraints $::env(SDC_FUNC)]
+set_repair_limits
 
 # ----------------------------------------------------------------------------
 # Global placement
