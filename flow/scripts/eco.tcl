@@ -144,22 +144,27 @@ foreach corner $repair_corners {
 }
 lappend summary_lines [corner_slacks "eco  wires taken "]
 
-# Setup is repaired by sizing cells only, with the nets of each resized
-# cell estimated on its global route, which keeps the detours round the
-# SRAM stacks that a placement estimate misses. This comes before any other
-# change to the netlist, since the router's callbacks crashed on a net made
-# after the global route (signal 11 in GlobalRouter::addDirtyNet). Hold is
-# then repaired on placement estimates of the nets it changes, which are
-# short ones at the flops. No buffers are added for setup or for the design
-# rules here: put on placement estimates and routed again, such buffers left
-# the block 0.7 ns worse than before the ECO (runs eco-6 and signoff-3).
+# Setup is repaired first by sizing cells only, with the nets of each
+# resized cell estimated on its global route, which keeps the detours round
+# the SRAM stacks that a placement estimate misses. This comes before any
+# other change to the netlist: the router's callbacks crashed on a net that
+# the design repair had made after the global route (signal 11 in
+# GlobalRouter::addDirtyNet). The design and hold repairs then estimate the
+# nets that they change from their placement: with the global route as the
+# source, the design repair stopped on a buffer it had just inserted
+# (ODB-1200), and incremental global routing of the hold repair had not
+# passed its first iteration in 15 minutes at global route. Any path left
+# then gets every move.
 unset_case_analysis $test_inputs
 est::set_parasitics_src detailed_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal \
     -skip_buffering -skip_gate_cloning
 lappend summary_lines [corner_slacks "eco  sized       "]
 est::set_parasitics_src placement
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
+lappend summary_lines [corner_slacks "eco  design, hold"]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 set_case_analysis 0 $test_inputs
 lappend summary_lines [corner_slacks "eco  repaired    "]
 
