@@ -207,11 +207,15 @@ $(BUILD)/8_route.odb: $(BUILD)/8_route.stamp
 	    -rd png_file=$(BUILD)/reports/8_route.png > $(BUILD)/logs/8_route_image.log 2>&1 || \
 	    { tail $(BUILD)/logs/8_route_image.log; exit 1; }
 
-$(BUILD)/8_eco.stamp: flow/scripts/eco.tcl flow/scripts/clocks.tcl $(FLOW_LIB) $(SDC_FUNC) $(BUILD)/8_route.odb FORCE
+$(BUILD)/8_eco.stamp: flow/scripts/eco.tcl flow/scripts/eco_report.tcl flow/scripts/clocks.tcl $(FLOW_LIB) $(SDC_FUNC) \
+		$(BUILD)/8_route.odb FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 
+# The routed result is extracted and reported in a session of its own
 $(BUILD)/8_eco.odb: $(BUILD)/8_eco.stamp
 	$(call openroad_stage,eco)
+	@$(OPENROAD) -log $(BUILD)/logs/8_eco_report.log flow/scripts/eco_report.tcl \
+	    > $(BUILD)/logs/8_eco_report.out 2>&1 || { tail -20 $(BUILD)/logs/8_eco_report.out; exit 1; }
 	@cat $(BUILD)/reports/eco_summary.txt
 
 $(BUILD)/9_fill.stamp: flow/scripts/fill.tcl $(FLOW_LIB) $(BUILD)/8_eco.odb FORCE

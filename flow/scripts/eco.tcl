@@ -240,23 +240,8 @@ if {[file exists $drc_report]} {
     close $handle
 }
 
-extract_corners $build_dir/8_eco $repair_corners
-lappend summary_lines [corner_slacks "eco  extracted   "]
-lappend summary_lines [format "eco  clk_cfg against clk_core, slow %+.3f ns, fast %+.3f ns" \
-    [cfg_offset slow] [cfg_offset fast]]
-set figures [utilization]
-lappend summary_lines [format "eco  DRC violations %d  antenna violations %d  delay cells %d  instances %d  utilization %.2f%%  unmatched constraints %d" \
-    $violations $antennas [llength [get_cells -quiet -filter "ref_name == $hold_delay_cell"]] \
-    [llength [$block getInsts]] [dict get $figures percent] $unmatched]
+lappend summary_lines [format "eco  DRC violations %d  antenna violations %d" $violations $antennas]
 
 set summary [open [report_file eco_summary.txt] w]
 puts $summary [join $summary_lines "\n"]
 close $summary
-
-report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} \
-    -format full_clock_expanded > [report_file 8_eco_setup.rpt]
-report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} \
-    -format full_clock_expanded > [report_file 8_eco_hold.rpt]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file 8_eco_electrical.rpt]
-report_cell_counts [report_file 8_eco_cells.rpt]
-report_utilization
