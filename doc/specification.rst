@@ -874,6 +874,15 @@ u_timestamp_log  below the code table, across   2,057.28, 961.66    MX          
 The macros block Metal1 to Metal4, and only Metal5 crosses them. Every macro
 side outside the channels and the core boundary has a 30 um halo.
 
+The nets from the band between the west stacks into the channels run about
+1 mm round the SRAMs. The flow's repairs hold every net to 1.0 ns of
+transition, under the Liberty's 2.5 ns, so that such nets get drivers sized
+for their load. At the Liberty's limit buf_1 cells drove 200 to 300 fF at
+1.2 to 1.6 ns and set the worst setup and recovery paths (run signoff-3).
+The area comes from the tie cells: the SRAMs' tied inputs share one tie cell
+among up to eight neighbouring pins of the same value within 20 um, which
+takes 1,142 tie cells (8,290 um2) out of the floorplan (run signoff-4).
+
 7.3 Regions and the correlator ring
 -----------------------------------
 
@@ -1369,13 +1378,13 @@ slicer, start_next with seeking stuck at 1    not drawn       Not in the draw of
 ============================================  ==============  ========================================================
 
 Gate-level simulation, equivalence and the checks of the layout stage ran in
-the third full sign-off run (signoff-3, "Run record: third full sign-off
-run"). Every bench run, drift included, passes on the synthesized and the
+the third and fourth full sign-off runs (signoff-3 and signoff-4, "Run
+record: fourth full sign-off run"). Every bench run, drift included, passes on the synthesized and the
 final netlist, the final netlist is proved equal to the synthesized one and
 matches the RTL, and LVS, the power grid and IR drop pass. Its mutant draw
 left survivors 4, 26 and 30 of all modules and 100 and 104 of the control
-modules, each with its reason above. Routed timing misses setup and
-recovery on paths into the profile bank channels, as signoff/pending lists.
+modules, each with its reason above. Routed timing misses recovery
+on the core reset into one profile bank channel, as signoff/pending lists.
 
 11.4 Planned runs
 -----------------

@@ -47,6 +47,8 @@ eco-6      ECO route    tree     -0.448    -7.959    0.000     0         0      
 eco-7      ECO repair   tree     not run   not run   not run   n/a       n/a    not recorded
 exp-8      global rt.   tree     -0.098    -0.275    0.000     0         n/a    not recorded
 signoff-3  GDS          d2166f2  -0.614    -4.193    0.013     0         0      945,360
+signoff-4  GDS          6c9a76e  -0.108    -0.519    0.040     0         0      946,623
+ci-4       placement    6c9a76e  0.000     0.000     not run   not run   n/a    883,078
 =========  ===========  =======  ========  ========  ========  ========  =====  ==================
 
 Timing is setup at the slow corner in func mode, and hold is the worse of
@@ -84,4 +86,7 @@ session of its own. exp-8 is
 recorded in "Run record: repair transition limit and shared SRAM ties",
 with its global-route figures after repair. signoff-3 is the third full
 run, recorded in "Run record: third full sign-off run" with sign-off's own
-figures.
+figures, and signoff-4 the fourth, recorded in "Run record: fourth full
+sign-off run"; its WNS is the recovery check, since setup is met. ci-4 is
+.ci/run at four threads on main with 6c9a76e merged, which passed in about
+25 minutes.

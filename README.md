@@ -12,8 +12,8 @@ reports leave on a 64-bit valid/ready stream.
 
 ![Routed layout](runs/route.png)
 
-The routed database above comes from run signoff-3, `make signoff` on a clean
-checkout (the flow of commit d2166f2, "Run record: third full sign-off run"),
+The routed database above comes from run signoff-4, `make signoff` on a clean
+checkout (the flow of commit 6c9a76e, "Run record: fourth full sign-off run"),
 after the ECO stage and before fill. SRAMs are grey and standard cells blue.
 The profile banks' logic fills the two west channels between their SRAMs, and
 the correlator forms the mass in the middle.
@@ -27,62 +27,66 @@ failing drift run (DR-19) and its review (DR-21 to DR-25).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Cells (planned about 31,000, ceiling 62,000) | nearest 31,000 by lane count | 31,726 at first synthesis (32 lanes); 34,971 synthesized with the fine search; 43,968 instances routed, without fill | synth-l32, fd9eb3d; signoff-3, d2166f2 |
+| Cells (planned about 31,000, ceiling 62,000) | nearest 31,000 by lane count | 31,726 at first synthesis (32 lanes); 34,971 synthesized with the fine search; 43,570 instances routed, without fill | synth-l32, fd9eb3d; signoff-4, 6c9a76e |
 | Lane count | 32 to 96 | 32 | synth-l32, fd9eb3d |
-| Search lane-cycles | at most 139,264 | 131,072 (4,096 x 32) | signoff-3, d2166f2 |
-| Search overhead | at most 256 cycles | 106 cycles | signoff-3, d2166f2 |
-| Decision latency | at most 5 cycles, same for every bit | 4 cycles for every bit | signoff-3, d2166f2 |
-| Outline | 2:1 rectangle, 52%, fixed at RTL freeze | 2,664 x 1,332 um die, 51.90% on the final database | signoff-3, d2166f2 |
-| Setup at slow, func | 0 | -0.614 ns, 31 endpoints into the profile bank channels (listed miss) | signoff-3, d2166f2 |
-| Recovery at slow | 0 | -0.219 ns, 8 channel registers (listed miss) | signoff-3, d2166f2 |
-| Hold at slow and fast | 0 | met, +0.013 ns worst | signoff-3, d2166f2 |
-| Slew and capacitance | Liberty limits | 25 pins over slew (2.88 ns against 2.51 ns) and 6 over 300 fF (419 fF), on nets into the channels (listed miss) | signoff-3, d2166f2 |
-| Clock pin slew, port-register arrival | at most 150 ps; within 300 ps of the mean | met | signoff-3, d2166f2 |
-| clk_cfg against clk_core at crossings | within 0.15 ns | -0.096 ns slow, +0.001 ns fast; port-register spread 0.151 ns slow, 0.057 ns fast (own check, on the ECO's own extraction) | signoff-3, d2166f2 |
-| Scan shift through every chain | every chain | pass, 7,594 of 7,594 flops in nine chains (own check) | signoff-3, d2166f2 |
-| Four-state reset | no control output unknown | pass on RTL, synthesized and final netlist (own check) | signoff-3, d2166f2 |
-| Static IR drop | 3% (36 mV) per rail | 0.23% (2.7 mV) | signoff-3, d2166f2 |
-| Power, sustained workload | estimate | 32.0 mW from the sustained workload's activity, an estimate because the SRAMs have a typical view only | signoff-3, d2166f2 |
-| Layers | signals on Metal1 to Metal5 | met (sign-off routing) | signoff-3, d2166f2 |
-| LVS, equivalence, netlist against RTL | clean | clean (SRAMs as the kit's black boxes) | signoff-3, d2166f2 |
-| DRC | clean, no waivers | clean, the kit's decks on the streamed GDS (density not checked by the command) | signoff-3, d2166f2 |
-| Unlisted masters | 0 in every netlist, database and GDS | 0 in every stage and the GDS | signoff-3, d2166f2 |
-| Bench on RTL and both netlists | every run passes | 12 of 12 runs on the RTL, every run on both netlists | signoff-3, d2166f2 |
-| Coverage (lines, branches) | at least 90% | 99.07%, 98.33% | signoff-3, d2166f2 |
-| Mutants (all, control) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff-3, d2166f2 |
+| Search lane-cycles | at most 139,264 | 131,072 (4,096 x 32) | signoff-4, 6c9a76e |
+| Search overhead | at most 256 cycles | 106 cycles | signoff-4, 6c9a76e |
+| Decision latency | at most 5 cycles, same for every bit | 4 cycles for every bit | signoff-4, 6c9a76e |
+| Outline | 2:1 rectangle, 52%, fixed at RTL freeze | 2,664 x 1,332 um die, 51.94% on the final database | signoff-4, 6c9a76e |
+| Setup at slow, func | 0 | met, +0.143 ns worst | signoff-4, 6c9a76e |
+| Recovery at slow | 0 | -0.108 ns, 5 channel registers (listed miss) | signoff-4, 6c9a76e |
+| Hold at slow and fast | 0 | met, +0.040 ns worst | signoff-4, 6c9a76e |
+| Slew and capacitance | Liberty limits | three pins (listed miss): one SRAM data input at 0.80 ns against its 0.595 ns pin limit, one SRAM output with 67 fF against 64 fF, and one mouth clock buffer driving 16 tree buffers against a fanout of 8 | signoff-4, 6c9a76e |
+| Clock pin slew, port-register arrival | at most 150 ps; within 300 ps of the mean | met | signoff-4, 6c9a76e |
+| clk_cfg against clk_core at crossings | within 0.15 ns | -0.018 ns slow, +0.038 ns fast; port-register spread 0.141 ns slow, 0.043 ns fast (own check) | signoff-4, 6c9a76e |
+| Scan shift through every chain | every chain | pass, 7,594 of 7,594 flops in nine chains (own check) | signoff-4, 6c9a76e |
+| Four-state reset | no control output unknown | pass on RTL, synthesized and final netlist (own check) | signoff-4, 6c9a76e |
+| Static IR drop | 3% (36 mV) per rail | 0.26% (3.1 mV) | signoff-4, 6c9a76e |
+| Power, sustained workload | estimate | 32.0 mW from the sustained workload's activity, an estimate because the SRAMs have a typical view only | signoff-4, 6c9a76e |
+| Layers | signals on Metal1 to Metal5 | met (sign-off routing) | signoff-4, 6c9a76e |
+| LVS, equivalence, netlist against RTL | clean | clean (SRAMs as the kit's black boxes) | signoff-4, 6c9a76e |
+| DRC | clean, no waivers | clean, the kit's decks on the streamed GDS (density not checked by the command) | signoff-4, 6c9a76e |
+| Unlisted masters | 0 in every netlist, database and GDS | 0 in every stage and the GDS | signoff-4, 6c9a76e |
+| Bench on RTL and both netlists | every run passes | 12 of 12 runs on the RTL, every run on both netlists | signoff-4, 6c9a76e |
+| Coverage (lines, branches) | at least 90% | 99.07%, 98.33% | signoff-4, 6c9a76e |
+| Mutants (all, control) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff-4, 6c9a76e |
 
 ## Status
 
-The design is not signed off. Run signoff-3 took a clean checkout through
+The design is not signed off. Run signoff-4 took a clean checkout through
 every stage to a GDS and ran the whole sign-off command in both modes at all
-three corners, then the project's own checks ("Run record: third full
-sign-off run"). The command's verdict was SIGNOFF OPEN: 26 checks pass, and
-slack and electrical are open on their listed misses. Every own check
-passes. Every miss is listed in signoff/pending with its figure and cause.
+three corners, then the project's own checks ("Run record: fourth full
+sign-off run"). The command's verdict was SIGNOFF OPEN: 26 checks pass,
+and slack and electrical are open on their listed misses. Every own check
+passes, each with its self-test. Every miss
+is listed in signoff/pending with its figure and cause. No release has been
+made: the release run allows nothing open.
 
 What changed since signoff-2:
 
 - The scan chains are traced through the stitch stage's hop buffers before
   the tree orders them again by clock arrival, and all 7,594 flops shift
-  through the nine chains of the final netlist.
+  through the nine chains of the final netlist (signoff-3).
 - The route and the ECO extract with the sign-off's capacitance scaling
   (1.12 at slow, 0.88 at fast), and the ECO repairs on that extraction: it
   sizes cells for setup on a global route of the routed database, then
-  repairs the design rules and hold, and routes the block again. Setup went
-  from -1.298 ns to -0.614 ns at sign-off and the slew and capacitance pins
-  from 72 to 31 ("Run record: ECO on the routed extraction").
+  repairs the design rules and hold, routes the block again and extracts the
+  result in a session of its own ("Run record: ECO on the routed
+  extraction"). Setup went from -1.298 ns (signoff-2) to -0.614 ns
+  (signoff-3).
+- The flow's repairs hold every net to 1.0 ns of transition, and the SRAMs'
+  tie cells are shared by neighbouring pins to pay for it. Setup is met,
+  recovery is at -0.108 ns, and the slew and capacitance misses on the nets
+  into the channels are gone (signoff-4).
 
 What is open:
 
-- Setup (-0.61 ns), recovery (-0.22 ns), slew and capacitance on the nets
-  that run from the band between the west stacks round the SRAMs into the
-  profile bank channels. They are driven by buf_1 and buf_2 cells of 200 to
-  300 fF each, which the Liberty's transition limit allows. A transition
-  limit of 0.75 ns for the flow's repairs, with shared tie cells at the SRAM
-  pins, brought global-route setup to -0.098 ns but utilization to 52.18%,
-  over the ceiling ("Run record: repair transition limit and shared SRAM
-  ties"). Three full runs have now missed this target, each with a
-  different fix.
+- Recovery -0.108 ns at five bank 1 channel registers, on the core reset
+  that runs from its synchronizer round the north-west stack.
+- Three electrical pins: an SRAM data input over its pin's transition limit,
+  an SRAM output over its load limit, and a mouth clock buffer that the
+  tree stage gave 16 loads.
+- Release 1.0, which waits for a run with nothing open.
 - The ECO routes the whole block again from a new global route, since its
   incremental route stopped on DRT-1010 (eco-1).
 - DR-16: no frame marker. Its plan needs about 28,000 um2, which the frozen
@@ -121,14 +125,14 @@ layout (utilization, outline, macros, pins, hold delay cells), the scan shift
 through every chain, the four-state reset simulation, the clock skew and
 insertion delay, and the reading of every view in the integrator's tools, each
 with a self-test on a broken input. `RECORD=--record` renews runs/signoff.csv.
-Run signoff-3 took about four hours on eight threads, 90 minutes of them in
-the sign-off command's DRC, 39 in the detailed route and 45 in the ECO stage.
+Run signoff-4 took about four hours on eight threads, 87 minutes of them in
+the sign-off command's DRC, 48 in the detailed route and 50 in the ECO stage.
 
 The flow's stages are synthesis, floorplan, scan replacement, power grid,
 placement, scan stitching, clock tree, global route (with repair on the
 route's parasitics), detailed route, an ECO on the routed database (the
 clk_cfg root trim and the last timing repairs on the extraction, then a new
-route), fill and the GDS stream. Each saves its database under build/rxbb and
+route, extracted again in a session of its own), fill and the GDS stream. Each saves its database under build/rxbb and
 reruns only when the content of its inputs changes. `make place
 PLACE_REGIONS=ring` places the correlator as the ring that the plan drew,
 which was tried and not kept ("Run record: correlator ring floorplan at
