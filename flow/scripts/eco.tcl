@@ -36,6 +36,173 @@ proc corner_slacks {label} {
     return $line
 }
 
+# ----------------------------------------------------------------------------
+# Repairs at their cause
+# ----------------------------------------------------------------------------
+
+# Three classes were left by run signoff-4, each where the placement
+# estimate of the design and timing repairs misses the routed wire:
+# recovery into the bank 1 channel through buf_2 and buf_4 cells driving
+# 200 to 260 fF round the north-west stack; an SRAM input at 0.800 ns
+# against its 0.595 ns limit and an SRAM output at 67.1 fF against 64 fF,
+# both on nets that route round the SRAM's edge; and a mouth clock root that
+# the tree stage gave 16 loads against the fanout limit of 8.
+
+# Buffers of the reset trees, leaves first, from each synchronizer's output
+# through buffers and the scan bypass multiplexers.
+proc reset_tree_buffers {pattern} {
+    set block [ord::get_db_block]
+    set order {}
+    set queue {}
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            set q [$inst findITerm Q]
+            if {$q ne "NULL" && [$q getNet] ne "NULL"} {
+                lappend queue [$q getNet]
+            }
+        }
+    }
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_buf_\d+$} $master]} {
+                lappend order $inst
+                lappend queue [[$inst findITerm X] getNet]
+            } elseif {[regexp {^sg13g2_mux2_\d+$} $master]} {
+                lappend queue [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return [lreverse $order]
+}
+
+# Buffers of the reset trees that lie on a path within the margin are
+# sized up by powers of two until their output slew at the slow corner would
+# be at most the target, the load taken as fixed. Rounds repeat on the new
+# timing, the buffers nearest the synchronizer first.
+proc size_reset_trees {pattern margin target rounds} {
+    set sized 0
+    set tree [lreverse [reset_tree_buffers $pattern]]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set changed 0
+        foreach inst $tree {
+            set pin [get_pins [$inst getName]/X]
+            if {[get_property $pin slack_max] >= $margin} continue
+            regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> strength
+            set slew [get_property $pin slew_max]
+            set wanted $strength
+            while {$slew * $strength / $wanted > $target && $wanted < 16} {
+                set wanted [expr {$wanted * 2}]
+            }
+            if {$wanted > $strength} {
+                replace_cell [get_cells [$inst getName]] sg13g2_buf_$wanted
+                incr changed
+            }
+        }
+        incr sized $changed
+        if {$changed == 0} break
+    }
+    return $sized
+}
+
+# SRAM signal pins whose routed slew or load comes within the given share
+# of the pin's limit
+proc sram_pins_near_limits {slew_limit cap_limit} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            if {[$iterm isInputSignal]} {
+                if {[get_property $pin slew_max] > $slew_limit} {
+                    lappend pins [list $iterm input]
+                }
+            } elseif {[$iterm isOutputSignal]} {
+                set cap [sta::Net_capacitance [sta::find_net [$net getName]] [sta::cmd_scene] max]
+                if {$cap > $cap_limit} {
+                    lappend pins [list $iterm output]
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+# A buffer at each listed SRAM pin: an input gets its own buffer beside the
+# pin, an output drives the rest of its net through one.
+proc buffer_sram_pins {pins input_cell output_cell} {
+    set index 0
+    foreach entry $pins {
+        lassign $entry iterm direction
+        set inst [$iterm getInst]
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set net [get_nets -of $pin]
+        lassign [$iterm getAvgXY] found x y
+        set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        incr index
+        if {$direction eq "input"} {
+            set buffer [insert_buffer -load_pins $pin -buffer_cell $input_cell \
+                -location $location -buffer_name sram_pin_buffer_$index]
+        } else {
+            set loads [get_pins -of $net -filter "direction == input"]
+            set buffer [insert_buffer {*}[expr {[llength $loads] > 1 ? [list -net $net] : {}}] \
+                -load_pins $loads -buffer_cell $output_cell \
+                -location $location -buffer_name sram_pin_buffer_$index]
+        }
+        set created [[ord::get_db_block] findInst [get_full_name $buffer]]
+        if {$created eq "NULL"} {
+            utl::error FLW 61 "buffer at [$inst getName]/[[$iterm getMTerm] getName] not found"
+        }
+        touch_inst $created
+    }
+    return $index
+}
+
+# A clock buffer that drives more than the fanout limit gets copies of
+# itself on the same input, each taking a share of its loads in order of x.
+proc split_clock_fanout {limit} {
+    set block [ord::get_db_block]
+    set split 0
+    foreach inst [$block getInsts] {
+        set output [$inst findITerm X]
+        set input [$inst findITerm A]
+        if {$output eq "NULL" || $input eq "NULL" || [$output getNet] eq "NULL"} continue
+        set net [$output getNet]
+        if {[$net getSigType] ne "CLOCK"} continue
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] <= $limit} continue
+        set loads [lsort -command {apply {{a b} {
+            expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} $loads]
+        set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+        set size [expr {([llength $loads] + $groups - 1) / $groups}]
+        for {set group 1} {$group < $groups} {incr group} {
+            set name [$inst getName]_split_$group
+            set copy [odb::dbInst_create $block [$inst getMaster] $name]
+            $copy setLocation {*}[$inst getLocation]
+            $copy setOrient [$inst getOrient]
+            $copy setPlacementStatus PLACED
+            set copy_net [odb::dbNet_create $block ${name}_net]
+            $copy_net setSigType CLOCK
+            [$copy findITerm A] connect [$input getNet]
+            [$copy findITerm X] connect $copy_net
+            foreach iterm [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            touch_inst $copy
+            incr split
+        }
+        touch_inst $inst
+    }
+    return $split
+}
+
 extract_corners $build_dir/8_eco_routed $repair_corners
 
 set summary_lines [list [corner_slacks "eco  routed      "]]
@@ -144,6 +311,18 @@ foreach corner $repair_corners {
 }
 lappend summary_lines [corner_slacks "eco  wires taken "]
 
+# On the routed extraction: the SRAM signal pins within three quarters of
+# their slow-corner limits (0.595 ns input transition, 64 fF output load in
+# the SRAM views), buffered below once the repairs estimate from placement;
+# and the reset trees' buffers on paths within 0.5 ns, the most that the
+# ECO's own routing moved a recovery path in run signoff-4 (-0.64 ns before,
+# -0.18 ns after), sized up for an output slew of 0.3 ns.
+set sram_pins [sram_pins_near_limits 0.45 48e-15]
+set reset_sized [size_reset_trees {*_reset_sync.stage2*} 0.5 0.3 3]
+lappend summary_lines [format "eco  %d reset tree buffers sized, %d SRAM pins near their limits" \
+    $reset_sized [llength $sram_pins]]
+lappend summary_lines [corner_slacks "eco  reset trees "]
+
 # Setup is repaired first by sizing cells only, with the nets of each
 # resized cell estimated on its global route, which keeps the detours round
 # the SRAM stacks that a placement estimate misses. This comes before any
@@ -161,6 +340,10 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_re
     -skip_buffering -skip_gate_cloning
 lappend summary_lines [corner_slacks "eco  sized       "]
 est::set_parasitics_src placement
+set sram_buffers [buffer_sram_pins $sram_pins sg13g2_buf_2 sg13g2_buf_4]
+set clock_splits [split_clock_fanout 8]
+lappend summary_lines [format "eco  %d SRAM pins buffered, %d clock buffers split for fanout" \
+    $sram_buffers $clock_splits]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 lappend summary_lines [corner_slacks "eco  design, hold"]
