@@ -81,3 +81,40 @@ Findings
 * The worst paths left run through buf_1 and buf_2 cells that drive about
   200 fF each round the stacks, which the Liberty's transition limit allows
   ("Run record: repair transition limit and shared SRAM ties").
+
+Repairs at their cause (eco-8)
+------------------------------
+
+signoff-4 left three classes that the ECO's repairs, which estimate the nets
+they change from placement, did not see: recovery into the bank 1 channel
+through buf_2 and buf_4 cells driving 200 to 260 fF round the north-west
+stack, an SRAM input at 0.800 ns against its 0.595 ns limit and an SRAM
+output at 67.1 fF against 64 fF on nets that route round the SRAM's edge,
+and a mouth clock root that the tree stage gave 16 loads. eco-8 is a probe
+of three new steps, run by script at four threads on signoff-4's routed
+database (its 8_route.odb and the routed extraction that its ECO had
+written), without routing. Figures are the flow's, at the slow corner.
+
+* Reset trees. The two synchronizers' outputs reach 1,352 buffers through
+  buffers and the scan bypass multiplexers. A first version sized every one
+  whose output slew was over 0.3 ns, 887 of them, which took the worst
+  recovery path from -0.64 ns to +2.50 ns but costs more area than the 52%
+  ceiling leaves. Sizing only the buffers on paths within a margin of their
+  check, the synchronizer's side first, sized 5 at a 0.15 ns margin (worst
+  recovery +0.26 ns) and 7 at 0.5 ns, where the path of signoff-4's worst
+  endpoint went from -0.64 ns to +0.90 ns. The worst slack left, -0.23 ns,
+  is a setup path in the slicer. The step keeps the 0.5 ns margin, the most
+  that the ECO's own routing moved a recovery path in signoff-4 (-0.64 ns
+  before it, -0.18 ns after).
+* SRAM pins. 27 SRAM signal pins lie within three quarters of their limits
+  on the routed extraction (input transition over 0.45 ns, output load over
+  48 fF): 23 data inputs of the code table, the timestamp log and profile
+  bank 0, and 4 data outputs of the code table and the timestamp log, among
+  them both pins of signoff-4's misses. Each gets a buffer at the pin: an
+  input its own buf_2, an output a buf_4 that drives the rest of its net.
+* Clock fanout. One clock buffer drives more than eight loads, the
+  south-west mouth's root with 16; a copy on the same input takes half of
+  them.
+
+The three steps are in the ECO stage from commit 9e74b7f, and run signoff-5
+is their test on a routed block ("Run record: fifth full sign-off run").
