@@ -883,6 +883,19 @@ The area comes from the tie cells: the SRAMs' tied inputs share one tie cell
 among up to eight neighbouring pins of the same value within 20 um, which
 takes 1,142 tie cells (8,290 um2) out of the floorplan (run signoff-4).
 
+Three nets of that kind were still missed at sign-off in run signoff-4,
+because the repairs estimate the nets that they change from placement: the
+core reset into the bank 1 channel, an SRAM data input and an SRAM data
+output. The ECO stage therefore repairs them on the routed extraction
+before it changes anything else. Each buffer of the two reset trees on a
+path within 0.5 ns of its recovery check is sized up, the synchronizer's
+side first, for an output slew of 0.3 ns (7 buffers in run signoff-5). Each
+SRAM signal pin within three quarters of its limit at the slow corner
+(input transition over 0.45 ns against 0.595 ns, output load over 48 fF
+against 64 fF) gets a buffer at the pin (27 pins). A clock buffer that
+drives more than the fanout limit of 8 gets a copy on the same input that
+takes a share of its loads (one, the root of a south-west mouth tree).
+
 7.3 Regions and the correlator ring
 -----------------------------------
 

@@ -49,6 +49,9 @@ exp-8      global rt.   tree     -0.098    -0.275    0.000     0         n/a    
 signoff-3  GDS          d2166f2  -0.614    -4.193    0.013     0         0      945,360
 signoff-4  GDS          6c9a76e  -0.108    -0.519    0.040     0         0      946,623
 ci-4       placement    6c9a76e  0.000     0.000     not run   not run   n/a    883,078
+eco-8      ECO repair   tree     -0.229    -1.675    not run   n/a       n/a    not recorded
+signoff-5  GDS          9e74b7f  +0.029    0.000     0.047     0         0      946,946
+ci-5       placement    08ab3f3  0.000     0.000     not run   not run   n/a    883,078
 =========  ===========  =======  ========  ========  ========  ========  =====  ==================
 
 Timing is setup at the slow corner in func mode, and hold is the worse of
@@ -89,4 +92,11 @@ run, recorded in "Run record: third full sign-off run" with sign-off's own
 figures, and signoff-4 the fourth, recorded in "Run record: fourth full
 sign-off run"; its WNS is the recovery check, since setup is met. ci-4 is
 .ci/run at four threads on main with 6c9a76e merged, which passed in about
-25 minutes.
+25 minutes. eco-8 is a probe of the ECO's repairs at cause on signoff-4's
+routed database, by script and without routing, recorded in "Run record:
+ECO on the routed extraction"; its figures are the flow's after the reset
+sizing, on the routed extraction. signoff-5 is the fifth full run, recorded
+in "Run record: fifth full sign-off run" with sign-off's own figures; its
+stages before the ECO were taken from signoff-4's build by make's content
+stamps, and it is the first run with SIGNOFF PASS. ci-5 is .ci/run at four
+threads on 08ab3f3, which passed in 1,190 seconds.

@@ -5,18 +5,18 @@ rxbb,bench_search_cycles,4096
 rxbb,bench_search_total_cycles,4202
 rxbb,bench_workload_end_ns,255145
 rxbb,bench_workload_start_ns,1575
-rxbb,cell_area_um2,946623
+rxbb,cell_area_um2,946946
 rxbb,core_area_um2,3.45783e+06
 rxbb,die_area_um2,3.54845e+06
 rxbb,excepted_endpoints,15250
 rxbb,exceptions,8
-rxbb,hold_slack_ns,0.040196
+rxbb,hold_slack_ns,0.046997
 rxbb,max_delays_ns,8.333
 rxbb,period_ns,8.333
-rxbb,power_mw,31.9837
+rxbb,power_mw,31.9818
 rxbb,search_lane_cycles,131072
 rxbb,search_overhead_cycles,106
-rxbb,setup_slack_ns,-0.107758
+rxbb,setup_slack_ns,0.029439
 rxbb,synth_cells,34971
 rxbb,timed_endpoints,46633
-rxbb,wire_length_um,3.28173e+06
+rxbb,wire_length_um,3.28239e+06
