@@ -1391,13 +1391,14 @@ slicer, start_next with seeking stuck at 1    not drawn       Not in the draw of
 ============================================  ==============  ========================================================
 
 Gate-level simulation, equivalence and the checks of the layout stage ran in
-the third and fourth full sign-off runs (signoff-3 and signoff-4, "Run
-record: fourth full sign-off run"). Every bench run, drift included, passes on the synthesized and the
-final netlist, the final netlist is proved equal to the synthesized one and
-matches the RTL, and LVS, the power grid and IR drop pass. Its mutant draw
-left survivors 4, 26 and 30 of all modules and 100 and 104 of the control
-modules, each with its reason above. Routed timing misses recovery
-on the core reset into one profile bank channel, as signoff/pending lists.
+the third, fourth and fifth full sign-off runs (signoff-3 to signoff-5, "Run
+record: fifth full sign-off run"). Every bench run, drift included, passes
+on the synthesized and the final netlist, the final netlist is proved equal
+to the synthesized one and matches the RTL, and LVS, the power grid and IR
+drop pass. Its mutant draw left survivors 4, 26 and 30 of all modules and
+100 and 104 of the control modules, each with its reason above. signoff-5
+met every timing and electrical check, with +0.029 ns of setup at its worst
+path.
 
 11.4 Planned runs
 -----------------

@@ -12,11 +12,12 @@ reports leave on a 64-bit valid/ready stream.
 
 ![Routed layout](runs/route.png)
 
-The routed database above comes from run signoff-4, `make signoff` on a clean
-checkout (the flow of commit 6c9a76e, "Run record: fourth full sign-off run"),
-after the ECO stage and before fill. SRAMs are grey and standard cells blue.
-The profile banks' logic fills the two west channels between their SRAMs, and
-the correlator forms the mass in the middle.
+The routed database above comes from run signoff-5, `make signoff` on a clean
+checkout (the flow of commit 9e74b7f, "Run record: fifth full sign-off run"),
+after the ECO stage and before fill, drawn by flow/scripts/layout_image.py.
+SRAMs are grey and standard cells blue. The profile banks' logic fills the two
+west channels between their SRAMs, and the correlator forms the mass in the
+middle.
 
 ## Targets and results
 
@@ -27,40 +28,38 @@ failing drift run (DR-19) and its review (DR-21 to DR-25).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Cells (planned about 31,000, ceiling 62,000) | nearest 31,000 by lane count | 31,726 at first synthesis (32 lanes); 34,971 synthesized with the fine search; 43,570 instances routed, without fill | synth-l32, fd9eb3d; signoff-4, 6c9a76e |
+| Cells (planned about 31,000, ceiling 62,000) | nearest 31,000 by lane count | 31,726 at first synthesis (32 lanes); 34,971 synthesized with the fine search; 43,622 instances routed, without fill | synth-l32, fd9eb3d; signoff-5, 9e74b7f |
 | Lane count | 32 to 96 | 32 | synth-l32, fd9eb3d |
-| Search lane-cycles | at most 139,264 | 131,072 (4,096 x 32) | signoff-4, 6c9a76e |
-| Search overhead | at most 256 cycles | 106 cycles | signoff-4, 6c9a76e |
-| Decision latency | at most 5 cycles, same for every bit | 4 cycles for every bit | signoff-4, 6c9a76e |
-| Outline | 2:1 rectangle, 52%, fixed at RTL freeze | 2,664 x 1,332 um die, 51.94% on the final database | signoff-4, 6c9a76e |
-| Setup at slow, func | 0 | met, +0.143 ns worst | signoff-4, 6c9a76e |
-| Recovery at slow | 0 | -0.108 ns, 5 channel registers (listed miss) | signoff-4, 6c9a76e |
-| Hold at slow and fast | 0 | met, +0.040 ns worst | signoff-4, 6c9a76e |
-| Slew and capacitance | Liberty limits | three pins (listed miss): one SRAM data input at 0.80 ns against its 0.595 ns pin limit, one SRAM output with 67 fF against 64 fF, and one mouth clock buffer driving 16 tree buffers against a fanout of 8 | signoff-4, 6c9a76e |
-| Clock pin slew, port-register arrival | at most 150 ps; within 300 ps of the mean | met | signoff-4, 6c9a76e |
-| clk_cfg against clk_core at crossings | within 0.15 ns | -0.018 ns slow, +0.038 ns fast; port-register spread 0.141 ns slow, 0.043 ns fast (own check) | signoff-4, 6c9a76e |
-| Scan shift through every chain | every chain | pass, 7,594 of 7,594 flops in nine chains (own check) | signoff-4, 6c9a76e |
-| Four-state reset | no control output unknown | pass on RTL, synthesized and final netlist (own check) | signoff-4, 6c9a76e |
-| Static IR drop | 3% (36 mV) per rail | 0.26% (3.1 mV) | signoff-4, 6c9a76e |
-| Power, sustained workload | estimate | 32.0 mW from the sustained workload's activity, an estimate because the SRAMs have a typical view only | signoff-4, 6c9a76e |
-| Layers | signals on Metal1 to Metal5 | met (sign-off routing) | signoff-4, 6c9a76e |
-| LVS, equivalence, netlist against RTL | clean | clean (SRAMs as the kit's black boxes) | signoff-4, 6c9a76e |
-| DRC | clean, no waivers | clean, the kit's decks on the streamed GDS (density not checked by the command) | signoff-4, 6c9a76e |
-| Unlisted masters | 0 in every netlist, database and GDS | 0 in every stage and the GDS | signoff-4, 6c9a76e |
-| Bench on RTL and both netlists | every run passes | 12 of 12 runs on the RTL, every run on both netlists | signoff-4, 6c9a76e |
-| Coverage (lines, branches) | at least 90% | 99.07%, 98.33% | signoff-4, 6c9a76e |
-| Mutants (all, control) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff-4, 6c9a76e |
+| Search lane-cycles | at most 139,264 | 131,072 (4,096 x 32) | signoff-5, 9e74b7f |
+| Search overhead | at most 256 cycles | 106 cycles | signoff-5, 9e74b7f |
+| Decision latency | at most 5 cycles, same for every bit | 4 cycles for every bit | signoff-5, 9e74b7f |
+| Outline | 2:1 rectangle, 52%, fixed at RTL freeze | 2,664 x 1,332 um die, 51.95% on the final database | signoff-5, 9e74b7f |
+| Setup at slow, func | 0 | met, +0.029 ns worst | signoff-5, 9e74b7f |
+| Recovery at slow | 0 | met | signoff-5, 9e74b7f |
+| Hold at slow and fast | 0 | met, +0.047 ns worst | signoff-5, 9e74b7f |
+| Slew, capacitance and fanout | Liberty limits | met at every pin | signoff-5, 9e74b7f |
+| Clock pin slew, port-register arrival | at most 150 ps; within 300 ps of the mean | met | signoff-5, 9e74b7f |
+| clk_cfg against clk_core at crossings | within 0.15 ns | +0.012 ns slow, +0.047 ns fast; port-register spread 0.132 ns slow, 0.041 ns fast (own check) | signoff-5, 9e74b7f |
+| Scan shift through every chain | every chain | pass, 7,594 of 7,594 flops in nine chains (own check) | signoff-5, 9e74b7f |
+| Four-state reset | no control output unknown | pass on RTL, synthesized and final netlist (own check) | signoff-5, 9e74b7f |
+| Static IR drop | 3% (36 mV) per rail | 0.25% (3.1 mV) | signoff-5, 9e74b7f |
+| Power, sustained workload | estimate | 32.0 mW from the sustained workload's activity, an estimate because the SRAMs have a typical view only | signoff-5, 9e74b7f |
+| Layers | signals on Metal1 to Metal5 | met (sign-off routing) | signoff-5, 9e74b7f |
+| LVS, equivalence, netlist against RTL | clean | clean (SRAMs as the kit's black boxes) | signoff-5, 9e74b7f |
+| DRC | clean, no waivers | clean, the kit's decks on the streamed GDS (density not checked by the command) | signoff-5, 9e74b7f |
+| Unlisted masters | 0 in every netlist, database and GDS | 0 in every stage and the GDS (own check) | signoff-5, 9e74b7f |
+| Bench on RTL and both netlists | every run passes | 12 of 12 runs on the RTL, every run on both netlists | signoff-5, 9e74b7f |
+| Coverage (lines, branches) | at least 90% | 99.07%, 98.33% | signoff-5, 9e74b7f |
+| Mutants (all, control) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff-5, 9e74b7f |
 
 ## Status
 
-The design is not signed off. Run signoff-4 took a clean checkout through
-every stage to a GDS and ran the whole sign-off command in both modes at all
-three corners, then the project's own checks ("Run record: fourth full
-sign-off run"). The command's verdict was SIGNOFF OPEN: 26 checks pass,
-and slack and electrical are open on their listed misses. Every own check
-passes, each with its self-test. Every miss
-is listed in signoff/pending with its figure and cause. No release has been
-made: the release run allows nothing open.
+The design is signed off. Run signoff-5 took a clean checkout through every
+stage to a GDS and ran the whole sign-off command in both modes at all three
+corners, then the project's own checks ("Run record: fifth full sign-off
+run"). The command's verdict was SIGNOFF PASS: 28 checks pass, and the rest
+had nothing to judge, each with its reason. Every own check passes, each with
+its self-test, and signoff/pending is empty. The release run of 1.0 is under way on this database.
 
 What changed since signoff-2:
 
@@ -78,15 +77,17 @@ What changed since signoff-2:
   tie cells are shared by neighbouring pins to pay for it. Setup is met,
   recovery is at -0.108 ns, and the slew and capacitance misses on the nets
   into the channels are gone (signoff-4).
+- The ECO sizes the reset trees' buffers on paths near their recovery check,
+  buffers the SRAM pins that come near their slew or load limit and splits a
+  clock buffer over the fanout limit, each on the routed extraction before
+  any other change. Recovery, the last electrical pins and the clock fanout
+  pass, and setup is met at +0.029 ns (signoff-5).
 
 What is open:
 
-- Recovery -0.108 ns at five bank 1 channel registers, on the core reset
-  that runs from its synchronizer round the north-west stack.
-- Three electrical pins: an SRAM data input over its pin's transition limit,
-  an SRAM output over its load limit, and a mouth clock buffer that the
-  tree stage gave 16 loads.
-- Release 1.0, which waits for a run with nothing open.
+- The worst setup path has 29 ps, from the profile accumulator's symbol
+  cycle counter into a read address register of the bank 2 channel, whose
+  gated clock arrives about 0.65 ns before the launch register's.
 - The ECO routes the whole block again from a new global route, since its
   incremental route stopped on DRT-1010 (eco-1).
 - DR-16: no frame marker. Its plan needs about 28,000 um2, which the frozen
@@ -125,14 +126,17 @@ layout (utilization, outline, macros, pins, hold delay cells), the scan shift
 through every chain, the four-state reset simulation, the clock skew and
 insertion delay, and the reading of every view in the integrator's tools, each
 with a self-test on a broken input. `RECORD=--record` renews runs/signoff.csv.
-Run signoff-4 took about four hours on eight threads, 87 minutes of them in
-the sign-off command's DRC, 48 in the detailed route and 50 in the ECO stage.
+A whole run takes about four hours on eight threads: signoff-4 spent 87
+minutes in the sign-off command's DRC, 48 in the detailed route and 50 in the
+ECO stage, and signoff-5 45 minutes in its ECO and 74 in DRC.
 
 The flow's stages are synthesis, floorplan, scan replacement, power grid,
 placement, scan stitching, clock tree, global route (with repair on the
 route's parasitics), detailed route, an ECO on the routed database (the
-clk_cfg root trim and the last timing repairs on the extraction, then a new
-route, extracted again in a session of its own), fill and the GDS stream. Each saves its database under build/rxbb and
+clk_cfg root trim, the reset trees' sizing, buffers at SRAM pins near their
+limits, the split of clock buffers over the fanout limit and the last timing
+repairs on the extraction, then a new route, extracted again in a session of
+its own), fill and the GDS stream. Each saves its database under build/rxbb and
 reruns only when the content of its inputs changes. `make place
 PLACE_REGIONS=ring` places the correlator as the ring that the plan drew,
 which was tried and not kept ("Run record: correlator ring floorplan at
