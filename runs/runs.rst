@@ -52,6 +52,8 @@ ci-4       placement    6c9a76e  0.000     0.000     not run   not run   n/a    
 eco-8      ECO repair   tree     -0.229    -1.675    not run   n/a       n/a    not recorded
 signoff-5  GDS          9e74b7f  +0.029    0.000     0.047     0         0      946,946
 ci-5       placement    08ab3f3  0.000     0.000     not run   not run   n/a    883,078
+release-1  GDS          3ba505f  +0.029    0.000     0.047     0         0      946,946
+clean-5    global rt.   932e8df  -0.188    -0.361    0.000     0         n/a    not recorded
 =========  ===========  =======  ========  ========  ========  ========  =====  ==================
 
 Timing is setup at the slow corner in func mode, and hold is the worse of
@@ -99,4 +101,8 @@ sizing, on the routed extraction. signoff-5 is the fifth full run, recorded
 in "Run record: fifth full sign-off run" with sign-off's own figures; its
 stages before the ECO were taken from signoff-4's build by make's content
 stamps, and it is the first run with SIGNOFF PASS. ci-5 is .ci/run at four
-threads on 08ab3f3, which passed in 1,190 seconds.
+threads on 08ab3f3, which passed in 1,190 seconds. release-1 is the release run of 1.0
+on signoff-5's database, recorded in "Run record: release 1.0". clean-5 is make from an
+empty build folder at eight threads, whose databases equal signoff-4's byte
+for byte through the global route (its figures are signoff-4's), recorded
+in "Run record: fifth full sign-off run".

@@ -22,7 +22,10 @@ the detailed route. make's content stamps of those stages matched the
 clone's inputs, which signoff-4 had used unchanged, so make ran the ECO
 stage and everything after it, and took the earlier stages as built; their
 figures below are signoff-4's. ci-4 had shown that a clean build repeats
-placement exactly at a pinned thread count.
+placement exactly at a pinned thread count, and run clean-5, make on a clone
+of 932e8df with an empty build folder at eight threads, gave the synthesized
+netlist and every stage database through the global route byte for byte as
+signoff-4 had (the same MD5 sums), and the same content stamps.
 
 The sign-off command was stopped once, ten minutes in, when slack and
 electrical failed only because nothing failed under their rows in

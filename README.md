@@ -26,40 +26,46 @@ figures. The RTL was frozen with the outline (the specification, section 7.1);
 the one change since, the fine search of the timing loop, came from the
 failing drift run (DR-19) and its review (DR-21 to DR-25).
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run, commit of the flow |
 |---|---|---|---|
-| Cells (planned about 31,000, ceiling 62,000) | nearest 31,000 by lane count | 31,726 at first synthesis (32 lanes); 34,971 synthesized with the fine search; 43,622 instances routed, without fill | synth-l32, fd9eb3d; signoff-5, 9e74b7f |
+| Cells (planned about 31,000, ceiling 62,000) | nearest 31,000 by lane count | 31,726 at first synthesis (32 lanes); 34,971 synthesized with the fine search; 43,622 instances routed, without fill | synth-l32, fd9eb3d; release-1 on signoff-5, 9e74b7f |
 | Lane count | 32 to 96 | 32 | synth-l32, fd9eb3d |
-| Search lane-cycles | at most 139,264 | 131,072 (4,096 x 32) | signoff-5, 9e74b7f |
-| Search overhead | at most 256 cycles | 106 cycles | signoff-5, 9e74b7f |
-| Decision latency | at most 5 cycles, same for every bit | 4 cycles for every bit | signoff-5, 9e74b7f |
-| Outline | 2:1 rectangle, 52%, fixed at RTL freeze | 2,664 x 1,332 um die, 51.95% on the final database | signoff-5, 9e74b7f |
-| Setup at slow, func | 0 | met, +0.029 ns worst | signoff-5, 9e74b7f |
-| Recovery at slow | 0 | met | signoff-5, 9e74b7f |
-| Hold at slow and fast | 0 | met, +0.047 ns worst | signoff-5, 9e74b7f |
-| Slew, capacitance and fanout | Liberty limits | met at every pin | signoff-5, 9e74b7f |
-| Clock pin slew, port-register arrival | at most 150 ps; within 300 ps of the mean | met | signoff-5, 9e74b7f |
+| Search lane-cycles | at most 139,264 | 131,072 (4,096 x 32) | release-1 on signoff-5, 9e74b7f |
+| Search overhead | at most 256 cycles | 106 cycles | release-1 on signoff-5, 9e74b7f |
+| Decision latency | at most 5 cycles, same for every bit | 4 cycles for every bit | release-1 on signoff-5, 9e74b7f |
+| Outline | 2:1 rectangle, 52%, fixed at RTL freeze | 2,664 x 1,332 um die, 51.95% on the final database | release-1 on signoff-5, 9e74b7f |
+| Setup at slow, func | 0 | met, +0.029 ns worst | release-1 on signoff-5, 9e74b7f |
+| Recovery at slow | 0 | met | release-1 on signoff-5, 9e74b7f |
+| Hold at slow and fast | 0 | met, +0.047 ns worst | release-1 on signoff-5, 9e74b7f |
+| Slew, capacitance and fanout | Liberty limits | met at every pin | release-1 on signoff-5, 9e74b7f |
+| Clock pin slew, port-register arrival | at most 150 ps; within 300 ps of the mean | met | release-1 on signoff-5, 9e74b7f |
 | clk_cfg against clk_core at crossings | within 0.15 ns | +0.012 ns slow, +0.047 ns fast; port-register spread 0.132 ns slow, 0.041 ns fast (own check) | signoff-5, 9e74b7f |
 | Scan shift through every chain | every chain | pass, 7,594 of 7,594 flops in nine chains (own check) | signoff-5, 9e74b7f |
 | Four-state reset | no control output unknown | pass on RTL, synthesized and final netlist (own check) | signoff-5, 9e74b7f |
-| Static IR drop | 3% (36 mV) per rail | 0.25% (3.1 mV) | signoff-5, 9e74b7f |
-| Power, sustained workload | estimate | 32.0 mW from the sustained workload's activity, an estimate because the SRAMs have a typical view only | signoff-5, 9e74b7f |
-| Layers | signals on Metal1 to Metal5 | met (sign-off routing) | signoff-5, 9e74b7f |
-| LVS, equivalence, netlist against RTL | clean | clean (SRAMs as the kit's black boxes) | signoff-5, 9e74b7f |
-| DRC | clean, no waivers | clean, the kit's decks on the streamed GDS (density not checked by the command) | signoff-5, 9e74b7f |
+| Static IR drop | 3% (36 mV) per rail | 0.25% (3.1 mV) | release-1 on signoff-5, 9e74b7f |
+| Power, sustained workload | estimate | 32.0 mW from the sustained workload's activity, an estimate because the SRAMs have a typical view only | release-1 on signoff-5, 9e74b7f |
+| Layers | signals on Metal1 to Metal5 | met (sign-off routing) | release-1 on signoff-5, 9e74b7f |
+| LVS, equivalence, netlist against RTL | clean | clean (SRAMs as the kit's black boxes) | release-1 on signoff-5, 9e74b7f |
+| DRC | clean, no waivers | clean, the kit's decks on the streamed GDS (density not checked by the command) | release-1 on signoff-5, 9e74b7f |
 | Unlisted masters | 0 in every netlist, database and GDS | 0 in every stage and the GDS (own check) | signoff-5, 9e74b7f |
-| Bench on RTL and both netlists | every run passes | 12 of 12 runs on the RTL, every run on both netlists | signoff-5, 9e74b7f |
-| Coverage (lines, branches) | at least 90% | 99.07%, 98.33% | signoff-5, 9e74b7f |
-| Mutants (all, control) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff-5, 9e74b7f |
+| Bench on RTL and both netlists | every run passes | 12 of 12 runs on the RTL, every run on both netlists | release-1 on signoff-5, 9e74b7f |
+| Coverage (lines, branches) | at least 90% | 99.07%, 98.33% | release-1 on signoff-5, 9e74b7f |
+| Mutants (all, control) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | release-1 on signoff-5, 9e74b7f |
 
 ## Status
 
-The design is signed off. Run signoff-5 took a clean checkout through every
-stage to a GDS and ran the whole sign-off command in both modes at all three
-corners, then the project's own checks ("Run record: fifth full sign-off
-run"). The command's verdict was SIGNOFF PASS: 28 checks pass, and the rest
+The design is signed off. Run signoff-5 ran make signoff on a clean
+checkout whose build folder held signoff-4's stage databases up to the
+detailed route; make's content stamps matched them, so it ran the ECO and
+every later stage to the GDS and the views, the whole sign-off command in
+both modes at all three corners, and the project's own checks ("Run record:
+fifth full sign-off run"). A build of the same flow from an empty build folder,
+run clean-5, gave byte-identical databases from synthesis through the global
+route ("Run record: fifth full sign-off run"). The command's verdict was SIGNOFF PASS: 28 checks pass, and the rest
 had nothing to judge, each with its reason. Every own check passes, each with
-its self-test, and signoff/pending is empty. The release run of 1.0 is under way on this database.
+its self-test, and signoff/pending is empty. The release run, release-1,
+judged the same database with the release bars and ended with SIGNOFF PASS
+("Run record: release 1.0").
 
 What changed since signoff-2:
 
@@ -97,6 +103,35 @@ What is open:
   centres or below the lowest group, and the drift run's frame with tied
   groups lands 35/32 of a window early and is checked against the model only
   (the specification, section 11.2).
+
+## Release 1.0
+
+Release 1.0 is the commit named "Release 1.0". Its RTL, constraints and flow
+are those of commit 9e74b7f, from which run signoff-5 built the database
+(see Status); the later commits change only signoff/pending, documents,
+run records and the generator of the integration notes' tables.
+
+Signed off: `signoff run signoff/rxbb.toml --release` (release-1) passed
+every check in both modes at the slow, typical and fast corners, the lock
+and the record of runs/signoff.csv among them, and make signoff's own checks
+passed in signoff-5: the cell-list audit at every stage and on the GDS, the
+final layout, scan shift through all nine chains, the four-state reset, the
+clock skew and insertion delay, and the hand-off views, each with its
+self-test. The hand-off views are built under build/rxbb/views by
+`make signoff` or `make views`, and the integration notes give what a chip
+needs from them.
+
+Listed, and not signed-off misses:
+
+- The frame marker (DR-16) is not built, so the timestamp and the payload
+  grid count from the first path in the last acquired symbol.
+- The fine search misses its one-window tolerance in 2 of the 416 frames of
+  the model's wider sweeps (the specification, section 11.2).
+- The worst setup path has 29 ps.
+- The release run's DRC left out the kit's extra rules, as the command does
+  for a release of over 10,000 cells; signoff-5 ran them on the same GDS.
+  Neither run checks density.
+- Power (32.0 mW) is an estimate on a typical-only SRAM model.
 
 ## Required tools
 
