@@ -53,7 +53,7 @@ eco-8      ECO repair   tree     -0.229    -1.675    not run   n/a       n/a    
 signoff-5  GDS          9e74b7f  +0.029    0.000     0.047     0         0      946,946
 ci-5       placement    08ab3f3  0.000     0.000     not run   not run   n/a    883,078
 release-1  GDS          3ba505f  +0.029    0.000     0.047     0         0      946,946
-clean-5    global rt.   932e8df  -0.188    -0.361    0.000     0         n/a    not recorded
+clean-5    GDS          932e8df  n/a       n/a       n/a       0         n/a    946,946
 =========  ===========  =======  ========  ========  ========  ========  =====  ==================
 
 Timing is setup at the slow corner in func mode, and hold is the worse of
@@ -103,6 +103,7 @@ stages before the ECO were taken from signoff-4's build by make's content
 stamps, and it is the first run with SIGNOFF PASS. ci-5 is .ci/run at four
 threads on 08ab3f3, which passed in 1,190 seconds. release-1 is the release run of 1.0
 on signoff-5's database, recorded in "Run record: release 1.0". clean-5 is make from an
-empty build folder at eight threads, whose databases equal signoff-4's byte
-for byte through the global route (its figures are signoff-4's), recorded
-in "Run record: fifth full sign-off run".
+empty build folder at eight threads through the GDS and the views, whose
+databases, netlist and views equal signoff-5's byte for byte and whose GDS
+differs only in its date stamps; it ran no sign-off, so its timing is not
+listed. It is recorded in "Run record: fifth full sign-off run".

@@ -22,10 +22,16 @@ the detailed route. make's content stamps of those stages matched the
 clone's inputs, which signoff-4 had used unchanged, so make ran the ECO
 stage and everything after it, and took the earlier stages as built; their
 figures below are signoff-4's. ci-4 had shown that a clean build repeats
-placement exactly at a pinned thread count, and run clean-5, make on a clone
-of 932e8df with an empty build folder at eight threads, gave the synthesized
-netlist and every stage database through the global route byte for byte as
-signoff-4 had (the same MD5 sums), and the same content stamps.
+placement exactly at a pinned thread count. Run clean-5 then built the same
+flow on a clone of 932e8df with an empty build folder at eight threads
+(make build/rxbb/8_route.odb, then make views), alongside the release run.
+Its synthesized netlist and its stage databases up to the detailed route had
+the same MD5 sums as signoff-4's, with the same content stamps, and its ECO,
+fill and final databases, final netlist, LEF, Liberty models and SDC the same
+as signoff-5's, with the same ECO summary. Its SPEF files differed only in
+their date line, and its GDS only in the dates of its library and cell
+records (compared record by record, with those dates left out). So the
+seeded build of signoff-5 equals a clean one.
 
 The sign-off command was stopped once, ten minutes in, when slack and
 electrical failed only because nothing failed under their rows in

@@ -60,8 +60,9 @@ detailed route; make's content stamps matched them, so it ran the ECO and
 every later stage to the GDS and the views, the whole sign-off command in
 both modes at all three corners, and the project's own checks ("Run record:
 fifth full sign-off run"). A build of the same flow from an empty build folder,
-run clean-5, gave byte-identical databases from synthesis through the global
-route ("Run record: fifth full sign-off run"). The command's verdict was SIGNOFF PASS: 28 checks pass, and the rest
+run clean-5, gave every stage database, the final netlist and the hand-off
+views byte for byte as signoff-4 and signoff-5 had, and the same GDS but for
+its date stamps ("Run record: fifth full sign-off run"). The command's verdict was SIGNOFF PASS: 28 checks pass, and the rest
 had nothing to judge, each with its reason. Every own check passes, each with
 its self-test, and signoff/pending is empty. The release run, release-1,
 judged the same database with the release bars and ended with SIGNOFF PASS
