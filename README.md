@@ -122,7 +122,7 @@ self-test. The hand-off views are built under build/rxbb/views by
 `make signoff` or `make views`, and the integration notes give what a chip
 needs from them.
 
-Listed, and not signed-off misses:
+Listed here, though none of them is a sign-off miss:
 
 - The frame marker (DR-16) is not built, so the timestamp and the payload
   grid count from the first path in the last acquired symbol.
