@@ -331,13 +331,14 @@ signoff-early: $(BUILD)/5_place.odb
 	$(SIGNOFF) --early $(BUILD)/5_place.odb --out build/signoff/ci-early
 
 # The test command of the README, run by .ci/run
-ci: signoff-function ci-flow signoff-early check-floorplan check-floorplan-selftest
+ci: signoff-function check-loop check-loop-selftest ci-flow signoff-early check-floorplan check-floorplan-selftest
 
 # ----------------------------------------------------------------------------
 # Full sign-off
 # ----------------------------------------------------------------------------
 
 include flow/checks.mk
+include tests/loop.mk
 
 # Every stage to the GDS and the hand-off views, then the sign-off command,
 # the cell-list audit at every stage and the project's own checks, each with

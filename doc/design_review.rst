@@ -196,17 +196,19 @@ DR-23  With flat fine sums, as when adc_valid    minor      A tie keeps the midd
        window early against 17/32 with the                                                            tracked bin two bins off would
        samples present.                                                                               change adc_phase.
 DR-24  With acq_symbols of 1 or 2 the fine       minor      The tracked bin is t0 + 1 from the start  The timing loop's unit bench
-       search never ends, and the tracked bin               of acquisition until the search ends      (outside the repository). With no
-       that the planned delimiter search                    (section 2.4).                            loop update the tracked bin shows
-       (section 2.9) decides at was undefined.                                                        at no port, so bench frames
-                                                                                                      detect_drift_acq_1 to _3 check
-                                                                                                      only the timestamp and first path.
-DR-25  The detection word that sets t0 can be    minor      The loop takes t0 a cycle later, so that  A unit bench of the timing loop
-       written in cycle A - 1, and the gates of             every sample of window 0 is gated with    against section 2.4, which failed
-       cycle A were then formed with the                    the frame's own t0, as section 2.4        on the former timing. It is not
-       previous frame's tracked bin.                        requires.                                 kept in the repository, and no
-                                                                                                      bench run of section 11 was shown
-                                                                                                      to fail on the former timing.
+       search never ends, and the tracked bin               of acquisition until the search ends      (make check-loop, frames
+       that the planned delimiter search                    (section 2.4).                            one_symbol and two_symbols) reads
+       (section 2.9) decides at was undefined.                                                        the tracked bin inside the loop.
+                                                                                                      Bench frames detect_drift_acq_1
+                                                                                                      to _3 check the timestamp and
+                                                                                                      first path at the ports.
+DR-25  The detection word that sets t0 can be    minor      The loop takes t0 a cycle later, so that  The timing loop's unit bench
+       written in cycle A - 1, and the gates of             every sample of window 0 is gated with    (make check-loop, frame
+       cycle A were then formed with the                    the frame's own t0, as section 2.4        late_word), run by make ci. Its
+       previous frame's tracked bin.                        requires.                                 self-test rebuilds the former
+                                                                                                      timing from the loop's earlier
+                                                                                                      pipeline and fails there (make
+                                                                                                      check-loop-selftest).
 Cells  The specification's cell limit is         not taken  None. The 31,000 is an estimate, and      Cell count of the first synthesis,
        62,000, twice the 31,000 of the                      synthesis settings alone can move a cell  31,726 at 32 lanes, reported
        requirements, so a design far above the              count by half, so the limit is a ceiling  against 31,000.
