@@ -13,9 +13,11 @@ come from that check. DR-12 to DR-15 were found later in the design as built.
 DR-16 to DR-20 come from a second check of the plan, whose cases were each run
 on the design as built. A finding marked none did not hold there. DR-21 to
 DR-24 come from a check of the fine search of section 2.4 before its RTL, and
-DR-25 from the timing loop's unit bench. DR-16 is open, and the last row was
-not taken for the reason given. The
-others are fixed in the specification. Sections cited are those of the
+DR-25 from the timing loop's unit bench. DR-16 is fixed in release 1.1 by the
+frame marker of section 2.9, and DR-26 to DR-40 come from a check of that
+revision by a reviewer with no part in it, worked on a model of the plan. Each
+serious finding has a bench run. DR-29 and the last row were not taken for the
+reasons given. The others are fixed in the specification. Sections cited are those of the
 specification unless another document is named.
 
 =====  ========================================  =========  ========================================  ==================================
@@ -117,17 +119,16 @@ DR-15  clk_cfg written as 16.667 ns has no       minor      The constraints writ
        short common period with the 8.333 ns of             ns, exactly twice clk_core (section       the clocks.
        clk_core, so the timer paired edges 1 ps             5.1).
        apart on the paths between the clocks.
-DR-16  Nothing in the frame marks the timestamp  serious    Open. The fix is a search for the start-  Planned bench run sfd (section
-       or the first payload bit. With 4 symbols             of-frame delimiter that decides symbols   11.4). Not built.
-       a try, an identical frame detected on                at the tracked bin from the end of
-       its second try ends acquisition 4                    acquisition, moves the timestamp to the
-       symbols later, so its timestamp moves by             symbol after the delimiter and starts
-       1,024 cycles (8.5 us) against the frame              the payload grid there (section 2.9).
-       and no field shows it. The payload grid              Its drafted plan was estimated at about
-       counts from the first path, so the                   28,000 um2 after scan, which the outline
-       slicer can start in the preamble or                  frozen at 52% does not leave, so it
-       inside the payload.                                  needs area found elsewhere or a new
-                                                            outline before its review and RTL.
+DR-16  Nothing in the frame marks the timestamp  serious    Release 1.1 searches for the start-of-    Bench run sfd: identical frames
+       or the first payload bit. With 4 symbols             frame delimiter from the end of           detected on the first and a later
+       a try, an identical frame detected on                acquisition, places the timestamp on the  try give one timestamp against the
+       its second try ends acquisition 4                    symbol after it and starts the payload    frame.
+       symbols later, so its timestamp moves by             grid there (section 2.9). With
+       1,024 cycles (8.5 us) against the frame              DELIMITER.length at 0 the block stays as
+       and no field shows it. The payload grid              release 1.0.
+       counts from the first path, so the
+       slicer can start in the preamble or
+       inside the payload.
 DR-17  A phase slip was said to need two words   minor      The claimed loss does not occur. Section  Bench run drift, frame
        of one bank in a cycle, so that one                  2.1 now names the lost sample of a +1     clock_offset_slips: the profile
        sample in eight would be lost or added 8             slip from an odd offset, one sample a     against the bank-rule model and
@@ -209,6 +210,90 @@ DR-25  The detection word that sets t0 can be    minor      The loop takes t0 a 
                                                                                                       timing from the loop's earlier
                                                                                                       pipeline and fails there (make
                                                                                                       check-loop-selftest).
+DR-26  With the loop tracking after              serious    The first path samples the offset and     Bench runs sfd (frames
+       acquisition, the timestamp n_fp + 2048m              phase of the marker at fp_go, after the   sfd_tracked, sfd_tracked_early at
+       of the plan used the offset of the last              loop's last update, and fp_go stays out   +40 and -40 ppm) and sfd_edges.
+       acquired symbol. At +40 ppm with the                 of cycles 252 to 255 of a period
+       marker 30 symbols after acquisition                  (section 2.9).
+       three slips put it 114/32 of a window
+       early, and identical frames on tries 1
+       and 2 91/32 apart.
+DR-27  A slip can put two anchors (r = 0) in     serious    Every decision after the first counted    Bench run sfd_edges, pulse near
+       one decision's span or none, so counting             one is counted, and the timestamp no      bin 2039 at +40 ppm and near bin 9
+       periods and counting symbols part. Not               longer counts periods. The first path     at -40 ppm.
+       counting an anchorless decision lost a               places the peak among the 2,048 samples
+       delimiter symbol, and counting it put                from the cycle X of the deciding
+       the timestamp a whole symbol late.                   decision (section 2.9).
+DR-28  (peak - o) mod 2048 and (t - o) mod 2048  serious    As DR-27. The window of 2,048 samples     Bench run sfd_edges.
+       can wrap in different periods. With t =              from 8X holds the marker's anchor about
+       2041, peak = 2042 and o = 2042 the                   1,030 samples in, far from either edge.
+       timestamp came out one symbol (2.13 us)
+       early, in 11 to 20 of 112 frames near
+       the period edge.
+DR-29  A frame detected on a later try can       serious    Not taken. Slicing before the first path  Bench run sfd (frames sfd_early
+       reach its delimiter before the full                  would need the grid from the anchor and   with e = 11 and start_symbols 15,
+       search ends. With e = 8 decisions after              the report words reordered. The block     sfd_missed).
+       the one that found it and start_symbols              flags payload missed, and section 2.9
+       1 the payload start has passed, so that              gives the preamble a frame needs after
+       frame loses its payload while the same               acquisition.
+       frame on try 1 keeps it.
+DR-30  A pattern that overlaps itself completes  serious    Pattern bit L - 1 must be 1, and section  Bench run sfd_patterns: 1010 with
+       early on one wrong preamble decision.                2.9 gives the rule for the patterns that  the wrong symbol gives the
+       With 1010 and the symbol two before the              one wrong decision cannot move (1011,     documented early marker, 1101 is
+       delimiter decided 1, the marker is two               1100, 1101, 1110 at L = 4).               found on its own symbol.
+       symbols (4.27 us) early. Leading zeros
+       add nothing.
+DR-31  A missed delimiter was matched in the     serious    The search gives up with delimiter        Bench run sfd_patterns, one
+       payload's decisions. With L = 4 the                  timeout once its decisions hold more 1s   delimiter symbol wrong with
+       payload matched 1101 within 40 decisions             than the pattern plus one (section 2.9).  payload after it.
+       in 92 to 95% of frames, so delimiter
+       timeout was rarely reported.
+DR-32  The sign of a plain +1 minus -1 sum       serious    The decision weighs +1 bins by the -1     Bench run sfd_patterns, code with
+       follows the noise floor when chips 0 to              count and -1 bins by the +1 count, N E+   22 and 10 chips, noise 0 to 7,
+       31 hold more +1 than -1 chips. With 22               < P E- (section 2.9), for about 8,000     pulse 8.
+       and 10 chips, noise 0 to 7 and pulse 8               um2 (section 7.5).
+       an inverted symbol summed to +30 and the
+       delimiter was missed.
+DR-33  The outline was fixed at 52% utilization  serious    Not avoidable by the marker itself. The   Trial synthesis and the ECO
+       and the final layout of release 1.0                  trial synthesis adds 21,060 um2 (section  configuration's goals.
+       stands at 51.95%, so the marker cannot               7.5), and the ECO carries its own
+       be added within the outline's                        utilization goal (section 10).
+       utilization.
+DR-34  With loop_enable clear the pulse drifts   minor      Section 2.9 states that the search needs  Reference model only. No bench run
+       off t, and at 40 ppm decisions fail                  loop_enable unless the drift stays below  clears loop_enable with the search
+       about 30 symbols after the fine search,              about 1.5 windows.                        on.
+       so every frame with 64 acquired symbols
+       ends in delimiter timeout.
+DR-35  With acquisitions of 3 to 8 symbols at    minor      Section 2.9 asks for at least 64          Reference model only.
+       40 ppm the marker's timestamp was up to              acquired symbols with the search on.
+       88/32 of a window off, because the
+       profile shows the pulse before the loop
+       pulls it onto t.
+DR-36  c_p = c_fp(marker) + 256 start_symbols    minor      Section 2.9 now gives the payload start   Bench run sfd_edges checks the
+       of the plan was one cycle early against              through the base cycle of section 2.5.    first dec_valid cycle.
+       the rule of section 2.5 whenever fp mod
+       8 < o mod 8.
+DR-37  The interface did not give the cycles of  minor      The interface specification, sections 2   Bench run sfd checks adc_phase at
+       the delimiter timeout and payload missed             and 5, give both.                         every symbol and the word cycles.
+       words, and said adc_phase changes only
+       in acquisition.
+DR-38  An abort or a configuration reset in      minor      From U on the abort wins, and only the    Bench run sfd_abort.
+       cycles U and U + 1 of a deciding                     aborted end-of-frame word follows
+       decision had no stated order against a               (section 2.9).
+       match, a timeout or fp_go.
+DR-39  Timeout + 1 below L always times out, an  minor      Lengths above 8 act as 8, and section     Bench run sfd_patterns.
+       all-zero pattern is found on the                     2.9 requires timeout + 1 >= L and
+       preamble, and lengths 9 to 15 were                   pattern bit L - 1 at 1.
+       unspecified.
+DR-40  These held when checked. No hit lies      none       None needed.                              Bench runs sfd and sfd_abort, and
+       between r = 994 and 1,022, and one                                                             the twelve runs of release 1.0 on
+       decision falls in each period through                                                          the patched RTL.
+       slips. The first path ends at least 38
+       cycles before the marker's. A delimiter
+       that completes on decision T is found.
+       The end-of-frame word arrives under
+       back-pressure with its flags, and length
+       0 behaves as release 1.0.
 Cells  The specification's cell limit is         not taken  None. The 31,000 is an estimate, and      Cell count of the first synthesis,
        62,000, twice the 31,000 of the                      synthesis settings alone can move a cell  31,726 at 32 lanes, reported
        requirements, so a design far above the              count by half, so the limit is a ceiling  against 31,000.

@@ -74,8 +74,10 @@ registered at the edge that begins cycle 1, the third rising edge of clk_core
 after rst_core_n rises. While the core is in reset the samples are ignored.
 
 adc_phase is 0 after a core reset and is cleared at frame start. It changes only
-during acquisition with CTRL.loop_enable set, at the edges A + 256k + 254 for
-the acquisition start A of section 5, and holds at all other times. The ADC must
+during acquisition with CTRL.loop_enable set, and with the frame marker on also
+through the delimiter search up to the decision that ends it (specification,
+section 2.9), at the edges A + 256k + 254 for the acquisition start A of
+section 5, and holds at all other times. The ADC must
 apply a new phase to the samples registered from the second rising edge after
 the edge at which adc_phase changed, as shown below for a change at edge E.
 
@@ -128,15 +130,20 @@ Type  Word          Fields
 4     timestamp     [58:48] first-path lag, [47:40] frame tag, [39:0] timestamp
 5     payload       [55:0] decisions 56w to 56w + 55 of the frame for the w-th payload
                     word (w from 0), first decision in bit 0
-15    end of frame  [59] truncated, [58] aborted, [57] detection timeout, [47:36]
-                    flagged PPM decisions, [35:24] decisions, [15:0] dropped words
+15    end of frame  [59] truncated, [58] aborted, [57] detection timeout, [56] delimiter
+                    timeout, [55] payload missed, [47:36] flagged PPM decisions, [35:24]
+                    decisions, [15:0] dropped words
 ====  ============  ====================================================================
 
 A frame gives the words in the order 1, 2, 3, 4, then its payload words, then
 15. The last payload word is sent even when partial, with zeros above the last
 decision. A frame without payload bits gives 1, 2, 3, 4 and 15. A frame that
-ends in a detection timeout gives only 15. An aborted frame gives the words it
-had produced and then 15 with the aborted flag.
+ends in a detection timeout gives only 15. With the delimiter search on
+(specification, section 2.9), a frame whose delimiter is not found in time
+gives 1 and then 15 with delimiter timeout, and a frame whose payload start has
+passed when its first path is done gives 1, 2, 3, 4 and 15 with payload missed.
+An aborted frame gives the words it had produced and then 15 with the aborted
+flag.
 
 With the FIFO empty, a report word (types 1 to 4) pushed by the sequencer in
 cycle t is on rpt_data from cycle t + 2, and an end-of-frame word from t + 3. A
@@ -204,6 +211,24 @@ First path done                             T = R + 17 + W, which is R + 46 at t
 Search, peak and timestamp words pushed     T + 1, T + 2 and T + 3
 End-of-frame word pushed, no payload bits   T + 4
 End-of-frame word pushed, with payload      after tx_trigger and the flush of the last payload word
+==========================================  ==============================================================
+
+With the frame marker on (specification, section 2.9), the cycles from the
+full search on are listed below. x is the first cycle of a delimiter decision,
+the first whose slot 0 sample has r from 1,000 to 1,008, and the decision is
+made in x + 1.
+
+==========================================  ==============================================================
+Event                                       Cycle
+==========================================  ==============================================================
+First path start                            x + 3 of the first decision with R < x at or after the one
+                                            that found the delimiter, or cycle 0 of the next period when
+                                            x + 3 falls in cycles 252 to 255 of its period
+First path done                             T = first path start + 16 + W
+Search, peak and timestamp words pushed     T + 1, T + 2 and T + 3
+End-of-frame word pushed, payload missed    T + 4
+End-of-frame word pushed, delimiter         R + 1 when the search gave up before R, otherwise x + 3 of
+timeout                                     the decision at which it gave up
 ==========================================  ==============================================================
 
 The payload grid starts from the first path done cycle T, as given in the
@@ -334,6 +359,13 @@ Offset  Register          Bits   Field                Access  Reset       Descri
 0x34    OOK_LEVEL         17:0   ook_level            RW      256         initial OOK one level (zero level starts at
                                                                           0)
 0x38    TURNAROUND        19:0   turnaround           RW      1000        cycles from the last decision to tx_trigger
+0x3C    DELIMITER         7:0    pattern              RW      0           delimiter decisions, the first in bit
+                                                                          length - 1 and the last in bit 0, 1 for an
+                                                                          inverted symbol
+0x3C    DELIMITER         11:8   length               RW      0           delimiter symbols, 0 for no search (release
+                                                                          1.0), 1 to 8, above 8 taken as 8
+0x3C    DELIMITER         23:16  timeout              RW      0           counted decisions before a delimiter
+                                                                          timeout, less 1 (1 to 256 symbols)
 0x40    PEAK              10:0   peak_lag             RO      0           peak lag of the latest search
 0x40    PEAK              31     valid                RO      0           first path of this frame done
 0x44    PEAK_VALUE        23:0   peak_value           RO      0           peak value of the latest search, signed

@@ -320,8 +320,9 @@ pipeline.
 2.4 Timing loop
 ---------------
 
-The timing loop runs during acquisition when CTRL.loop_enable is set. At every
-other time, and when loop_enable is clear, o and the phase hold. Both are 0 at
+The timing loop runs during acquisition when CTRL.loop_enable is set, and
+with the frame marker on also through the delimiter search (section 2.9). At
+every other time, and when loop_enable is clear, o and the phase hold. Both are 0 at
 frame start and the loop is frozen during payload. Acquisition starts at cycle
 A with A mod 256 = 0.
 
@@ -533,38 +534,125 @@ ready flags cover the resets as follows:
 * cfg_ready is a clk_cfg flop that is 0 in reset. While it is low the bridge
   abandons an access in flight, with no merged write and no response.
 
-2.9 Frame marker (open)
------------------------
+2.9 Frame marker
+----------------
 
-The timestamp and the payload grid count from the first path in the last
-acquired symbol (sections 2.3 and 2.5). Which preamble symbol that is depends
-on the number of detection tries, so two identical frames can give timestamps
-that differ by whole symbols against the frame, and the payload grid is right
-only when start_symbols matches the preamble left after the first path. This
-revision does not yet tie the timestamp or the first bit to a fixed position in
-the frame (the design review, DR-16).
+Without a marker, the timestamp and the payload grid count from the first path
+in the last acquired symbol (sections 2.3 and 2.5). Which preamble symbol that
+is depends on the number of detection tries, so two identical frames detected
+on different tries give timestamps that differ by whole symbols (DR-16). From
+release 1.1 the block can search for the start-of-frame delimiter (SFD) and tie
+the timestamp and the first payload bit to the symbol after it, the marker. The
+search is on when DELIMITER.length is 1 to 8, and values above 8 act as 8. With
+length 0, the reset value, the block works exactly as release 1.0.
 
-The planned fix searches for the start-of-frame delimiter (SFD). From the end
-of acquisition each symbol is decided at the tracked bin, as a preamble symbol
-or an inverted one, by comparing the energy at its +1 chips with that at its
--1 chips, with symbol boundaries midway between chips. When the last SFD length
-decisions equal the SFD pattern, the symbol after the delimiter is the marker.
-The timestamp then marks the first path in the marker symbol, n_fp + 2,048 m
-for the m symbols counted from the last acquired symbol, and the payload grid
-starts start_symbols symbols after it. A frame whose delimiter is not found
-within a set number of symbols ends with an end-of-frame word flagged for it.
-Registers, report fields and cycle timing are fixed in that revision, after
-its own review.
+Symbol positions. After the fine search the tracked bin t holds the pulse of
+chip 0, and chip j lies at bin t + 32j. A sample registered in cycle c, with
+slot s and the offset o in force for it, has the position::
 
-A detailed plan of that revision was drafted, with the delimiter length and
-pattern as register fields (neither the requirements nor the references give
-the LRP delimiter), decisions on three bins around t, the loop tracking through
-the search, and new end-of-frame flags for a delimiter timeout and a missed
-payload start. Its area was estimated at about 209 flops and 28,000 um2 after
-scan (22,000 to 38,000 um2 allowing for the estimate), with no trial synthesis.
-The outline frozen at 52% leaves about 10,000 um2 once the fine search of
-section 2.4 is built, so the search cannot be added without area found
-elsewhere or a new outline, and DR-16 stays open.
+    r = (8 (c mod 256) + s + o - t) mod 2048
+
+Within one acquisition-aligned period of 256 cycles r takes every value once,
+so each period holds exactly one sample with r = 0, an anchor. A sample is a
+hit when (r + 1) mod 32 is 0, 1 or 2, and it then belongs to chip
+j = ((r + 1) mod 2048) >> 5, the three bins around t + 32j. Only hits of chips
+0 to 31 are used.
+
+Symbol decisions. Let P and N be the numbers of +1 and -1 chips among chips 0
+to 31 of the code register loaded for the searches, and E+ and E- the sums of
+the hits of those chips over one symbol. The decision is 1 (an inverted
+symbol) when N E+ < P E-, and 0 otherwise. Weighting by the chip counts takes
+out the noise floor, which would otherwise favour the more numerous sign. The
+symbol sum N E+ - P E- is a signed 19-bit value, since E+ and E- are at most
+3 x 63 x 32 = 6,048. A code with P or N at 0 decides every symbol as 0, so the
+search needs at least one chip of each sign among chips 0 to 31.
+
+A decision is made in cycle x + 1, where x is the first cycle whose slot 0
+sample has r from 1,000 to 1,008. That lies midway between the bins of chips
+31 and 32, and no hit lies between r = 994 and r = 1,022, so a decision never
+splits a chip. After a -1 slip the next cycle can hold r from 1,000 to 1,008
+again, and it starts no second decision. The sum restarts after each decision.
+
+Symbol counting. Decisions are counted from the first one taken after an
+anchor at or after cycle A + 256M, the end of acquisition (M acquired
+symbols), and every decision after it is counted. The search runs from the end
+of acquisition until it finds the delimiter or gives up.
+
+Delimiter match. The counted decisions shift into a history with the newest in
+bit 0. The delimiter is found at counted decision k when k >= L and the last L
+decisions equal DELIMITER.pattern[L-1:0], where L is the delimiter length.
+The first delimiter symbol is pattern bit L - 1, which must be 1, and the last
+is bit 0. The marker is the symbol after the last delimiter symbol.
+
+One wrong preamble decision completes a pattern early when the pattern equals
+1, then d - 1 zeros, then its own first L - d bits, for some d from 1 to L - 1.
+The marker is then d symbols early. At L = 4 only 1011, 1100, 1101 and 1110 are
+free of this, and at L = 8 120 of the 128 patterns with bit 7 set.
+
+Giving up. The search gives up with a delimiter timeout at counted decision
+T = DELIMITER.timeout + 1 when that decision does not complete the delimiter,
+so T must be at least L. A delimiter that completes on decision T is found.
+The search also gives up as soon as the counted decisions hold more 1s than the
+pattern plus one. This ends a search whose delimiter was missed before the
+payload's decisions can match the pattern by chance, and still allows one
+wrong preamble decision.
+
+Tracking. With CTRL.loop_enable set, the timing loop of section 2.4 goes on
+updating after windows M - 1, M and later while the search runs, so that t
+keeps the pulse through the preamble left after acquisition. The last update
+is the one whose first cycle (252 of its period) comes before the decision that
+ends the search, and o and the phase hold from then on. With loop_enable clear
+the pulse drifts by 0.082 windows a symbol at 40 ppm, and decisions fail about
+30 symbols after the fine search. With the search on, acq_symbols should be at
+least 64. A shorter profile shows the pulse before the loop has pulled it onto
+t, while the marker's timestamp uses the offset and phase after the pull-in,
+about 1.8 windows apart at +40 ppm and M = 8.
+
+First path and timestamp. The sequencer starts the first path (fp_go) in
+cycle x + 3 of a decision at which the full search has ended (R < x) and the
+delimiter has been found, at that decision or an earlier one. When x + 3 falls
+in cycles 252 to 255 of a period, fp_go waits for cycle 0 of the next, so that
+the offset and phase that the unit samples are those of the marker. Let X be
+the cycle of the decision that found the delimiter. The first path unit then
+runs as in section 2.3 with X in place of S, which places the peak at the one
+sample with bin peak among the 2,048 samples from 8X on::
+
+    n_pk = 8X + ((peak - o_L - 8X) mod 2048)
+
+The marker's anchor lies about 1,030 samples into them, so neither a slip nor
+the period edge moves the timestamp by a symbol, and n_fp follows as in section
+2.3. The log entry, TIMESTAMP and the timestamp word carry this value.
+
+Payload grid. The first path is done at most 80 cycles after fp_go, at least 38
+cycles before the first path of the next symbol. The base cycle c_b of section
+2.5 is therefore in the marker symbol when the delimiter was found at the
+decision that starts the first path. When it was found earlier, because the
+full search had not ended, e counts the decisions after the one that found it
+up to the one that starts the first path, c_b is e symbols later, and the
+slicer counts start_symbols - e symbols from c_b. The first payload bit is thus
+start_symbols symbols after the marker's base cycle in every case. When
+e > start_symbols that start has passed. The payload is then not sliced, no
+payload word and no trigger follow, and the end-of-frame word carries payload
+missed. The full search ends R - A - 256M = 4,203 cycles, about 16.4 symbols,
+after acquisition, so a frame keeps its payload when its delimiter ends no
+more than start_symbols symbols before that.
+
+Giving up, abort and resets. After a delimiter timeout the frame ends once the
+full search has ended. The first path and payload are not run, the sequencer
+pushes the end-of-frame word flagged delimiter timeout, and PEAK.valid stays
+0, so the frame gives only the detection word and the end-of-frame word. An
+abort (section 2.6) stops the search with every other unit at U + 2 and wins
+over a match, a timeout and fp_go from U on, and only the end-of-frame word
+flagged aborted follows. A core reset clears the search with the rest of the
+core domain. A configuration reset aborts the frame and returns DELIMITER to
+its reset value, which turns the search off for the next frame. Back-pressure
+on rpt_data does not stall the search, since the report FIFO only receives
+words (section 2.7).
+
+Size. The search adds the symbol sum, the decision history and counts, the
+match and end flags and the DELIMITER register, whose cell area from a trial
+synthesis is given in section 7.5. It does not change the decision latency of
+section 3, the search span or the search overhead of section 2.2.
 
 ================================
 3. Pipeline and decision latency
@@ -938,6 +1026,35 @@ East   dec_bit, dec_valid, tx_trigger, rpt_data,     69    y 514 to 947      6.3
 North  clk_cfg, rst_cfg_n, axi_*, irq                123   x 743 to 1,805    8.6
 South  scan_en, scan_mode, scan_in, scan_out         20    x 743 to 1,805    53
 =====  ============================================  ====  ================  ===============
+
+7.5 Frame marker ECO
+--------------------
+
+Release 1.1 adds the frame marker of section 2.9 as a functional ECO on the
+routed database of release 1.0. The outline, pins, pin order, ports and the
+placement of every released cell are kept. A trial synthesis of the patched
+RTL with the flow's synthesis script gives the cell areas below, before scan
+replacement and buffering, against release 1.0.
+
+===================  ==================  ==================  ============
+Module               Release 1.0 (um2)   Release 1.1 (um2)   Added (um2)
+===================  ==================  ==================  ============
+frame_marker         0                   13,004              13,004
+correlator_bank      25,200              29,500              4,300
+register_file        19,200              21,200              2,000
+receive_sequencer    29,400              30,600              1,200
+Others               604,612             605,168             556
+Total                678,412             699,472             21,060
+===================  ==================  ==================  ============
+
+The correlator bank's share is the chip lookup and the counts of +1 and -1
+chips, and the register file's the DELIMITER register. The weighted decision
+costs about 8,000 um2 of the total, against a sign-only decision of the first
+trial (11,150 um2 added), and is kept for the reason given in section 2.9. On
+the frozen core of 3,457,825 um2 the addition raises the utilization by about
+0.6 points from the 51.95% of release 1.0, above the 52% at which the outline
+was fixed. The ECO's own utilization goal and the figure after layout are
+given in section 10.
 
 =============
 8. Power grid
