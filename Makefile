@@ -21,7 +21,7 @@ YOSYS     := yosys -q -l
 AUDIT     := $(PYTHON) scripts/audit_cells.py --approved $(APPROVED)/approved.txt --macro 'RM_IHPSG13_*'
 
 .DELETE_ON_ERROR:
-.PHONY: all approved synth floorplan scan pdn place stitch cts groute route eco fill gds views audit audit-selftest check ci-flow check-floorplan \
+.PHONY: eco-sources eco-frozen signoff-eco-function all approved synth floorplan scan pdn place stitch cts groute route eco fill gds views audit audit-selftest check ci-flow check-floorplan \
 	check-floorplan-selftest signoff-function signoff-early ci signoff clean FORCE
 
 all: place
@@ -283,6 +283,35 @@ audit-selftest: $(APPROVED)/approved.txt
 	fi
 
 # ----------------------------------------------------------------------------
+# Release 1.1 sources
+# ----------------------------------------------------------------------------
+
+# The released RTL, bench and model are locked, so release 1.1 patches a copy
+# of them under build/ and names the copy in a design file of its own.
+ECO_SRC     := build/eco_src
+ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch
+
+$(ECO_SRC).stamp: scripts/eco_sources.py $(ECO_PATCHES) eco/rtl_files.txt $(RTL) $(wildcard tb/*.sv model/*.py) \
+		design.json FORCE
+	$(call stamp)
+
+$(ECO_SRC)/design.json: $(ECO_SRC).stamp
+	@$(PYTHON) scripts/eco_sources.py --out $(ECO_SRC) $(foreach patch,$(ECO_PATCHES),--patch $(patch)) \
+	    --rtl-list eco/rtl_files.txt --data eco/cases
+
+eco-sources: $(ECO_SRC)/design.json
+
+include flow/eco.mk
+
+# The frozen placement's exceptions are the released cells that the ECO
+# removed or moved, taken from the two final DEFs. The output is committed,
+# so that the sign-off configuration stands without a build.
+eco-frozen: $(ECO_DIR)/final.def
+	@$(PYTHON) scripts/eco_frozen.py --start $(BUILD)/final.def --final $(ECO_DIR)/final.def \
+	    --start-odb $(BUILD)/final.odb --fill 'sg13g2_fill_*' --fill 'sg13g2_decap_*' \
+	    --out signoff/$(DESIGN)_eco_frozen.toml
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -330,8 +359,14 @@ signoff-function:
 signoff-early: $(BUILD)/5_place.odb
 	$(SIGNOFF) --early $(BUILD)/5_place.odb --out build/signoff/ci-early
 
+SIGNOFF_ECO := signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS)
+
+signoff-eco-function: $(ECO_SRC)/design.json
+	$(SIGNOFF_ECO) --only design,bench,coverage,mutants --out build/signoff/ci-eco-function
+
 # The test command of the README, run by .ci/run
-ci: signoff-function check-loop check-loop-selftest ci-flow signoff-early check-floorplan check-floorplan-selftest
+ci: signoff-function signoff-eco-function check-loop check-loop-selftest ci-flow signoff-early check-floorplan \
+	check-floorplan-selftest
 
 # ----------------------------------------------------------------------------
 # Full sign-off

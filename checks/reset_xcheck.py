@@ -57,8 +57,12 @@ DATA = {
     "axi_rresp": "axi_rvalid",
 }
 
-with open(os.path.join(ROOT, "design.json")) as handle:
-    DESIGN = json.load(handle)
+DESIGN = {}
+
+
+def load_design(path):
+    with open(os.path.join(ROOT, path)) as handle:
+        DESIGN.update(json.load(handle))
 
 
 def rtl_files(replacements):
@@ -83,8 +87,10 @@ def main():
     parser.add_argument("--replace", action="append", default=[], metavar="RTL=FILE",
                         help="simulate FILE in place of an RTL file of design.json")
     parser.add_argument("--work", default="/tmp/checks/reset_xcheck")
+    parser.add_argument("--design", default="design.json", help="design file that lists the RTL")
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
+    load_design(args.design)
 
     misses = []
     label = args.netlist or "RTL"

@@ -119,11 +119,11 @@ DR-15  clk_cfg written as 16.667 ns has no       minor      The constraints writ
        short common period with the 8.333 ns of             ns, exactly twice clk_core (section       the clocks.
        clk_core, so the timer paired edges 1 ps             5.1).
        apart on the paths between the clocks.
-DR-16  Nothing in the frame marks the timestamp  serious    Release 1.1 searches for the start-of-    Bench run sfd: identical frames
-       or the first payload bit. With 4 symbols             frame delimiter from the end of           detected on the first and a later
-       a try, an identical frame detected on                acquisition, places the timestamp on the  try give one timestamp against the
-       its second try ends acquisition 4                    symbol after it and starts the payload    frame.
-       symbols later, so its timestamp moves by             grid there (section 2.9). With
+DR-16  Nothing in the frame marks the timestamp  serious    Release 1.1 searches for the start-of-    Bench runs sfd (0 ppm) and
+       or the first payload bit. With 4 symbols             frame delimiter from the end of           sfd_edges (+40 and -40 ppm):
+       a try, an identical frame detected on                acquisition, places the timestamp on the  identical frames detected on the
+       its second try ends acquisition 4                    symbol after it and starts the payload    first and a later try give one
+       symbols later, so its timestamp moves by             grid there (section 2.9). With            timestamp against the frame.
        1,024 cycles (8.5 us) against the frame              DELIMITER.length at 0 the block stays as
        and no field shows it. The payload grid              release 1.0.
        counts from the first path, so the
@@ -210,9 +210,9 @@ DR-25  The detection word that sets t0 can be    minor      The loop takes t0 a 
                                                                                                       timing from the loop's earlier
                                                                                                       pipeline and fails there (make
                                                                                                       check-loop-selftest).
-DR-26  With the loop tracking after              serious    The first path samples the offset and     Bench runs sfd (frames
-       acquisition, the timestamp n_fp + 2048m              phase of the marker at fp_go, after the   sfd_tracked, sfd_tracked_early at
-       of the plan used the offset of the last              loop's last update, and fp_go stays out   +40 and -40 ppm) and sfd_edges.
+DR-26  With the loop tracking after              serious    The first path samples the offset and     Bench run sfd_edges, frames at +40
+       acquisition, the timestamp n_fp + 2048m              phase of the marker at fp_go, after the   and -40 ppm with the marker after
+       of the plan used the offset of the last              loop's last update, and fp_go stays out   several slips.
        acquired symbol. At +40 ppm with the                 of cycles 252 to 255 of a period
        marker 30 symbols after acquisition                  (section 2.9).
        three slips put it 114/32 of a window
@@ -230,11 +230,11 @@ DR-28  (peak - o) mod 2048 and (t - o) mod 2048  serious    As DR-27. The window
        timestamp came out one symbol (2.13 us)
        early, in 11 to 20 of 112 frames near
        the period edge.
-DR-29  A frame detected on a later try can       serious    Not taken. Slicing before the first path  Bench run sfd (frames sfd_early
-       reach its delimiter before the full                  would need the grid from the anchor and   with e = 11 and start_symbols 15,
-       search ends. With e = 8 decisions after              the report words reordered. The block     sfd_missed).
-       the one that found it and start_symbols              flags payload missed, and section 2.9
-       1 the payload start has passed, so that              gives the preamble a frame needs after
+DR-29  A frame detected on a later try can       serious    Not taken. Slicing before the first path  Bench runs sfd and sfd_edges: the
+       reach its delimiter before the full                  would need the grid from the anchor and   later try flags payload missed,
+       search ends. With e = 8 decisions after              the report words reordered. The block     and a frame with e = 11 and
+       the one that found it and start_symbols              flags payload missed, and section 2.9     start_symbols 15 keeps its
+       1 the payload start has passed, so that              gives the preamble a frame needs after    payload.
        frame loses its payload while the same               acquisition.
        frame on try 1 keeps it.
 DR-30  A pattern that overlaps itself completes  serious    Pattern bit L - 1 must be 1, and section  Bench run sfd_patterns: 1010 with
@@ -273,9 +273,9 @@ DR-36  c_p = c_fp(marker) + 256 start_symbols    minor      Section 2.9 now give
        of the plan was one cycle early against              through the base cycle of section 2.5.    first dec_valid cycle.
        the rule of section 2.5 whenever fp mod
        8 < o mod 8.
-DR-37  The interface did not give the cycles of  minor      The interface specification, sections 2   Bench run sfd checks adc_phase at
-       the delimiter timeout and payload missed             and 5, give both.                         every symbol and the word cycles.
-       words, and said adc_phase changes only
+DR-37  The interface did not give the cycles of  minor      The interface specification, sections 2   Bench runs sfd (adc_phase at every
+       the delimiter timeout and payload missed             and 5, give both.                         symbol) and sfd_abort (word
+       words, and said adc_phase changes only                                                         cycles).
        in acquisition.
 DR-38  An abort or a configuration reset in      minor      From U on the abort wins, and only the    Bench run sfd_abort.
        cycles U and U + 1 of a deciding                     aborted end-of-frame word follows
@@ -285,9 +285,9 @@ DR-39  Timeout + 1 below L always times out, an  minor      Lengths above 8 act 
        all-zero pattern is found on the                     2.9 requires timeout + 1 >= L and
        preamble, and lengths 9 to 15 were                   pattern bit L - 1 at 1.
        unspecified.
-DR-40  These held when checked. No hit lies      none       None needed.                              Bench runs sfd and sfd_abort, and
-       between r = 994 and 1,022, and one                                                             the twelve runs of release 1.0 on
-       decision falls in each period through                                                          the patched RTL.
+DR-40  These held when checked. No hit lies      none       None needed.                              Bench runs sfd, sfd_edges and
+       between r = 994 and 1,022, and one                                                             sfd_abort, and the twelve runs of
+       decision falls in each period through                                                          release 1.0 on the patched RTL.
        slips. The first path ends at least 38
        cycles before the marker's. A delimiter
        that completes on decision T is found.

@@ -75,8 +75,8 @@ after rst_core_n rises. While the core is in reset the samples are ignored.
 
 adc_phase is 0 after a core reset and is cleared at frame start. It changes only
 during acquisition with CTRL.loop_enable set, and with the frame marker on also
-through the delimiter search up to the decision that ends it (specification,
-section 2.9), at the edges A + 256k + 254 for the acquisition start A of
+through the delimiter search, up to the update that starts at or before the
+decision that ends it (specification, section 2.9), at the edges A + 256k + 254 for the acquisition start A of
 section 5, and holds at all other times. The ADC must
 apply a new phase to the samples registered from the second rising edge after
 the edge at which adc_phase changed, as shown below for a change at edge E.

@@ -567,8 +567,8 @@ symbol sum N E+ - P E- is a signed 19-bit value, since E+ and E- are at most
 3 x 63 x 32 = 6,048. A code with P or N at 0 decides every symbol as 0, so the
 search needs at least one chip of each sign among chips 0 to 31.
 
-A decision is made in cycle x + 1, where x is the first cycle whose slot 0
-sample has r from 1,000 to 1,008. That lies midway between the bins of chips
+A decision is made in cycle X = x + 1, where x is the first cycle whose slot
+0 sample has r from 1,000 to 1,008. That lies midway between the bins of chips
 31 and 32, and no hit lies between r = 994 and r = 1,022, so a decision never
 splits a chip. After a -1 slip the next cycle can hold r from 1,000 to 1,008
 again, and it starts no second decision. The sum restarts after each decision.
@@ -600,8 +600,8 @@ wrong preamble decision.
 Tracking. With CTRL.loop_enable set, the timing loop of section 2.4 goes on
 updating after windows M - 1, M and later while the search runs, so that t
 keeps the pulse through the preamble left after acquisition. The last update
-is the one whose first cycle (252 of its period) comes before the decision that
-ends the search, and o and the phase hold from then on. With loop_enable clear
+is the one whose first cycle (252 of its period) comes at or before the cycle X
+of the decision that ends the search, and o and the phase hold from then on. With loop_enable clear
 the pulse drifts by 0.082 windows a symbol at 40 ppm, and decisions fail about
 30 symbols after the fine search. With the search on, acq_symbols should be at
 least 64. A shorter profile shows the pulse before the loop has pulled it onto
@@ -612,9 +612,9 @@ First path and timestamp. The sequencer starts the first path (fp_go) in
 cycle x + 3 of a decision at which the full search has ended (R < x) and the
 delimiter has been found, at that decision or an earlier one. When x + 3 falls
 in cycles 252 to 255 of a period, fp_go waits for cycle 0 of the next, so that
-the offset and phase that the unit samples are those of the marker. Let X be
-the cycle of the decision that found the delimiter. The first path unit then
-runs as in section 2.3 with X in place of S, which places the peak at the one
+the offset and phase that the unit samples are those of the marker. The first
+path unit then runs as in section 2.3 with the X of the decision that found
+the delimiter in place of S, which places the peak at the one
 sample with bin peak among the 2,048 samples from 8X on::
 
     n_pk = 8X + ((peak - o_L - 8X) mod 2048)

@@ -12,6 +12,7 @@ CHECK_OPENROAD := openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 
 SCAN_ODB       ?= $(BUILD)/final.odb
 RESET_NETLISTS ?= $(BUILD)/1_synth.v $(BUILD)/final.v
+RESET_DESIGN   ?= design.json
 SKEW_ODB       ?= $(BUILD)/final.odb
 SKEW_SPEF      ?= $(BUILD)/8_eco
 SKEW_CORNERS   ?= slow fast
@@ -54,7 +55,7 @@ check-scan-selftest: $(SCAN_ODB)
 check-reset: $(RESET_NETLISTS)
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
-	$(PYTHON) checks/reset_xcheck.py --work $(CHECKS_DIR)/reset_xcheck/rtl || status=1; \
+	$(PYTHON) checks/reset_xcheck.py --design $(RESET_DESIGN) --work $(CHECKS_DIR)/reset_xcheck/rtl || status=1; \
 	for netlist in $(RESET_NETLISTS); do \
 	    $(PYTHON) checks/reset_xcheck.py --netlist $$netlist \
 	        --work $(CHECKS_DIR)/reset_xcheck/$$(basename $$netlist .v) || status=1; \

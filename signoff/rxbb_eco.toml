@@ -1,0 +1,117 @@
+# ============================================================================
+# rxbb_eco.toml
+# Sign-off configuration of release 1.1, the frame marker ECO
+# ============================================================================
+include = ["signoff/rxbb.limits.toml", "signoff/rxbb_eco_frozen.toml"]
+name = "rxbb-eco"
+design = "build/eco_src/design.json"
+patience = 4
+related_clocks = [["clk_core", "clk_cfg"]]
+
+[files]
+synth = "build/rxbb_eco/1_synth.v"
+odb   = "build/rxbb_eco/final.odb"
+gds   = "build/rxbb_eco/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rxbb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rxbb_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_cfg_n"]
+modes  = ["func"]
+reason = "raw reset ports, each sampled only by its own domain's two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_cfg_n"]
+modes  = ["shift"]
+reason = "in shift the synchronizers are bypassed and the tester holds the resets steady"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched in the layout; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_awprot", "axi_arprot"]
+reason = "byte address bits 1:0 are not decoded and AxPROT is accepted and ignored (interface specification, sections 1 and 6)"
+
+# ----------------------------------------------------------------------------
+# Frame marker runs
+# ----------------------------------------------------------------------------
+
+# The main bench keeps the twelve runs of release 1.0 unchanged
+[[extra_bench]]
+top      = "rxbb_tb"
+files    = ["build/eco_src/tb/rxbb_tb_pkg.sv", "build/eco_src/tb/rxbb_tb.sv"]
+plusargs = ["+test=sfd", "+test=sfd_edges", "+test=sfd_patterns", "+test=sfd_abort"]
+
+# ----------------------------------------------------------------------------
+# Targets of the ECO
+# ----------------------------------------------------------------------------
+
+# Decision latency, search span and search overhead as released
+[[goal]]
+figure = "bench_decision_latency"
+min = 4
+max = 4
+
+[[goal]]
+figure = "bench_search_cycles"
+min = 4096
+max = 4096
+
+[[goal]]
+figure = "search_overhead_cycles"
+min = 106
+max = 106
+
+[[goal]]
+figure = "cells_added"
+max = 1500
+
+# Cells and the 849,302 um2 of SRAMs over the core
+[[goal]]
+figure = "utilization_pct"
+value = "100 * (cell_area_um2 + 849302) / core_area_um2"
+max = 52.5
