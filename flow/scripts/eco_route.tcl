@@ -1,0 +1,141 @@
+# ============================================================================
+# eco_route.tcl
+# Changed nets routed around the released wiring
+# ============================================================================
+
+source flow/lib/stage.tcl
+
+load_stage eco_4_clock
+set block [ord::get_db_block]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Nets that the earlier stages changed have lost their wires
+proc unrouted_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+set changed [unrouted_nets]
+puts "eco_route  [llength $changed] nets to route"
+
+# Size of each released wire, to count the nets that the router changes
+proc wire_sizes {} {
+    set sizes [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            dict set sizes [$net getName] [list [[$net getWire] length] [[$net getWire] count]]
+        }
+    }
+    return $sizes
+}
+set released_sizes [wire_sizes]
+
+# The released wiring may carry a few antenna violations of its own, which
+# the repair stage deals with; rounds here are for those that the patch adds.
+set released_antennas [check_antennas -report_file [report_file eco_5_antenna_released.rpt]]
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# The global router takes a net with wires as routed and counts its wires
+# against the capacity, so only the changed nets get new guides. New cells
+# among the released wires leave a few gcells over capacity (252 of 1.7
+# million in the first ECO run), which the detailed router clears by moving
+# released wires, so the overflow is reported and allowed here.
+utl::teeStringBegin
+global_route -guide_file $build_dir/eco_route.guide -congestion_iterations $route_iterations \
+    -congestion_report_file [report_file eco_5_congestion.rpt] -allow_congestion -verbose
+set global_log [utl::teeStringEnd]
+set overflow 0
+foreach line [split $global_log "\n"] {
+    regexp {^Total\s+\d+\s+\d+\s+\S+%.*\s(\d+)\s*$} $line -> overflow
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+# The router keeps the released wires and routes what has none. Diodes go
+# in for what it still breaks, with every placed cell held, and each round
+# routes the touched nets again.
+set drc_report [report_file eco_5_drc.rpt]
+proc route_in_detail {} {
+    utl::teeStringBegin
+    detailed_route -output_drc $::drc_report -save_guide_updates -verbose 1
+    set wire_length 0
+    regexp {Total wire length = (\d+) um} [utl::teeStringEnd] -> wire_length
+    return $wire_length
+}
+set wire_length [route_in_detail]
+
+set placed [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {PLACED FIRM}} {
+        dict set placed [$inst getName] [$inst getPlacementStatus]
+    }
+}
+proc diode_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $::antenna_cell} {
+            incr count
+        }
+    }
+    return $count
+}
+set diodes_before [diode_count]
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+    set antennas [check_antennas -report_file [report_file eco_5_antenna.rpt]]
+    if {$antennas <= $released_antennas} break
+    dict for {name status} $placed {
+        [$block findInst $name] setPlacementStatus LOCKED
+    }
+    repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_margin
+    dict for {name status} $placed {
+        [$block findInst $name] setPlacementStatus $status
+    }
+    global_connect
+    set wire_length [route_in_detail]
+}
+set antennas [check_antennas -report_file [report_file eco_5_antenna.rpt]]
+
+# ----------------------------------------------------------------------------
+# Save and report
+# ----------------------------------------------------------------------------
+
+save_stage eco_5_route
+
+set routed_sizes [wire_sizes]
+set rerouted 0
+dict for {name size} $released_sizes {
+    if {![dict exists $routed_sizes $name] || [dict get $routed_sizes $name] ne $size} {
+        incr rerouted
+    }
+}
+
+set violations 0
+if {[file exists $drc_report]} {
+    set handle [open $drc_report]
+    foreach line [split [read $handle] "\n"] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr violations
+        }
+    }
+    close $handle
+}
+set line [format "eco_route  nets routed %d  released nets rerouted %d  left unrouted %d  overflow %d  DRC violations %d  antenna violations %d (released %d)  diodes %d  wire length %.0f um" \
+    [llength $changed] $rerouted [llength [unrouted_nets]] $overflow $violations $antennas $released_antennas \
+    [expr {[diode_count] - $diodes_before}] $wire_length]
+set report [open [report_file eco_5_route.txt] w]
+puts $report $line
+close $report
+puts $line

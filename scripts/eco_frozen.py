@@ -1,0 +1,76 @@
+#!/usr/bin/env python3
+# ============================================================================
+# eco_frozen.py
+# Frozen-placement exceptions of the ECO, from two DEFs
+# ============================================================================
+
+import argparse
+import fnmatch
+import re
+import sys
+from pathlib import Path
+
+
+def components(path):
+    text = Path(path).read_text()
+    match = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not match:
+        sys.exit(f"eco_frozen: no COMPONENTS section in {path}")
+    placed = {}
+    for statement in match.group(1).split(";"):
+        fields = statement.split()
+        if len(fields) < 3 or fields[0] != "-":
+            continue
+        name = fields[1].replace("\\", "")
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        placed[name] = (fields[2], place.groups()[1:] if place else None)
+    return placed
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--start", required=True, help="DEF of the released layout")
+    parser.add_argument("--final", required=True, help="DEF after the ECO")
+    parser.add_argument("--start-odb", required=True, help="database named as the frozen start")
+    parser.add_argument("--fill", action="append", default=[], help="master pattern of fill cells")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    start = components(args.start)
+    final = components(args.final)
+    removed, moved, fill = [], [], 0
+    for name, (master, place) in sorted(start.items()):
+        if any(fnmatch.fnmatch(master, pattern) for pattern in args.fill):
+            fill += 1
+            continue
+        if name not in final:
+            removed.append(name)
+        elif final[name][1] != place:
+            moved.append(name)
+
+    lines = [
+        "# ============================================================================",
+        "# " + Path(args.out).name,
+        "# Frozen placement of the ECO, written by scripts/eco_frozen.py",
+        "# ============================================================================",
+        "",
+        "# Generated from the released and the ECO's final DEF: do not edit.",
+        f"# {len(removed)} released cells removed, {len(moved)} moved; fill cells left to the fill stage.",
+        "[frozen]",
+        f'start  = "{args.start_odb}"',
+        'keep   = ["outline", "pins", "pin_order", "ports", "placement"]',
+        'reason = "the ECO sweeps the gates of replaced fan-in cones once they have no load, and fill is removed and inserted again around the new cells"',
+        "except = [",
+    ]
+    fill_names = sorted({name.split("_")[0] + "_*" for name, (master, _) in start.items()
+                         if any(fnmatch.fnmatch(master, pattern) for pattern in args.fill)})
+    for name in fill_names + removed + moved:
+        lines.append(f'    "{name}",')
+    lines.append("]")
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    print(f"eco_frozen: {len(removed)} removed, {len(moved)} moved, {fill} fill cells, "
+          f"fill patterns {' '.join(fill_names) or 'none'}")
+
+
+if __name__ == "__main__":
+    main()
