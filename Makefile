@@ -375,21 +375,29 @@ ci: signoff-function signoff-eco-function check-loop check-loop-selftest ci-flow
 include flow/checks.mk
 include tests/loop.mk
 
-# Every stage to the GDS and the hand-off views, then the sign-off command,
-# the cell-list audit at every stage and the project's own checks, each with
-# its self-test. A failure does not stop the later checks, and the target
+# Release 1.0 and the ECO of release 1.1, each to the GDS and the hand-off
+# views, then for each the sign-off command, the cell-list audit at every
+# stage and the project's own checks (with their self-tests for the release). A failure does not stop the later checks, and the target
 # fails at the end. RECORD=--record renews runs/signoff.csv.
 RECORD      ?=
 SIGNOFF_OUT ?= build/signoff/full
 OWN_CHECKS  := audit audit-selftest check-layout check-layout-selftest check-scan check-scan-selftest \
 	check-reset check-reset-selftest check-skew check-skew-selftest check-views check-views-selftest
 
-signoff: gds views
+SIGNOFF_ECO_OUT ?= build/signoff/eco
+ECO_OWN_CHECKS  := eco-audit eco-checks eco-check-views
+
+signoff: gds views eco-release eco-views
 	@status=0; \
 	$(SIGNOFF) $(RECORD) --out $(SIGNOFF_OUT) || status=1; \
 	for target in $(OWN_CHECKS); do \
 	    echo "[$(DESIGN)] $$target"; \
 	    $(MAKE) --no-print-directory $$target || { status=1; echo "[$(DESIGN)] $$target FAILED"; }; \
+	done; \
+	$(SIGNOFF_ECO) $(RECORD) --out $(SIGNOFF_ECO_OUT) || status=1; \
+	for target in $(ECO_OWN_CHECKS); do \
+	    echo "[$(DESIGN) eco] $$target"; \
+	    $(MAKE) --no-print-directory $$target || { status=1; echo "[$(DESIGN) eco] $$target FAILED"; }; \
 	done; \
 	exit $$status
 

@@ -1517,10 +1517,39 @@ drop pass. Its mutant draw left survivors 4, 26 and 30 of all modules and
 met every timing and electrical check, with +0.029 ns of setup at its worst
 path.
 
-11.4 Planned runs
------------------
+11.4 Frame marker runs
+----------------------
 
-A bench run sfd is planned with the frame marker (section 2.9). It sends one
-frame that is detected on its first try and an identical one detected on a
-later try, and requires one timestamp against the frame for both, a payload
-that starts at the marker, a missed delimiter and a delimiter timeout.
+The frame marker of section 2.9 is verified by four runs of the patched bench,
+listed below. They stand beside the twelve runs of release 1.0, which run
+unchanged on the patched RTL with DELIMITER at its reset value. Every frame is
+checked against the patched reference model: report words and their cycles,
+TIMESTAMP and the log entry, the payload decisions and their cycles, tx_trigger,
+adc_phase at every symbol, STATUS and the result registers.
+
+===============  ======================================================  ===============
+Run              Frames                                                  Findings
+===============  ======================================================  ===============
+sfd              identical frames detected on try 1 and try 2 at 0 ppm,  DR-16, DR-29,
+                 +40 ppm tracking with an OOK payload three symbols      DR-37, DR-40
+                 after the marker, a delimiter found during the full
+                 search (e = 11), payload missed, timeouts before and
+                 after R, length 0 with a delimiter in the stimulus,
+                 DELIMITER reset and read-back
+sfd_edges        the pulse at the period edge at +40 and -40 ppm on      DR-26 to DR-29,
+                 tries 1 and 2, the fp_go hold-off with and without a    DR-36
+                 slip, the payload start against section 2.5
+sfd_patterns     1010 and 1101 with one wrong preamble decision, a       DR-30 to DR-32,
+                 missed delimiter given up by its 1s, a code with 22     DR-39
+                 and 10 chips at noise 0 to 7 and pulse 8, lengths
+                 above 8, timeout + 1 below the length
+sfd_abort        clears of rx_enable and configuration resets at the     DR-37, DR-38,
+                 deciding decision and in x to x + 3, timeout and        DR-40
+                 payload missed frames behind a full FIFO
+===============  ======================================================  ===============
+
+The patched model regenerates every case of release 1.0 byte for byte. Not
+covered by a run are loop_enable clear with the search on (DR-34), acquisitions
+below 64 symbols with the search on (DR-35), a pattern with bit L - 1 at 0 and
+a search-back window of 64. A code whose chips 0 to 31 hold no -1 chip is left
+out as well, since section 2.9 excludes it.

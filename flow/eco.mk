@@ -19,7 +19,7 @@ ECO_OPENROAD := openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
 ECO_VERSION  := $(filter-out threads=%,$(OPENROAD_VERSION)) threads=$(ECO_THREADS)
 ECO_RELEASED := $(ECO_RELEASE)/1_synth.v $(ECO_RELEASE)/final.v $(ECO_RELEASE)/final.odb
 
-.PHONY: eco-release eco-synth eco-verify eco-views eco-checks
+.PHONY: eco-release eco-synth eco-views eco-checks eco-audit eco-check-views
 
 # With BUILD set to the ECO folder, the own checks read the ECO's files
 ifeq ($(abspath $(BUILD)),$(ECO_DIR))
@@ -30,7 +30,7 @@ SKEW_SPEF      ?= $(ECO_DIR)/8_eco
 RESET_NETLISTS ?= $(ECO_DIR)/1_synth.v $(ECO_DIR)/final.v
 endif
 
-eco-release: $(ECO_DIR)/final.gds $(ECO_DIR)/reports/eco_verify.txt
+eco-release: $(ECO_DIR)/final.gds
 
 # The released files are read, never made: their checksums go into the
 # stamp, so that the release is not rebuilt for the ECO.
@@ -207,13 +207,6 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.gds.stamp $(ECO_DIR)/final.odb
 # Equivalence, views and checks
 # ----------------------------------------------------------------------------
 
-# The final netlist against the patched synthesis, register by register;
-# scan outputs are rewired by the chains.
-eco-verify: $(ECO_DIR)/reports/eco_verify.txt
-
-$(ECO_DIR)/reports/eco_verify.txt: scripts/eco_cones.py $(ECO_DIR)/1_synth.v $(ECO_DIR)/final.v
-	$(call eco_verify,$(ECO_DIR)/final.v,$@)
-
 eco-views: $(ECO_DIR)/final.gds
 	@mkdir -p $(ECO_DIR)/views $(ECO_DIR)/logs
 	@for corner in $(VIEW_CORNERS); do \
@@ -230,13 +223,34 @@ eco-views: $(ECO_DIR)/final.gds
 	@ls $(ECO_DIR)/views
 
 # The own checks on the ECO folder, each run to its end. The files are
-# named on the command line, which holds whatever the include order.
+# named on the command line, which holds whatever the include order. The
+# layout is held to the ECO's own utilization goal (the specification,
+# section 10), and the RTL of the reset check is the patched copy.
+ECO_UTILIZATION ?= 52.7
 ECO_CHECK_FILES := SCAN_ODB=$(ECO_DIR)/final.odb LAYOUT_ODB=$(ECO_DIR)/final.odb SKEW_ODB=$(ECO_DIR)/final.odb \
-	SKEW_SPEF=$(ECO_DIR)/8_eco RESET_NETLISTS="$(ECO_DIR)/1_synth.v $(ECO_DIR)/final.v"
+	SKEW_SPEF=$(ECO_DIR)/8_eco RESET_NETLISTS="$(ECO_DIR)/1_synth.v $(ECO_DIR)/final.v" \
+	RESET_DESIGN=$(ECO_SRC)/design.json CHECK_MAX_UTILIZATION=$(ECO_UTILIZATION)
 
-eco-checks: $(ECO_DIR)/final.gds
+eco-checks: $(ECO_DIR)/final.gds $(ECO_SRC)/design.json
 	@status=0; for target in check-scan check-reset check-skew check-layout; do \
 	    echo "[$(DESIGN) eco] $$target"; \
 	    $(MAKE) --no-print-directory $$target BUILD=$(ECO_BUILD) $(ECO_CHECK_FILES) || \
 	        { status=1; echo "[$(DESIGN) eco] $$target FAILED"; }; \
 	done; exit $$status
+
+# The cell-list audit of every ECO step and of the GDS
+ECO_AUDITED := $(ECO_DIR)/1_synth.v $(ECO_DIR)/eco_1_netlist.odb $(ECO_DIR)/eco_2_place.odb \
+	$(ECO_DIR)/eco_3_scan.odb $(ECO_DIR)/eco_4_clock.odb $(ECO_DIR)/eco_5_route.odb $(ECO_DIR)/8_eco.odb \
+	$(ECO_DIR)/9_fill.odb $(ECO_DIR)/final.gds
+
+eco-audit: $(APPROVED)/approved.txt
+	@mkdir -p $(ECO_DIR)/reports
+	@status=0; for file in $(ECO_AUDITED); do \
+	    [ -f $$file ] || { echo "audit: $$file is missing"; status=1; continue; }; \
+	    $(AUDIT) $$file > $(ECO_DIR)/reports/audit.txt 2>&1 || status=1; \
+	    grep -E '^audit |UNLISTED' $(ECO_DIR)/reports/audit.txt; \
+	done; exit $$status
+
+# The hand-off views of the ECO, read back as those of the release
+eco-check-views:
+	@$(MAKE) --no-print-directory check-views VIEWS=$(ECO_BUILD)/views VIEWS_CHECK_DIR=$(ECO_BUILD)/checks

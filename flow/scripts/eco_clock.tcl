@@ -188,16 +188,17 @@ foreach inst $new_ties {
     $inst setPlacementStatus PLACED
 }
 set added [concat $added_buffers $new_ties]
+set cleared 0
 if {[llength $added] > 0} {
-    legalize_new $added
+    set cleared [legalize_new $added]
 }
 
 # ----------------------------------------------------------------------------
 # Save and report
 # ----------------------------------------------------------------------------
 
-set line [format "eco_clock  pins joined %d  buffers added %d  ties added %d  nets changed %d" \
-    [llength $report_lines] [llength $added_buffers] [llength $new_ties] [llength [touched_nets]]]
+set line [format "eco_clock  pins joined %d  buffers added %d  ties added %d  released nets taken up %d  nets changed %d" \
+    [llength $report_lines] [llength $added_buffers] [llength $new_ties] $cleared [llength [touched_nets]]]
 set report [open [report_file eco_4_clock.txt] w]
 puts $report $line
 puts $report [join $report_lines "\n"]

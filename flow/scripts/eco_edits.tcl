@@ -203,4 +203,64 @@ proc legalize_new {new} {
             }
         }
     }
+    return [clear_wires_under $new]
+}
+
+# Released wires on Metal1 and Metal2 across the new cells are taken up,
+# and the count of their nets returned. Left in place, they shorted with
+# the new cells' pins and blocked their access, and the router had not
+# cleared them after three passes (12,723 violations, 5,423 new cells).
+proc clear_wires_under {insts} {
+    set bin [ord::microns_to_dbu 20]
+    set grid [dict create]
+    foreach inst $insts {
+        set box [$inst getBBox]
+        for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+            for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+                dict lappend grid $x,$y [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set cleared 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        $paths begin [$net getWire]
+        set found 0
+        while {!$found && [$paths getNextPath $path]} {
+            while {!$found && [$paths getNextShape $path_shape]} {
+                set shape [odb::dbWirePathShape_shape_get $path_shape]
+                if {[$shape isVia]} {
+                    set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+                    set layer [$via getBottomLayer]
+                } else {
+                    set layer [$shape getTechLayer]
+                }
+                if {[$layer getName] ni {Metal1 Metal2}} continue
+                set x_min [$shape xMin]
+                set y_min [$shape yMin]
+                set x_max [$shape xMax]
+                set y_max [$shape yMax]
+                for {set x [expr {$x_min / $bin}]} {!$found && $x <= $x_max / $bin} {incr x} {
+                    for {set y [expr {$y_min / $bin}]} {!$found && $y <= $y_max / $bin} {incr y} {
+                        if {![dict exists $grid $x,$y]} continue
+                        foreach box [dict get $grid $x,$y] {
+                            lassign $box left bottom right top
+                            if {$x_min < $right && $x_max > $left && $y_min < $top && $y_max > $bottom} {
+                                set found 1
+                                break
+                            }
+                        }
+                    }
+                }
+            }
+        }
+        if {$found} {
+            touch_net $net
+            incr cleared
+        }
+    }
+    return $cleared
 }

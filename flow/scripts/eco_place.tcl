@@ -107,7 +107,7 @@ foreach inst $moving {
 # Legalization
 # ----------------------------------------------------------------------------
 
-legalize_new $moving
+set cleared [legalize_new $moving]
 
 # ----------------------------------------------------------------------------
 # Save and report
@@ -123,8 +123,8 @@ foreach inst $moving {
     set displacement [expr {$displacement + $distance}]
     set largest [expr {max($largest, $distance)}]
 }
-set line [format "eco_place  cells placed %d  released cells moved 0  legalization displacement mean %.1f um, largest %.1f um  without anchors %d" \
-    [llength $moving] [expr {[llength $moving] ? $displacement / [llength $moving] : 0.0}] $largest $unplaced]
+set line [format "eco_place  cells placed %d  released cells moved 0  legalization displacement mean %.1f um, largest %.1f um  without anchors %d  released nets taken up %d" \
+    [llength $moving] [expr {[llength $moving] ? $displacement / [llength $moving] : 0.0}] $largest $unplaced $cleared]
 set report [open [report_file eco_2_place.txt] w]
 puts $report $line
 foreach inst $moving {

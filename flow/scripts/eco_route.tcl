@@ -1,6 +1,6 @@
 # ============================================================================
 # eco_route.tcl
-# Changed nets routed around the released wiring
+# Patched block routed again on a new global route
 # ============================================================================
 
 source flow/lib/stage.tcl
@@ -46,11 +46,16 @@ set released_antennas [check_antennas -report_file [report_file eco_5_antenna_re
 # Global route
 # ----------------------------------------------------------------------------
 
-# The global router takes a net with wires as routed and counts its wires
-# against the capacity, so only the changed nets get new guides. New cells
-# among the released wires leave a few gcells over capacity (252 of 1.7
-# million in the first ECO run), which the detailed router clears by moving
-# released wires, so the overflow is reported and allowed here.
+# Every signal wire is taken up and the block routed again, as the repair
+# stage does after it. Routed around the released wires, the 7,966 changed
+# nets of the frame marker left 252 gcells over capacity, and the detailed
+# router went from 20,494 violations to 12,718 over three passes (run
+# eco-r2), against 11,187 to 27 for the release's own route.
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 utl::teeStringBegin
 global_route -guide_file $build_dir/eco_route.guide -congestion_iterations $route_iterations \
     -congestion_report_file [report_file eco_5_congestion.rpt] -allow_congestion -verbose
@@ -64,9 +69,8 @@ foreach line [split $global_log "\n"] {
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# The router keeps the released wires and routes what has none. Diodes go
-# in for what it still breaks, with every placed cell held, and each round
-# routes the touched nets again.
+# Diodes go in for what the route still breaks, with every placed cell
+# held, and each round routes the touched nets again.
 set drc_report [report_file eco_5_drc.rpt]
 proc route_in_detail {} {
     utl::teeStringBegin

@@ -1,0 +1,101 @@
+==============================================
+Run record: frame marker ECO for release 1.1
+==============================================
+
+The frame marker of the specification, section 2.9, was added to release 1.0
+as a functional ECO. The runs below took it from a trial synthesis through a
+design review to the ECO on the routed database. Release 1.0 itself was
+rebuilt from an empty build folder first, since the ECO starts from its final
+database, and signed off again (signoff-6).
+
+Trial synthesis
+===============
+
+The patched RTL was synthesized with the flow's own script (trial-1 and
+trial-2). The first revision decided each symbol by the sign of a plain +1
+minus -1 sum and added 11,150 um2. The review below showed that the noise floor
+then decides for the more numerous chip sign (DR-32), and the weighted decision
+of revision 2 took the addition to 21,060 um2, before scan replacement.
+
+==========  ===========  ========  ==================  ==============
+Run         Revision     Cells     Cell area (um2)     Added (um2)
+==========  ===========  ========  ==================  ==============
+synth       release 1.0  34,979    678,412             0
+trial-1     1            35,956    689,562             11,150
+trial-2     2            36,725    699,472             21,060
+==========  ===========  ========  ==================  ==============
+
+Review and bench
+================
+
+A reviewer with no part in the plan worked concrete cases through it on a
+model of the plan (review-1). Of its 19 findings, 8 were serious: the
+timestamp after the loop has slipped, anchors moved across a period edge by a
+slip, the period-edge wrap of (peak - o) against (t - o), the payload lost by
+a frame detected on a later try, patterns that overlap themselves, a missed
+delimiter matched in the payload, the noise bias of the plain sum, and the
+area. They are DR-26 to DR-40 in the design review, with the fix or the
+reason for none. The bench writer, working from the specification alone,
+found the period-edge wrap independently.
+
+Revision 2 places the timestamp from the cycle of the deciding decision, holds
+fp_go out of cycles 252 to 255, weighs the decision, gives up on surplus 1s and
+clamps the length. The new runs sfd, sfd_edges, sfd_patterns and sfd_abort
+then found one mismatch: the RTL still made the loop update that starts in the
+cycle of the deciding decision (X = 252), which the plan had left out. The
+timestamp stays consistent either way, because fp_go waits for the update to
+take effect, so the specification was brought to the RTL (the update starting
+at or before X is the last) and the model and cases regenerated. All four
+runs then pass, with the twelve runs of release 1.0 on the patched RTL.
+
+The sign-off command on the patched copy, run eco-function (`signoff run
+signoff/rxbb_eco.toml --only design,bench,coverage,mutants`), passed every
+check it ran. Coverage with the extra runs passed, and by the design's own
+bench alone, which is what binds at a release, it is 97.1% of lines and 95.7%
+of branches. Mutants: 27 of 30 and 17 of 20 caught. By the design's own bench
+alone they are 25 of 30 and 16 of 20, so a release run of this configuration
+would miss the bar of 26 of 30 by one mutant. The main bench keeps the twelve
+runs of release 1.0, since the command allows twelve and each must still pass
+on the patched netlists.
+
+Release 1.0 rebuilt
+===================
+
+signoff-6 is `make signoff THREADS=8` from an empty build folder on this
+machine. Every stage of release 1.0 was built again, and the ECO stage's
+figures repeat those of signoff-5 line for line (setup -0.644 ns routed,
++0.029 ns at sign-off). The sign-off command ended with SIGNOFF PASS, 30 checks
+passing, the lock and the record of runs/signoff.csv among them (excerpt
+signoff-6_command.txt), and every own check passed with its self-test
+(excerpt signoff-6_own_checks.txt). DRC took 95 minutes on a loaded machine.
+
+One slip on the way: make was once started with THREADS=4, and since the
+thread count is part of each stage's stamp, it began to rebuild the
+floorplan, scan and grid stages. It was stopped before placement wrote its
+database, and the three stages and placement were built again at eight
+threads. The placed database came out with the checksum that the stitch
+stage's stamp had recorded, so the later stages stood.
+
+The ECO
+=======
+
+`make eco-release` starts from release 1.0's final database and the patched
+synthesis. Its first step compared 17,622 endpoints of the two syntheses:
+15,187 equal by structure, 1,890 proved equal and 545 changed, with 118
+registers added and 27 removed (the sequencer's end-of-frame register, which
+the patch renamed). The changed registers' cones brought in 5,423 cells and
+swept 3,628. Placement moved no released cell (mean legalization displacement
+8.3 um, largest 63.2 um), scan stitched the 118 new flops into the nine
+chains, and the clock step joined 236 clock and reset pins and added 27
+buffers. The netlist at that point was proved against the patched synthesis
+(0 misses over 7,685 registers).
+
+The first route (eco-r1) kept the released wires and routed the 7,966 changed
+nets, and its global route stopped on GRT-0116 with 252 gcells over capacity.
+With the overflow allowed (eco-r2), the detailed router went from 20,494
+violations to 13,054 and then 12,718 in three passes of about ten minutes
+each, where the release's own route falls from 11,187 to 27 in four. The new
+cells sit under released Metal1 and Metal2 wires that block their pins. Since
+the repair stage routes the whole block again anyway, the route step now takes
+up every signal wire and routes the patched block from a new global route
+(eco-r3), and placement also takes up the released wires over each new cell.

@@ -134,6 +134,43 @@ Listed here, though none of them is a sign-off miss:
   Neither run checks density.
 - Power (32.0 mW) is an estimate on a typical-only SRAM model.
 
+## Release 1.1
+
+Release 1.1 adds the frame marker (the specification, section 2.9), which
+fixes DR-16: from the end of acquisition the block decides each preamble
+symbol at the tracked bin, finds the start-of-frame delimiter programmed in
+DELIMITER (register 0x3C), and places the timestamp and the first payload bit
+on the symbol after it, whatever the detection try. With DELIMITER.length at
+0, its reset value, the block behaves as release 1.0 at every port. The
+end-of-frame word gains the flags delimiter timeout and payload missed. The changes
+at the ports, registers and report words are listed in the integration notes,
+section 12, and the interface specification gives the register, the words and
+the cycles.
+
+It is made as a functional ECO on release 1.0's routed database, and
+release 1.0 is still built by make exactly as before. The released RTL,
+bench, constraints and design file stay locked; the RTL, model and bench
+changes are patches in eco/ that `make eco-sources` applies to a copy under
+build/eco_src, and `make eco-release` runs the ECO from build/rxbb/final.odb
+into build/rxbb_eco: patched synthesis, the changed registers' fan-in cones
+brought into the database with dead gates swept, placement of only the new
+cells with every released cell held, scan stitching and clock and reset
+leaves for the new flops, route, the release's repair on the routed
+extraction, fill and GDS. Its sign-off configuration is
+signoff/rxbb_eco.toml, which includes the same locked limits, starts its
+frozen check at the released database and keeps the outline, pins, pin
+order, ports and placement, with the removed released cells listed by
+scripts/eco_frozen.py.
+
+| Item | Release 1.1 | Run |
+|---|---|---|
+| Added cell area, trial synthesis | 21,060 um2 before scan (frame_marker 13,004) | trial-2 |
+| ECO netlist | 5,423 cells added, 3,628 removed, 118 flops added | eco-r3 |
+| Bench on the patched RTL | the twelve runs of release 1.0 and sfd, sfd_edges, sfd_patterns, sfd_abort pass | eco-function |
+| Coverage (lines, branches) | 97.1%, 95.7% by the own bench alone | eco-function |
+| Mutants (all, control) | 27 of 30, 17 of 20 with the extra runs; 25 of 30, 16 of 20 by the own bench alone | eco-function |
+| Decision latency, search span, overhead | 4 cycles, 4,096 cycles, 106 cycles, as released | eco-function |
+
 ## Required tools
 
 The sign-off command `signoff` judges the project and must be on PATH. Only
@@ -149,22 +186,29 @@ make ci
 ```
 
 It runs `signoff run signoff/rxbb.toml --only lock,design,bench,coverage,mutants`,
-the flow through placement with its checks and the cell-list audit,
-`signoff run --early` on the placed database, and the floorplan check with its
-deliberately broken input. `.ci/run` installs what it needs and calls it.
+the same checks but lock on the patched copy of release 1.1
+(`signoff run signoff/rxbb_eco.toml`), the timing loop's unit bench with its
+self-test on the former timing of DR-25 (`make check-loop
+check-loop-selftest`), the flow through placement with its checks and the
+cell-list audit, `signoff run --early` on the placed database, and the
+floorplan check with its deliberately broken input. `.ci/run` installs what it
+needs and calls it.
 
-`make signoff` rebuilds every stage from a clean checkout to the GDS and the
-hand-off views under build/rxbb/views (GDS, LEF abstract, netlist and power
-netlist, and for each corner a Liberty model, its parasitics and the mean clock
-arrival beside it, with the SDC of each mode), runs the sign-off command, and
-then the project's own checks: the cell-list audit of every stage, the final
-layout (utilization, outline, macros, pins, hold delay cells), the scan shift
-through every chain, the four-state reset simulation, the clock skew and
-insertion delay, and the reading of every view in the integrator's tools, each
-with a self-test on a broken input. `RECORD=--record` renews runs/signoff.csv.
-A whole run takes about four hours on eight threads: signoff-4 spent 87
-minutes in the sign-off command's DRC, 48 in the detailed route and 50 in the
-ECO stage, and signoff-5 45 minutes in its ECO and 74 in DRC.
+`make signoff` rebuilds release 1.0 and the ECO of release 1.1 from a clean
+checkout, each to the GDS and the hand-off views under build/rxbb/views and
+build/rxbb_eco/views (GDS, LEF abstract, netlist and power netlist, and for
+each corner a Liberty model, its parasitics and the mean clock arrival beside
+it, with the SDC of each mode). It runs the sign-off command on both
+configurations and after each the project's own checks: the cell-list audit of
+every stage, the final layout (utilization, outline, macros, pins, hold delay
+cells), the scan shift through every chain, the four-state reset simulation,
+the clock skew and insertion delay, and the reading of every view in the
+integrator's tools, each with a self-test on a broken input for the release.
+`RECORD=--record` renews runs/signoff.csv. Release 1.0 alone takes about four
+hours on eight threads: signoff-4 spent 87 minutes in the sign-off command's
+DRC, 48 in the detailed route and 50 in the ECO stage, signoff-5 45 minutes in
+its ECO and 74 in DRC, and signoff-6, which built every stage from an empty
+folder, 2.5 hours to the views and 95 minutes in DRC.
 
 The flow's stages are synthesis, floorplan, scan replacement, power grid,
 placement, scan stitching, clock tree, global route (with repair on the
@@ -209,11 +253,13 @@ the GDS.
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file |
 | tb/, tests/cases/ | self-checking testbench, its generated case files and the checks' broken inputs |
+| eco/ | release 1.1 patches of the RTL, model and bench, the RTL file list and the new case files |
+| tests/ | also the timing loop's unit bench, its make rules and the former loop timing as a patch |
 | model/ | reference model and the case generator |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | the Tcl flow: common procedures, block settings, one script per stage, the checks' and the views' make rules |
-| scripts/ | approved cell list and the cell-list audit |
+| scripts/ | approved cell list, the cell-list audit, the patched copy of release 1.1, the ECO's cone compare and its frozen-placement list |
 | checks/ | floorplan, final layout, scan shift, four-state reset, clock skew and hand-off view checks, and the tables of the integration notes |
-| signoff/ | sign-off configuration, locked limits, pending items |
+| signoff/ | sign-off configurations of release 1.0 and 1.1, the ECO's frozen placement, locked limits, pending items |
 | doc/ | specification, interface, integration notes, review table |
 | runs/ | run table, run records, layout pictures and report excerpts |
