@@ -99,3 +99,20 @@ cells sit under released Metal1 and Metal2 wires that block their pins. Since
 the repair stage routes the whole block again anyway, the route step now takes
 up every signal wire and routes the patched block from a new global route
 (eco-r3), and placement also takes up the released wires over each new cell.
+In eco-r3 the new global route has no overflow, and the detailed router fell
+from 11,679 violations to 4,235, 42, 7 and 1, close to the release's own
+route. The check then found 192 nets over the antenna ratio, and the round
+that put in diodes and routed again started from 5,147 violations. The run was
+still in this stage at the landing, so the ECO's timing, cells added and
+utilization, its views and own checks, and its sign-off are not measured.
+
+What failed or went unchecked
+=============================
+
+* eco-r1 and eco-r2 failed as described, and the route was changed.
+* The ECO's sign-off run, normal and with the release bars, did not run.
+* By the design's own bench alone, mutants are 25 of 30 (the release bar is
+  26); the new runs count only as extra runs.
+* No run clears loop_enable with the search on, or acquires fewer than 64
+  symbols with it (DR-34, DR-35).
+

@@ -54,6 +54,14 @@ signoff-5  GDS          9e74b7f  +0.029    0.000     0.047     0         0      
 ci-5       placement    08ab3f3  0.000     0.000     not run   not run   n/a    883,078
 release-1  GDS          3ba505f  +0.029    0.000     0.047     0         0      946,946
 clean-5    GDS          932e8df  n/a       n/a       n/a       0         n/a    946,946
+loop-1     unit bench   4474383  n/a       n/a       n/a       n/a       n/a    n/a
+trial-1    synthesis    tree     n/a       n/a       n/a       n/a       n/a    689,562
+trial-2    synthesis    49aef8b  n/a       n/a       n/a       n/a       n/a    699,472
+signoff-6  GDS          b5a8be6  +0.029    0.000     0.047     0         0      946,946
+eco-func   bench        bd59438  n/a       n/a       n/a       n/a       n/a    n/a
+eco-r1     ECO route    bcb6092  not run   not run   not run   252       n/a    not recorded
+eco-r2     ECO route    tree     not run   not run   not run   252       12718  not recorded
+eco-r3     ECO route    44a42d9  not run   not run   not run   0         n/a    not recorded
 =========  ===========  =======  ========  ========  ========  ========  =====  ==================
 
 Timing is setup at the slow corner in func mode, and hold is the worse of
@@ -107,3 +115,12 @@ empty build folder at eight threads through the GDS and the views, whose
 databases, netlist and views equal signoff-5's byte for byte and whose GDS
 differs only in its date stamps; it ran no sign-off, so its timing is not
 listed. It is recorded in "Run record: fifth full sign-off run".
+
+loop-1 is the timing loop's unit bench and its self-test on the former timing
+of DR-25. trial-1 and trial-2 are the trial syntheses of the two revisions of
+the frame marker, eco-func the sign-off command's function checks on the
+patched copy, signoff-6 make signoff of release 1.0 from an empty build folder,
+and eco-r1 to eco-r3 the ECO's route, eco-r2 stopped after three passes of the
+detailed router and eco-r3 still running at the landing, all recorded in "Run
+record: frame marker ECO for release 1.1". The DRC column of eco-r2 is the
+router's count.

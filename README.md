@@ -66,7 +66,10 @@ its date stamps ("Run record: fifth full sign-off run"). The command's verdict w
 had nothing to judge, each with its reason. Every own check passes, each with
 its self-test, and signoff/pending is empty. The release run, release-1,
 judged the same database with the release bars and ended with SIGNOFF PASS
-("Run record: release 1.0").
+("Run record: release 1.0"). Run signoff-6 built release 1.0 again from an
+empty build folder for the ECO of release 1.1, with the same figures, and
+again ended with SIGNOFF PASS, the lock and the record included, with every
+own check passing ("Run record: frame marker ECO for release 1.1").
 
 What changed since signoff-2:
 
@@ -97,8 +100,9 @@ What is open:
   gated clock arrives about 0.65 ns before the launch register's.
 - The ECO routes the whole block again from a new global route, since its
   incremental route stopped on DRT-1010 (eco-1).
-- DR-16: no frame marker. Its plan needs about 28,000 um2, which the frozen
-  outline does not leave.
+- DR-16: no frame marker in release 1.0. Release 1.1 adds it as an ECO
+  (see Release 1.1), which raises the utilization above the 52% of the
+  frozen outline.
 - The group fine search misses the one-window tolerance in 2 of the 416 frames
   of the model's wider sweeps, where the pulse sits midway between two group
   centres or below the lowest group, and the drift run's frame with tied
@@ -170,6 +174,25 @@ scripts/eco_frozen.py.
 | Coverage (lines, branches) | 97.1%, 95.7% by the own bench alone | eco-function |
 | Mutants (all, control) | 27 of 30, 17 of 20 with the extra runs; 25 of 30, 16 of 20 by the own bench alone | eco-function |
 | Decision latency, search span, overhead | 4 cycles, 4,096 cycles, 106 cycles, as released | eco-function |
+
+Release 1.1 is not signed off and not yet made. The ECO had reached its
+route stage at the last landing: routed around the held released wires it
+did not converge (eco-r1, eco-r2), so the route step now takes up every wire
+and routes the patched block anew (eco-r3, "Run record: frame marker ECO for
+release 1.1"). Its timing, cells added, utilization, views, sign-off run and
+release run are still to come, and the frozen check's list of removed cells
+is written from the ECO's final DEF by `make eco-frozen`.
+
+What is open for release 1.1:
+
+- The ECO to the GDS, its sign-off run (normal and --release), its views and
+  own checks, and the commit "Release 1.1".
+- By the design's own bench alone, which binds at a release, mutants are 25
+  of 30, one under the bar; the new runs stand as extra runs because the
+  main bench holds twelve runs and keeps those of release 1.0.
+- DR-29: a frame whose delimiter ends before the full search, as on a later
+  detection try, loses its payload (flagged payload missed); the needed
+  preamble is documented. DR-34 and DR-35 are documented and have no run.
 
 ## Required tools
 
