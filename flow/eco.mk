@@ -161,12 +161,13 @@ $(ECO_DIR)/eco_5_route.odb: $(ECO_DIR)/eco_5_route.stamp
 
 # The release's own repair, report and fill stages run unchanged on the
 # ECO folder: the routed patch stands in for their 8_route database.
-$(ECO_DIR)/8_eco.stamp: flow/scripts/eco.tcl flow/scripts/eco_report.tcl flow/scripts/clocks.tcl $(FLOW_LIB) \
+$(ECO_DIR)/8_eco.stamp: flow/scripts/eco_hierarchy.tcl flow/scripts/eco.tcl flow/scripts/eco_report.tcl flow/scripts/clocks.tcl $(FLOW_LIB) \
 		$(SDC_FUNC) $(ECO_DIR)/eco_5_route.odb FORCE
 	$(call stamp,$(ECO_VERSION))
 
 $(ECO_DIR)/8_eco.odb: $(ECO_DIR)/8_eco.stamp
-	@cp $(ECO_DIR)/eco_5_route.odb $(ECO_DIR)/8_route.odb
+	$(call eco_run,eco_hierarchy,8_route)
+	@cat $(ECO_DIR)/reports/eco_hierarchy.txt
 	$(call eco_run,eco,8_eco)
 	$(call eco_run,eco_report,8_eco_report)
 	$(eco_audit)

@@ -101,10 +101,32 @@ up every signal wire and routes the patched block from a new global route
 (eco-r3), and placement also takes up the released wires over each new cell.
 In eco-r3 the new global route has no overflow, and the detailed router fell
 from 11,679 violations to 4,235, 42, 7 and 1, close to the release's own
-route. The check then found 192 nets over the antenna ratio, and the round
-that put in diodes and routed again started from 5,147 violations. The run was
-still in this stage at the landing, so the ECO's timing, cells added and
-utilization, its views and own checks, and its sign-off are not measured.
+route. The check then found 192 nets over the antenna ratio, and the rounds
+that put in diodes and routed again ended at 0 violations. The route stage
+took 91 minutes.
+
+The release's repair stage then stopped (eco-r3): its extraction, read back,
+gave over 2,000 warnings of cells and nets not found, all under
+u_frame_marker, with setup at -10.45 ns, and a later step failed on an
+unresolved pin. The database keeps the synthesis hierarchy, and the timer
+finds a cell named u_unit/cell through the module instance u_unit. The
+frame marker is a unit that release 1.0 did not have, so its new cells had
+no module instance to be found through. A step before the repair
+(eco_hierarchy.tcl) now makes a module instance for each such unit, and read
+back with it the extraction gives no warning (eco-r4). The -10.45 ns
+remains: its endpoints are the frame marker's product register, fed by the
+chip counts of the code register and the weighted product in one cycle,
+across cells placed beside their released drivers, before any repair.
+
+eco-r4 then stopped at the same later step, the clk_cfg trim of the
+release's repair script ("Invalid method", a database pin object where the
+script asks the timer's pin for its vertices). That script is an input of
+release 1.0's own ECO stage, so it cannot be changed in place without
+rebuilding release 1.0; the ECO needs its own copy of the repair with the
+trim made safe for the new cells. Neither that nor the fix of the product
+path (the chip counts registered once a frame, which is an RTL change and a
+new ECO) could be done in the session, so the ECO ends at its routed
+database, eco_5_route.odb, and nothing after it was built.
 
 What failed or went unchecked
 =============================
