@@ -61,7 +61,8 @@ signoff-6  GDS          b5a8be6  +0.029    0.000     0.047     0         0      
 eco-func   bench        bd59438  n/a       n/a       n/a       n/a       n/a    n/a
 eco-r1     ECO route    bcb6092  not run   not run   not run   252       n/a    not recorded
 eco-r2     ECO route    tree     not run   not run   not run   252       12718  not recorded
-eco-r3     ECO route    44a42d9  not run   not run   not run   0         n/a    not recorded
+eco-r3     ECO route    44a42d9  -10.449   -693.190  -0.216    0         0      not recorded
+eco-r4     ECO repair   73ce1db  -10.449   -810.731  -0.216    n/a       n/a    not recorded
 =========  ===========  =======  ========  ========  ========  ========  =====  ==================
 
 Timing is setup at the slow corner in func mode, and hold is the worse of
@@ -120,7 +121,9 @@ loop-1 is the timing loop's unit bench and its self-test on the former timing
 of DR-25. trial-1 and trial-2 are the trial syntheses of the two revisions of
 the frame marker, eco-func the sign-off command's function checks on the
 patched copy, signoff-6 make signoff of release 1.0 from an empty build folder,
-and eco-r1 to eco-r3 the ECO's route, eco-r2 stopped after three passes of the
-detailed router and eco-r3 still running at the landing, all recorded in "Run
-record: frame marker ECO for release 1.1". The DRC column of eco-r2 is the
-router's count.
+and eco-r1 to eco-r4 the ECO's route and repair, eco-r2 stopped after three
+passes of the detailed router, all recorded in "Run record: frame marker ECO
+for release 1.1". The DRC column of eco-r2 and eco-r3 is the router's count,
+and the timing of eco-r3 and eco-r4 is the routed ECO's extraction before any
+repair, read without (eco-r3) and with (eco-r4) the new unit's module
+instance.

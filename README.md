@@ -175,18 +175,25 @@ scripts/eco_frozen.py.
 | Mutants (all, control) | 27 of 30, 17 of 20 with the extra runs; 25 of 30, 16 of 20 by the own bench alone | eco-function |
 | Decision latency, search span, overhead | 4 cycles, 4,096 cycles, 106 cycles, as released | eco-function |
 
-Release 1.1 is not signed off and not yet made. The ECO had reached its
-route stage at the last landing: routed around the held released wires it
-did not converge (eco-r1, eco-r2), so the route step now takes up every wire
-and routes the patched block anew (eco-r3, "Run record: frame marker ECO for
-release 1.1"). Its timing, cells added, utilization, views, sign-off run and
-release run are still to come, and the frozen check's list of removed cells
-is written from the ECO's final DEF by `make eco-frozen`.
+Release 1.1 is not signed off and not made. The ECO runs through its routed
+database: patched synthesis, cones, placement with no released cell moved,
+scan, clock and reset leaves, the netlist proved against the patched
+synthesis, and a clean full route (eco-r3). Routed around the held released
+wires the route had not converged (eco-r1, eco-r2). The release's repair
+stage then stopped twice: first because the timer could not see the cells of
+the new unit u_frame_marker (fixed by a module instance, eco-r4), then in its
+clk_cfg trim on a database pin object, and that script is an input of
+release 1.0, so the ECO needs its own copy. Before any repair the routed ECO
+has -10.45 ns of setup into the frame marker's product register, whose
+chip counts and weighted product fall in one cycle ("Run record: frame
+marker ECO for release 1.1").
 
 What is open for release 1.1:
 
-- The ECO to the GDS, its sign-off run (normal and --release), its views and
-  own checks, and the commit "Release 1.1".
+- The product path of the frame marker: register the chip counts once a
+  frame (an RTL change, so a new ECO), then the ECO's own repair stage, fill,
+  GDS, views, own checks, its sign-off run (normal and --release), and the
+  commit "Release 1.1".
 - By the design's own bench alone, which binds at a release, mutants are 25
   of 30, one under the bar; the new runs stand as extra runs because the
   main bench holds twelve runs and keeps those of release 1.0.
