@@ -114,19 +114,33 @@ frame marker is a unit that release 1.0 did not have, so its new cells had
 no module instance to be found through. A step before the repair
 (eco_hierarchy.tcl) now makes a module instance for each such unit, and read
 back with it the extraction gives no warning (eco-r4). The -10.45 ns
-remains: its endpoints are the frame marker's product register, fed by the
-chip counts of the code register and the weighted product in one cycle,
-across cells placed beside their released drivers, before any repair.
+remains, before any repair. The worst path runs from the accumulator's cycle
+counter through its re-imported cones to a read address register of the bank
+2 channel; single new cells there take 3 to 4 ns (an xor2_1 at 14.85 ns, the
+next xnor2_1 at 18.87 ns) driving long unbuffered wires. The frame marker's
+product register misses by about 10 ns as well. The ECO places each new cell
+beside the released pins it connects to and routes without the design repair
+(buffering and sizing) that the release's global-route stage gives new logic,
+so the re-imported cones reach across the die.
+
+::
+
+    u_profile_accumulator/cycle_q[0]$_DFF_PN0_/Q            3.84
+    u_profile_accumulator/eco_2266/Y (sg13g2_o21ai_1)      11.93
+    u_profile_accumulator/eco_2267/X (sg13g2_xor2_1)       14.85
+    u_profile_accumulator/eco_2289/Y (sg13g2_xnor2_1)      18.87
+    u_profile_accumulator/eco_2304/X (sg13g2_mux2_2)       20.20
+    u_profile_accumulator/u_bank_adder2/read_addr_q[6]/D   20.27
 
 eco-r4 then stopped at the same later step, the clk_cfg trim of the
 release's repair script ("Invalid method", a database pin object where the
 script asks the timer's pin for its vertices). That script is an input of
 release 1.0's own ECO stage, so it cannot be changed in place without
 rebuilding release 1.0; the ECO needs its own copy of the repair with the
-trim made safe for the new cells. Neither that nor the fix of the product
-path (the chip counts registered once a frame, which is an RTL change and a
-new ECO) could be done in the session, so the ECO ends at its routed
-database, eco_5_route.odb, and nothing after it was built.
+trim made safe for the new cells. Neither that nor a design repair of the
+new cells before the route, with their placement drawn towards the
+registers they feed, could be done in the session, so the ECO ends at its
+routed database, eco_5_route.odb, and nothing after it was built.
 
 What failed or went unchecked
 =============================

@@ -184,16 +184,17 @@ stage then stopped twice: first because the timer could not see the cells of
 the new unit u_frame_marker (fixed by a module instance, eco-r4), then in its
 clk_cfg trim on a database pin object, and that script is an input of
 release 1.0, so the ECO needs its own copy. Before any repair the routed ECO
-has -10.45 ns of setup into the frame marker's product register, whose
-chip counts and weighted product fall in one cycle ("Run record: frame
-marker ECO for release 1.1").
+has -10.45 ns of setup, from the accumulator's re-imported cones into the
+bank 2 channel and into the frame marker's product register: the new cells
+sit beside the released pins they connect to and drive long unbuffered wires
+("Run record: frame marker ECO for release 1.1").
 
 What is open for release 1.1:
 
-- The product path of the frame marker: register the chip counts once a
-  frame (an RTL change, so a new ECO), then the ECO's own repair stage, fill,
-  GDS, views, own checks, its sign-off run (normal and --release), and the
-  commit "Release 1.1".
+- Timing of the new cells: a design repair of the new cells before the route
+  and a placement drawn towards the registers they feed, then the ECO's own
+  copy of the repair stage, fill, GDS, views, own checks, its sign-off run
+  (normal and --release), and the commit "Release 1.1".
 - By the design's own bench alone, which binds at a release, mutants are 25
   of 30, one under the bar; the new runs stand as extra runs because the
   main bench holds twelve runs and keeps those of release 1.0.
