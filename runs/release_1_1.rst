@@ -142,6 +142,13 @@ new cells before the route, with their placement drawn towards the
 registers they feed, could be done in the session, so the ECO ends at its
 routed database, eco_5_route.odb, and nothing after it was built.
 
+The picture below is the routed ECO database of run eco-r3 before any
+repair (eco_5_route.odb, written as DEF and drawn by
+flow/scripts/layout_image.py). SRAMs are grey and standard cells blue; the
+outline, the SRAMs and every released cell are where release 1.0 put them.
+
+.. image:: eco_route.png
+
 What failed or went unchecked
 =============================
 
