@@ -63,6 +63,7 @@ eco-r1     ECO route    bcb6092  not run   not run   not run   252       n/a    
 eco-r2     ECO route    tree     not run   not run   not run   252       12718  not recorded
 eco-r3     ECO route    44a42d9  -10.449   -693.190  -0.216    0         0      not recorded
 eco-r4     ECO repair   73ce1db  -10.449   -810.731  -0.216    n/a       n/a    not recorded
+ci-6       placement    8d251b6  0.000     0.000     not run   not run   n/a    883,078
 =========  ===========  =======  ========  ========  ========  ========  =====  ==================
 
 Timing is setup at the slow corner in func mode, and hold is the worse of
@@ -126,4 +127,8 @@ passes of the detailed router, all recorded in "Run record: frame marker ECO
 for release 1.1". The DRC column of eco-r2 and eco-r3 is the router's count,
 and the timing of eco-r3 and eco-r4 is the routed ECO's extraction before any
 repair, read without (eco-r3) and with (eco-r4) the new unit's module
-instance.
+instance. ci-6 is .ci/run on a clean clone of 8d251b6 with an empty HOME at four
+threads, which passed in 2,060 seconds: the function checks of both
+configurations, the timing loop's unit bench and its self-test, the flow
+through placement, whose figures repeat signoff-6's, the early sign-off run
+and the floorplan check.
