@@ -291,13 +291,13 @@ audit-selftest: $(APPROVED)/approved.txt
 ECO_SRC     := build/eco_src
 ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch
 
-$(ECO_SRC).stamp: scripts/eco_sources.py $(ECO_PATCHES) eco/rtl_files.txt $(RTL) $(wildcard tb/*.sv model/*.py) \
+$(ECO_SRC).stamp: scripts/eco_sources.py $(ECO_PATCHES) eco/rtl_files.txt eco/bench_runs.txt $(RTL) $(wildcard tb/*.sv model/*.py) \
 		design.json FORCE
 	$(call stamp)
 
 $(ECO_SRC)/design.json: $(ECO_SRC).stamp
 	@$(PYTHON) scripts/eco_sources.py --out $(ECO_SRC) $(foreach patch,$(ECO_PATCHES),--patch $(patch)) \
-	    --rtl-list eco/rtl_files.txt --data eco/cases
+	    --rtl-list eco/rtl_files.txt --data eco/cases --bench-runs eco/bench_runs.txt
 
 eco-sources: $(ECO_SRC)/design.json
 

@@ -567,6 +567,17 @@ symbol sum N E+ - P E- is a signed 19-bit value, since E+ and E- are at most
 3 x 63 x 32 = 6,048. A code with P or N at 0 decides every symbol as 0, so the
 search needs at least one chip of each sign among chips 0 to 31.
 
+The frame marker registers P and N one cycle after the code register, which
+loads only as a search starts, long before the first counted decision. It
+registers each chip's bin sum and its signed weight: N for a +1 chip, -P for
+a -1 chip and 0 otherwise. In the next cycle it adds their product into the
+symbol sum, as seven partial products in carry-save form with one final
+carry-propagate adder. The sum thus takes each chip in the cycle after its
+bins, so it is complete when the decision reads it. These registers keep the
+popcount and the multiplier out of the cycle of the bin selection. The
+carry-save sum keeps the multiply-add within one cycle. Both were added after
+ECO runs whose worst paths ran through them (section 7.5).
+
 A decision is made in cycle X = x + 1, where x is the first cycle whose slot
 0 sample has r from 1,000 to 1,008. That lies midway between the bins of chips
 31 and 32, and no hit lies between r = 994 and r = 1,022, so a decision never
@@ -1055,6 +1066,14 @@ the frozen core of 3,457,825 um2 the addition raises the utilization by about
 0.6 points from the 51.95% of release 1.0, above the 52% at which the outline
 was fixed. The ECO's own utilization goal and the figure after layout are
 given in section 10.
+
+The table is revision 2 of the patch. Revision 3 registered the chip counts
+and moved the product register of the symbol sum ahead of the multiplier
+(section 2.9), after the first routed ECO read -10.45 ns of setup on those
+paths. Its multiply-add still missed by 0.55 ns at placement (run eco-r5).
+Revision 4 signs the weight and adds the product in carry-save form. Its
+synthesis by the same script gives 14,370 um2 for frame_marker and 700,838
+um2 in total, 22,426 um2 more than release 1.0 (run eco-r6).
 
 =============
 8. Power grid

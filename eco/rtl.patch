@@ -35,7 +35,7 @@ diff -ruN a/rtl/correlator_bank.sv b/rtl/correlator_bank.sv
 diff -ruN a/rtl/frame_marker.sv b/rtl/frame_marker.sv
 --- a/rtl/frame_marker.sv
 +++ b/rtl/frame_marker.sv
-@@ -0,0 +1,278 @@
+@@ -0,0 +1,327 @@
 +// ============================================================================
 +// frame_marker.sv
 +// Symbol decisions and start-of-frame delimiter search
@@ -148,22 +148,73 @@ diff -ruN a/rtl/frame_marker.sv b/rtl/frame_marker.sv
 +
 +    // A +1 chip's bins count N times and a -1 chip's P times, so that the
 +    // noise floor cancels whatever the balance of signs in chips 0 to 31.
-+    // The product is registered, and the cycle before the window holds the
-+    // last bin of chip 31, so the sum is complete when the decision reads it.
-+    logic        [5:0]  weight;
-+    logic        [13:0] product_q;
-+    logic               negative_q;
++    // The chip's bin sum and its signed weight (N, -P or 0) are registered,
++    // and their product is added into the sum in the next cycle: the sum then
++    // takes each chip in the cycle after its bins, and the bin selection and
++    // the multiplier sit in different cycles. The cycle before the window
++    // holds the last bin of chip 31, so the sum is complete when the decision
++    // reads it.
++    logic        [5:0]  plus_count_q;
++    logic        [5:0]  minus_count_q;
++    logic signed [6:0]  weight;
++    logic        [7:0]  chip_value_q;
++    logic signed [6:0]  weight_q;
 +
-+    assign weight = chip_minus_q ? plus_count : (chip_plus_q ? minus_count : 6'd0);
++    assign weight = chip_minus_q ? -$signed({1'b0, plus_count_q}) :
++                    (chip_plus_q ? $signed({1'b0, minus_count_q}) : 7'sd0);
++
++    // P and N are counted over the bank's code register, which loads only as
++    // a search starts, and are registered here, off the bin sum's cycle
++    always_ff @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
++            plus_count_q  <= '0;
++            minus_count_q <= '0;
++        end else begin
++            plus_count_q  <= plus_count;
++            minus_count_q <= minus_count;
++        end
++    end
 +
 +    always_ff @(posedge clk or negedge rst_n) begin
 +        if (!rst_n) begin
-+            product_q  <= '0;
-+            negative_q <= 1'b0;
++            chip_value_q <= '0;
++            weight_q     <= '0;
 +        end else begin
-+            product_q  <= chip_value * weight;
-+            negative_q <= chip_minus_q;
++            chip_value_q <= chip_value;
++            weight_q     <= weight;
 +        end
++    end
++
++    // The product enters the sum as partial products in carry-save form:
++    // bits 0 to 5 of the weight add the bin sum shifted by the bit, and the
++    // sign bit 6 subtracts it shifted by 6, as its complement and a carry in.
++    // Three-input carry-save adders reduce the sum and the seven rows to two,
++    // and one carry-propagate adder ends the cycle (a multiplier and then an
++    // adder missed the period by 0.55 ns at placement, run eco-r5).
++    logic [18:0] rows [8];
++    logic [18:0] level_1 [4];
++    logic [18:0] level_2 [4];
++    logic [18:0] level_3 [2];
++    logic [18:0] level_4 [2];
++    logic [18:0] sum_next;
++
++    function automatic logic [37:0] carry_save(logic [18:0] a, logic [18:0] b, logic [18:0] c);
++        return {(a & b | a & c | b & c) << 1, a ^ b ^ c};
++    endfunction
++
++    always_comb begin
++        rows[0] = sum_q;
++        for (int k = 0; k < 6; k++) begin
++            rows[k + 1] = weight_q[k] ? (19'(chip_value_q) << k) : 19'd0;
++        end
++        rows[7] = ~(weight_q[6] ? (19'(chip_value_q) << 6) : 19'd0);
++        {level_1[1], level_1[0]} = carry_save(rows[0], rows[1], rows[2]);
++        {level_1[3], level_1[2]} = carry_save(rows[3], rows[4], rows[5]);
++        {level_2[1], level_2[0]} = carry_save(level_1[0], level_1[1], level_1[2]);
++        {level_2[3], level_2[2]} = carry_save(level_1[3], rows[6], rows[7]);
++        {level_3[1], level_3[0]} = carry_save(level_2[0], level_2[1], level_2[2]);
++        {level_4[1], level_4[0]} = carry_save(level_3[0], level_3[1], level_2[3]);
++        sum_next = level_4[0] + level_4[1] + 19'd1;
 +    end
 +
 +    // 32 chips of at most 3 x 63, times at most 32, keep the sum within 19
@@ -174,10 +225,8 @@ diff -ruN a/rtl/frame_marker.sv b/rtl/frame_marker.sv
 +            sum_q <= '0;
 +        end else if (decide_q | ~search_on) begin
 +            sum_q <= '0;
-+        end else if (negative_q) begin
-+            sum_q <= sum_q - 19'(product_q);
 +        end else begin
-+            sum_q <= sum_q + 19'(product_q);
++            sum_q <= $signed(sum_next);
 +        end
 +    end
 +

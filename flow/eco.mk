@@ -139,36 +139,51 @@ $(ECO_DIR)/eco_3_scan.odb: $(ECO_DIR)/eco_3_scan.stamp
 $(ECO_DIR)/eco_4_clock.stamp: flow/scripts/eco_clock.tcl $(ECO_SCRIPTS) $(ECO_DIR)/eco_3_scan.odb FORCE
 	$(call stamp,$(ECO_VERSION))
 
-# The patched netlist is complete here, so it is checked against the
-# patched synthesis ahead of the long stages
 $(ECO_DIR)/eco_4_clock.odb: $(ECO_DIR)/eco_4_clock.stamp
 	$(call eco_run,eco_clock,eco_4_clock)
 	$(eco_audit)
 	@head -1 $(ECO_DIR)/reports/eco_4_clock.txt
-	$(call eco_verify,$(ECO_DIR)/eco_4_clock.v,$(ECO_DIR)/reports/eco_verify_4_clock.txt)
 
-$(ECO_DIR)/eco_5_route.stamp: flow/scripts/eco_route.tcl $(FLOW_LIB) $(ECO_DIR)/eco_4_clock.odb FORCE
+# The new cells sized and buffered on placement estimates, released cells
+# held in place
+$(ECO_DIR)/eco_5_optimize.stamp: flow/scripts/eco_optimize.tcl $(ECO_SCRIPTS) $(SDC_FUNC) $(ECO_DIR)/eco_4_clock.odb FORCE
+	$(call eco_stamp,$(ECO_VERSION),$(ECO_RELEASE)/final.def)
+
+$(ECO_DIR)/eco_5_optimize.odb: $(ECO_DIR)/eco_5_optimize.stamp
+	$(call eco_run,eco_optimize,eco_5_optimize)
+	$(eco_audit)
+	@cat $(ECO_DIR)/reports/eco_5_optimize.txt
+
+$(ECO_DIR)/eco_5_optimize.v: $(ECO_DIR)/eco_5_optimize.odb ;
+
+# The patched netlist is complete here, so it is checked against the
+# patched synthesis; the check runs beside the route (make -j2), and the
+# repair stage waits for it.
+$(ECO_DIR)/reports/eco_verify_5_optimize.txt: $(ECO_DIR)/eco_5_optimize.v
+	$(call eco_verify,$(ECO_DIR)/eco_5_optimize.v,$@)
+
+$(ECO_DIR)/eco_6_route.stamp: flow/scripts/eco_route.tcl $(FLOW_LIB) $(ECO_DIR)/eco_5_optimize.odb FORCE
 	$(call stamp,$(ECO_VERSION))
 
-$(ECO_DIR)/eco_5_route.odb: $(ECO_DIR)/eco_5_route.stamp
-	$(call eco_run,eco_route,eco_5_route)
+$(ECO_DIR)/eco_6_route.odb: $(ECO_DIR)/eco_6_route.stamp
+	$(call eco_run,eco_route,eco_6_route)
 	$(eco_audit)
-	@head -1 $(ECO_DIR)/reports/eco_5_route.txt
+	@head -1 $(ECO_DIR)/reports/eco_6_route.txt
 
 # ----------------------------------------------------------------------------
 # Repair, fill and GDS
 # ----------------------------------------------------------------------------
 
-# The release's own repair, report and fill stages run unchanged on the
-# ECO folder: the routed patch stands in for their 8_route database.
-$(ECO_DIR)/8_eco.stamp: flow/scripts/eco_hierarchy.tcl flow/scripts/eco.tcl flow/scripts/eco_report.tcl flow/scripts/clocks.tcl $(FLOW_LIB) \
-		$(SDC_FUNC) $(ECO_DIR)/eco_5_route.odb FORCE
+# The release's report and fill stages run unchanged on the ECO folder,
+# and its repair stage as the ECO's copy (eco_routed.tcl, which says what
+# it changes): the routed patch stands in for their 8_route database.
+$(ECO_DIR)/8_eco.stamp: flow/scripts/eco_routed.tcl flow/scripts/eco_report.tcl flow/scripts/clocks.tcl $(FLOW_LIB) \
+		$(SDC_FUNC) $(ECO_DIR)/eco_6_route.odb $(ECO_DIR)/reports/eco_verify_5_optimize.txt FORCE
 	$(call stamp,$(ECO_VERSION))
 
 $(ECO_DIR)/8_eco.odb: $(ECO_DIR)/8_eco.stamp
-	$(call eco_run,eco_hierarchy,8_route)
-	@cat $(ECO_DIR)/reports/eco_hierarchy.txt
-	$(call eco_run,eco,8_eco)
+	cp $(ECO_DIR)/eco_6_route.odb $(ECO_DIR)/8_route.odb
+	$(call eco_run,eco_routed,8_eco)
 	$(call eco_run,eco_report,8_eco_report)
 	$(eco_audit)
 	@cat $(ECO_DIR)/reports/eco_summary.txt
@@ -241,7 +256,8 @@ eco-checks: $(ECO_DIR)/final.gds $(ECO_SRC)/design.json
 
 # The cell-list audit of every ECO step and of the GDS
 ECO_AUDITED := $(ECO_DIR)/1_synth.v $(ECO_DIR)/eco_1_netlist.odb $(ECO_DIR)/eco_2_place.odb \
-	$(ECO_DIR)/eco_3_scan.odb $(ECO_DIR)/eco_4_clock.odb $(ECO_DIR)/eco_5_route.odb $(ECO_DIR)/8_eco.odb \
+	$(ECO_DIR)/eco_3_scan.odb $(ECO_DIR)/eco_4_clock.odb $(ECO_DIR)/eco_5_optimize.odb \
+	$(ECO_DIR)/eco_6_route.odb $(ECO_DIR)/8_eco.odb \
 	$(ECO_DIR)/9_fill.odb $(ECO_DIR)/final.gds
 
 eco-audit: $(APPROVED)/approved.txt

@@ -59,13 +59,23 @@ def main():
         "[frozen]",
         f'start  = "{args.start_odb}"',
         'keep   = ["outline", "pins", "pin_order", "ports", "placement"]',
-        'reason = "the ECO sweeps the gates of replaced fan-in cones once they have no load, and fill is removed and inserted again around the new cells"',
+        'reason = "fill is removed and inserted again around the new cells; the ECO sweeps the gates of replaced fan-in cones once they have no load; and cells that the timing repairs resize are legalized again with the new cells"',
         "except = [",
     ]
     fill_names = sorted({name.split("_")[0] + "_*" for name, (master, _) in start.items()
                          if any(fnmatch.fnmatch(master, pattern) for pattern in args.fill)})
-    for name in fill_names + removed + moved:
-        lines.append(f'    "{name}",')
+    groups = [
+        ("fill, removed by the placement step and inserted again by the fill stage", fill_names),
+        ("gates of replaced fan-in cones, swept once they had no load", removed),
+        ("cells resized by the timing repairs and moved by the legalization after them",
+         [name for name in moved if final[name][0] != start[name][0]]),
+        ("cells of the same size moved by a legalization",
+         [name for name in moved if final[name][0] == start[name][0]]),
+    ]
+    for title, names in groups:
+        lines.append(f"    # {len(names)} {title}")
+        for name in names:
+            lines.append(f'    "{name}",')
     lines.append("]")
     Path(args.out).write_text("\n".join(lines) + "\n")
     print(f"eco_frozen: {len(removed)} removed, {len(moved)} moved, {fill} fill cells, "

@@ -25,6 +25,7 @@ def main():
     parser.add_argument("--patch", action="append", default=[])
     parser.add_argument("--rtl-list", required=True)
     parser.add_argument("--data", action="append", default=[])
+    parser.add_argument("--bench-runs", help="file of the main bench's plusargs, one entry a line")
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -46,6 +47,12 @@ def main():
     design["files"] = [str(out / name) for name in rtl]
     design["bench"]["files"] = [str(out / name) for name in design["bench"]["files"]]
     design["bench"]["data"] = design["bench"]["data"] + args.data
+    if args.bench_runs:
+        runs = [line.split("#")[0].strip() for line in Path(args.bench_runs).read_text().splitlines()]
+        runs = [run for run in runs if run]
+        if not runs or len(runs) > 12 or len(set(runs)) != len(runs):
+            sys.exit(f"eco_sources: {args.bench_runs} must name 1 to 12 distinct runs")
+        design["bench"]["plusargs"] = runs
     design["model"] = str(out / design["model"])
     (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
     (out / "rtl_files.txt").write_text(" ".join(design["files"]) + "\n")

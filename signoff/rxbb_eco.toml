@@ -80,11 +80,13 @@ reason = "byte address bits 1:0 are not decoded and AxPROT is accepted and ignor
 # Frame marker runs
 # ----------------------------------------------------------------------------
 
-# The main bench keeps the twelve runs of release 1.0 unchanged
+# The main bench (eco/bench_runs.txt) holds ten of release 1.0's runs and
+# the runs sfd and sfd_patterns. Release 1.0's runs first_path_wrap and
+# profile_range run here unchanged, with the other frame marker runs.
 [[extra_bench]]
 top      = "rxbb_tb"
 files    = ["build/eco_src/tb/rxbb_tb_pkg.sv", "build/eco_src/tb/rxbb_tb.sv"]
-plusargs = ["+test=sfd", "+test=sfd_edges", "+test=sfd_patterns", "+test=sfd_abort"]
+plusargs = ["+test=first_path_wrap", "+test=profile_range", "+test=sfd_edges", "+test=sfd_abort"]
 
 # ----------------------------------------------------------------------------
 # Targets of the ECO

@@ -5,7 +5,7 @@
 
 source flow/lib/stage.tcl
 
-load_stage eco_4_clock
+load_stage eco_5_optimize
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $route_adjustments {
@@ -40,7 +40,7 @@ set released_sizes [wire_sizes]
 
 # The released wiring may carry a few antenna violations of its own, which
 # the repair stage deals with; rounds here are for those that the patch adds.
-set released_antennas [check_antennas -report_file [report_file eco_5_antenna_released.rpt]]
+set released_antennas [check_antennas -report_file [report_file eco_6_antenna_released.rpt]]
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -58,7 +58,7 @@ foreach net [$block getNets] {
 }
 utl::teeStringBegin
 global_route -guide_file $build_dir/eco_route.guide -congestion_iterations $route_iterations \
-    -congestion_report_file [report_file eco_5_congestion.rpt] -allow_congestion -verbose
+    -congestion_report_file [report_file eco_6_congestion.rpt] -allow_congestion -verbose
 set global_log [utl::teeStringEnd]
 set overflow 0
 foreach line [split $global_log "\n"] {
@@ -71,7 +71,7 @@ foreach line [split $global_log "\n"] {
 
 # Diodes go in for what the route still breaks, with every placed cell
 # held, and each round routes the touched nets again.
-set drc_report [report_file eco_5_drc.rpt]
+set drc_report [report_file eco_6_drc.rpt]
 proc route_in_detail {} {
     utl::teeStringBegin
     detailed_route -output_drc $::drc_report -save_guide_updates -verbose 1
@@ -98,7 +98,7 @@ proc diode_count {} {
 }
 set diodes_before [diode_count]
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
-    set antennas [check_antennas -report_file [report_file eco_5_antenna.rpt]]
+    set antennas [check_antennas -report_file [report_file eco_6_antenna.rpt]]
     if {$antennas <= $released_antennas} break
     dict for {name status} $placed {
         [$block findInst $name] setPlacementStatus LOCKED
@@ -110,13 +110,13 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     global_connect
     set wire_length [route_in_detail]
 }
-set antennas [check_antennas -report_file [report_file eco_5_antenna.rpt]]
+set antennas [check_antennas -report_file [report_file eco_6_antenna.rpt]]
 
 # ----------------------------------------------------------------------------
 # Save and report
 # ----------------------------------------------------------------------------
 
-save_stage eco_5_route
+save_stage eco_6_route
 
 set routed_sizes [wire_sizes]
 set rerouted 0
@@ -139,7 +139,7 @@ if {[file exists $drc_report]} {
 set line [format "eco_route  nets routed %d  released nets rerouted %d  left unrouted %d  overflow %d  DRC violations %d  antenna violations %d (released %d)  diodes %d  wire length %.0f um" \
     [llength $changed] $rerouted [llength [unrouted_nets]] $overflow $violations $antennas $released_antennas \
     [expr {[diode_count] - $diodes_before}] $wire_length]
-set report [open [report_file eco_5_route.txt] w]
+set report [open [report_file eco_6_route.txt] w]
 puts $report $line
 close $report
 puts $line
