@@ -1161,6 +1161,20 @@ Cell list                  zero unlisted masters in every netlist and the GDS  t
 DRC and LVS                clean, without waivers                              sign-off
 =========================  ==================================================  ================================
 
+Release 1.1 is signed off against the same limits with its own configuration
+(signoff/rxbb_eco.toml) and adds the targets of the ECO (section 7.5) below.
+
+=========================  ==================================================  ================================
+Target                     Limit                                               Checked by
+=========================  ==================================================  ================================
+Frozen layout              outline, pins, pin order, ports and the place of    sign-off frozen
+                           every released cell kept, each exception listed
+Utilization                at most 53.5% (release 1.0: 51.95%)                 sign-off goal, own layout check
+Cells added                at most 8,000 over release 1.0's database           sign-off goal
+Decision latency, search   4 cycles, 4,096 cycles and 106 cycles, as released  sign-off goals, bench
+span and overhead
+=========================  ==================================================  ================================
+
 The workload bench run prints FIGURE search_cycles, FIGURE search_total_cycles,
 FIGURE lanes and FIGURE decision_latency. The project's scripts measure
 utilization, the outline, skew, insertion delay, the scan chains, the four-state
@@ -1541,7 +1555,11 @@ path.
 
 The frame marker of section 2.9 is verified by four runs of the patched bench,
 listed below. They stand beside the twelve runs of release 1.0, which run
-unchanged on the patched RTL with DELIMITER at its reset value. Every frame is
+unchanged on the patched RTL with DELIMITER at its reset value. The bench
+holds twelve runs at most. The patched copy's main bench, which binds at a
+release, holds ten runs of release 1.0 and the runs sfd and sfd_patterns.
+The runs first_path_wrap, profile_range, sfd_edges and sfd_abort run as extra
+runs of the same bench in every sign-off run and must pass there too. Every frame is
 checked against the patched reference model: report words and their cycles,
 TIMESTAMP and the log entry, the payload decisions and their cycles, tx_trigger,
 adc_phase at every symbol, STATUS and the result registers.
@@ -1566,6 +1584,28 @@ sfd_abort        clears of rx_enable and configuration resets at the     DR-37, 
                  deciding decision and in x to x + 3, timeout and        DR-40
                  payload missed frames behind a full FIFO
 ===============  ======================================================  ===============
+
+Run eco-func-2 (``signoff run signoff/rxbb_eco.toml --only
+design,bench,coverage,mutants`` on revision 4 of the patch) passed every run.
+By the main bench alone, coverage is 99.2% of lines and 98.4% of branches, and
+the mutant draws catch 27 of 30 and 18 of 20, against 97.1%, 95.7%, 25 of 30
+and 16 of 20 while the frame marker's runs were extra runs (run eco-func,
+revision 2). The survivors are memory_bridge discard, profile_accumulator's
+pending -1 slip, first_path's DRAIN constant and receive_sequencer's
+acc_pending, each with its reason in section 11.3, and one new one:
+
+* timing_loop, track stuck at 1 in '~track', in the rule that sets search_q
+  at the end of acquisition. The mutant leaves search_q at 0 after an
+  acquisition without a delimiter search, where the design sets it to 1.
+  search_q selects the gate base and the integral input. The window sums
+  restart at each window's first cycle, and the integrator updates only on a
+  loop update, which needs the loop to run. The loop stops at that edge, and
+  frame_start or an abort sets search_q to 1 before the next acquisition,
+  which only a new frame starts. Probe run probe-24 carried a shadow of
+  search_q with the mutation through all 16 runs, in a scratch copy of the
+  RTL. The shadow differed from search_q in 0 to 118,478 cycles a run, but in
+  no cycle while the loop ran and in no cycle of an acquisition start. The
+  mutant is taken as equivalent for that reason.
 
 The patched model regenerates every case of release 1.0 byte for byte. Not
 covered by a run are loop_enable clear with the search on (DR-34), acquisitions

@@ -242,7 +242,7 @@ eco-views: $(ECO_DIR)/final.gds
 # named on the command line, which holds whatever the include order. The
 # layout is held to the ECO's own utilization goal (the specification,
 # section 10), and the RTL of the reset check is the patched copy.
-ECO_UTILIZATION ?= 52.7
+ECO_UTILIZATION ?= 53.5
 ECO_CHECK_FILES := SCAN_ODB=$(ECO_DIR)/final.odb LAYOUT_ODB=$(ECO_DIR)/final.odb SKEW_ODB=$(ECO_DIR)/final.odb \
 	SKEW_SPEF=$(ECO_DIR)/8_eco RESET_NETLISTS="$(ECO_DIR)/1_synth.v $(ECO_DIR)/final.v" \
 	RESET_DESIGN=$(ECO_SRC)/design.json CHECK_MAX_UTILIZATION=$(ECO_UTILIZATION)

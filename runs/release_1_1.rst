@@ -48,7 +48,7 @@ take effect, so the specification was brought to the RTL (the update starting
 at or before X is the last) and the model and cases regenerated. All four
 runs then pass, with the twelve runs of release 1.0 on the patched RTL.
 
-The sign-off command on the patched copy, run eco-function (`signoff run
+The sign-off command on the patched copy, run eco-func (`signoff run
 signoff/rxbb_eco.toml --only design,bench,coverage,mutants`), passed every
 check it ran. Coverage with the extra runs passed, and by the design's own
 bench alone, which is what binds at a release, it is 97.1% of lines and 95.7%
@@ -140,7 +140,8 @@ rebuilding release 1.0; the ECO needs its own copy of the repair with the
 trim made safe for the new cells. Neither that nor a design repair of the
 new cells before the route, with their placement drawn towards the
 registers they feed, could be done in the session, so the ECO ends at its
-routed database, eco_5_route.odb, and nothing after it was built.
+routed database, eco_5_route.odb (the route step, since renumbered
+eco_6_route), and nothing after it was built.
 
 The picture below is the routed ECO database of run eco-r3 before any
 repair (eco_5_route.odb, written as DEF and drawn by
@@ -149,13 +150,99 @@ outline, the SRAMs and every released cell are where release 1.0 put them.
 
 .. image:: eco_route.png
 
+Revisions 3 and 4 and a repair before the route
+===============================================
+
+A placement-estimate timing of eco-r4's clocked database (probe eco-p1, by
+a script outside the flow) showed that the worst paths of the frame marker
+were too deep for any repair. From the accumulator's offset register through
+the sample position, the bin selection, the three-bin sum and the 8 x 6
+multiplier to the product register there were 31 cells and 15 ns. Revision 3
+of the RTL patch therefore registers the chip's bin sum and weight, and it
+forms the product on the way into the symbol sum. The sum takes each chip in
+the same cycle as before, so every bench run gives the same words and cycles.
+It also registers the chip counts P and N in the frame marker, since their
+32-chip popcount from the bank's code register sat in front of the weight.
+
+A new step, eco_5_optimize, runs the flow's design repair and setup repair on
+the placement estimate before the route, and then legalizes the new, added
+and resized cells with every other cell held where release 1.0 put it. The
+legalization gave back up to 0.8 ns, so repair and legalization alternate for
+up to six rounds. The step also makes the module instance of each new unit,
+ahead of any timing. Marking the released cells dont_touch was tried first:
+the resizer then stopped on RSZ-3006 (no buffer can go in front of a held
+pin) and, with only the nets among released cells held, on ODB-0372 (a pin
+swap on a held net). So nothing is held, and the released cells that the
+repair resizes are listed with the moved cells of the frozen placement.
+
+Revision 3 (run eco-r5) left the multiply-add of the symbol sum at -0.55 ns
+after six rounds, on about 30 cells in series, and its route was stopped.
+Revision 4 gives the weight its sign (N, -P or 0) and adds the seven partial
+products and the sum in carry-save form, ending with one carry-propagate
+adder. Its trial (eco-t1, a separate build folder at four threads) reached
+-0.017 ns after three rounds. The main bench and every extra run pass on
+revision 4 (eco-func-2, specification section 11.4).
+
+==========================  ===========  ============  ============  ==========
+Step (run eco-r6)           Setup WNS    Setup TNS     Cells added   Note
+==========================  ===========  ============  ============  ==========
+eco_4_clock, estimate       -5.451 ns    -288.5 ns     5,494 + 30
+eco_5_optimize, round 1     -0.369 ns    -1.046 ns                   legal
+eco_5_optimize, round 3     -0.017 ns    -0.017 ns                   legal
+eco_5_optimize, round 6     0.000 ns     0.000 ns      1,129         legal
+==========================  ===========  ============  ============  ==========
+
+The steps of eco-r6 changed: cones 5,494 cells added and 3,628 swept (545
+endpoints reconnected, 130 registers added, 27 removed); placement 5,494
+cells, no released cell moved, mean displacement 8.4 um; scan 130 flops;
+clock and reset 260 pins and 30 buffers; repair 1,129 cells added and 29
+released cells resized, utilization 53.03% at placement.
+
+The repair on the routed extraction now runs as the ECO's own copy of the
+release's script, flow/scripts/eco_routed.tcl. Its clk_cfg trim branch that
+adds delay buffers, which release 1.0 never took, had two faults. It called
+a pin with the method 0 (eco-r4), and it looked the new buffer up by the name
+that it had asked for, to which insert_buffer adds a number. Probe eco-p2 ran
+the fixed branch on eco-r6's repaired placement, outside the flow, and it
+added one buf_8 at the clk_cfg root. The rest of the copy is the release's
+script, and it has not yet run on the ECO.
+
+The netlist after the repair (eco_5_optimize.v) was proved against the
+patched synthesis beside the route: 17,873 endpoints, 15,632 equal by
+structure and 2,241 proved equal, over 7,697 registers, with 0 misses (7
+minutes of proofs).
+
+The route of eco-r6 took up every wire and routed the block from a new global
+route, as eco-r3 had. The detailed router went from 21,002 violations through
+4,466, 3,865, 404, 175, 70 and 7 to 0 in about 80 minutes. The check then
+found 190 nets over the antenna ratio. The first antenna round put in diodes
+with every other cell held and routed again: 7,653 violations fell to 171 by
+the eighth pass and stayed there. Each pass then took about ten minutes at one
+thread's pace (cpu time equal to elapsed time). The run was stopped in the
+tenth pass, before it saved a database, since it was not converging.
+
+This route serves only the repair stage. That stage reads its extraction, then
+takes up every wire, repairs the antennas and routes the block again. So
+the route step now counts the antenna violations and leaves them to the
+repair stage, and it has no antenna rounds of its own. Run eco-r7 restarted
+the route on eco-r6's repaired placement with that change. It was still
+running at the end of the session, so its route, the repair on the routed
+extraction, fill and GDS are not recorded here.
+
 What failed or went unchecked
 =============================
 
 * eco-r1 and eco-r2 failed as described, and the route was changed.
-* The ECO's sign-off run, normal and with the release bars, did not run.
-* By the design's own bench alone, mutants are 25 of 30 (the release bar is
-  26); the new runs count only as extra runs.
+* eco-r5 (revision 3) missed setup by 0.55 ns at placement and was stopped;
+  the RTL was changed.
+* eco-r6's route did not converge in its first antenna round and was
+  stopped; the route step was changed.
+* The repair on the routed extraction, fill, GDS, views and own checks of the
+  ECO, and its sign-off run, normal and with the release bars, have not run
+  on revision 4. Timing on the routed extraction is not known.
+* Revision 2's figure of 25 of 30 mutants by the main bench alone no longer
+  stands: with sfd and sfd_patterns in the main bench, revision 4 gives 27 of
+  30 and 18 of 20 (eco-func-2).
 * No run clears loop_enable with the search on, or acquires fewer than 64
   symbols with it (DR-34, DR-35).
 

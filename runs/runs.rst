@@ -64,6 +64,13 @@ eco-r2     ECO route    tree     not run   not run   not run   252       12718  
 eco-r3     ECO route    44a42d9  -10.449   -693.190  -0.216    0         0      not recorded
 eco-r4     ECO repair   73ce1db  -10.449   -810.731  -0.216    n/a       n/a    not recorded
 ci-6       placement    8d251b6  0.000     0.000     not run   not run   n/a    883,078
+eco-p1     ECO clock    tree     -8.24     -364.26   not run   n/a       n/a    not recorded
+eco-func-2 bench        9409c19  n/a       n/a       n/a       n/a       n/a    n/a
+eco-r5     ECO repair   tree     -0.545    -1.981    not run   n/a       n/a    not recorded
+eco-t1     ECO repair   tree     -0.017    -0.017    not run   n/a       n/a    not recorded
+probe-24   bench        tree     n/a       n/a       n/a       n/a       n/a    n/a
+eco-p2     ECO repair   tree     n/a       n/a       n/a       n/a       n/a    not recorded
+eco-r6     ECO route    9409c19  0.000     0.000     not run   not rec.  171    984,415
 =========  ===========  =======  ========  ========  ========  ========  =====  ==================
 
 Timing is setup at the slow corner in func mode, and hold is the worse of
@@ -132,3 +139,22 @@ threads, which passed in 2,060 seconds: the function checks of both
 configurations, the timing loop's unit bench and its self-test, the flow
 through placement, whose figures repeat signoff-6's, the early sign-off run
 and the floorplan check.
+
+eco-p1 is a placement-estimate timing of eco-r4's clocked database (revision
+2), by a script outside the flow. eco-func-2 is the sign-off command's
+function checks on revision 4 of the patch, with the runs sfd and
+sfd_patterns in the patched copy's main bench. eco-r5 ran the ECO on revision
+3 to the repair before the route, and its route was stopped. eco-t1 is
+revision 4 to the same step in a separate build folder at four threads,
+stopped in its fourth round. The timing of eco-r5 and eco-t1 is the flow's, on
+the placement estimate, after the repair step's last legalization, and that
+of eco-p1 the same estimate before any repair. probe-24 carried a shadow of the timing
+loop's search_q with mutant 24 through all 16 bench runs in a scratch copy of
+the RTL (specification, section 11.4). All are recorded in "Run record:
+frame marker ECO for release 1.1". eco-p2 ran the fixed clk_cfg trim
+branch of the ECO's repair copy on eco-r6's repaired placement, by a script
+outside the flow. eco-r6 is revision 4 through the repair before the route
+(timing and cell area after its last legalization) and a route that was
+stopped in its first antenna round with 171 violations (the router's count);
+its global route's overflow was not kept.
+

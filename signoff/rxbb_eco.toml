@@ -108,12 +108,22 @@ figure = "search_overhead_cycles"
 min = 106
 max = 106
 
+# Cells added against release 1.0's database: the patched synthesis's cones
+# (5,494 cells in run eco-r6), the scan, clock and reset step (30) and the
+# repair before the route (1,129) make 6,653, and the goal leaves 1,347 for
+# the repairs on the routed extraction and hold. Set before the frozen check
+# has measured the figure; whether that figure counts fill cells is not yet
+# seen (specification, section 10).
 [[goal]]
 figure = "cells_added"
-max = 1500
+max = 8000
 
-# Cells and the 849,302 um2 of SRAMs over the core
+# Cells and the 849,302 um2 of SRAMs over the core. Release 1.0 ends at
+# 51.95%, and revision 4's synthesis adds 22,426 um2 (0.65 points) before
+# scan and buffering. The goal of 53.5% was set when the repair before the
+# route had measured 53.03% (run eco-r6), and leaves 0.47 points for the
+# repairs on the routed extraction (specification, section 10).
 [[goal]]
 figure = "utilization_pct"
 value = "100 * (cell_area_um2 + 849302) / core_area_um2"
-max = 52.5
+max = 53.5

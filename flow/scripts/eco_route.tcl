@@ -39,7 +39,7 @@ proc wire_sizes {} {
 set released_sizes [wire_sizes]
 
 # The released wiring may carry a few antenna violations of its own, which
-# the repair stage deals with; rounds here are for those that the patch adds.
+# the repair stage deals with, as it does with those that the patch adds.
 set released_antennas [check_antennas -report_file [report_file eco_6_antenna_released.rpt]]
 
 # ----------------------------------------------------------------------------
@@ -69,47 +69,17 @@ foreach line [split $global_log "\n"] {
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# Diodes go in for what the route still breaks, with every placed cell
-# held, and each round routes the touched nets again.
+# This route serves the repair stage, which reads its extraction, then takes
+# up every wire, repairs the antennas and routes the block again. So it has
+# no antenna rounds of its own: in run eco-r6 the first round's diodes,
+# placed with every other cell held, left the detailed router at 171
+# violations for over an hour at one thread's pace, and the run was stopped.
+# The antenna violations are only counted here.
 set drc_report [report_file eco_6_drc.rpt]
-proc route_in_detail {} {
-    utl::teeStringBegin
-    detailed_route -output_drc $::drc_report -save_guide_updates -verbose 1
-    set wire_length 0
-    regexp {Total wire length = (\d+) um} [utl::teeStringEnd] -> wire_length
-    return $wire_length
-}
-set wire_length [route_in_detail]
-
-set placed [dict create]
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] in {PLACED FIRM}} {
-        dict set placed [$inst getName] [$inst getPlacementStatus]
-    }
-}
-proc diode_count {} {
-    set count 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $::antenna_cell} {
-            incr count
-        }
-    }
-    return $count
-}
-set diodes_before [diode_count]
-for {set round 1} {$round <= $antenna_rounds} {incr round} {
-    set antennas [check_antennas -report_file [report_file eco_6_antenna.rpt]]
-    if {$antennas <= $released_antennas} break
-    dict for {name status} $placed {
-        [$block findInst $name] setPlacementStatus LOCKED
-    }
-    repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_margin
-    dict for {name status} $placed {
-        [$block findInst $name] setPlacementStatus $status
-    }
-    global_connect
-    set wire_length [route_in_detail]
-}
+utl::teeStringBegin
+detailed_route -output_drc $drc_report -save_guide_updates -verbose 1
+set wire_length 0
+regexp {Total wire length = (\d+) um} [utl::teeStringEnd] -> wire_length
 set antennas [check_antennas -report_file [report_file eco_6_antenna.rpt]]
 
 # ----------------------------------------------------------------------------
@@ -136,9 +106,9 @@ if {[file exists $drc_report]} {
     }
     close $handle
 }
-set line [format "eco_route  nets routed %d  released nets rerouted %d  left unrouted %d  overflow %d  DRC violations %d  antenna violations %d (released %d)  diodes %d  wire length %.0f um" \
+set line [format "eco_route  nets routed %d  released nets rerouted %d  left unrouted %d  overflow %d  DRC violations %d  antenna violations %d (released %d, left to the repair stage)  wire length %.0f um" \
     [llength $changed] $rerouted [llength [unrouted_nets]] $overflow $violations $antennas $released_antennas \
-    [expr {[diode_count] - $diodes_before}] $wire_length]
+    $wire_length]
 set report [open [report_file eco_6_route.txt] w]
 puts $report $line
 close $report

@@ -3,12 +3,12 @@
 # Clock trim and timing repair on the routed database, for the functional ECO
 # ============================================================================
 
-# The release's repair stage (eco.tcl) with one change. Its clk_cfg trim,
-# when it adds delay buffers, took the root net's first pin as
-# [[$root_net getITerms] 0], which calls a pin with the method 0: release
-# 1.0 never added a trim buffer, and the ECO stopped there (run eco-r4,
-# 'Invalid method'). eco.tcl is an input of release 1.0's build and stays as
-# released.
+# The release's repair stage (eco.tcl) with two changes, both in the branch
+# of the clk_cfg trim that adds delay buffers, which release 1.0 never took.
+# It took the root net's first pin as [[$root_net getITerms] 0], which calls
+# a pin with the method 0 (run eco-r4, 'Invalid method'), and it looked the
+# new buffer up by the name it asked for, to which insert_buffer adds a
+# number. eco.tcl is an input of release 1.0's build and stays as released.
 
 source flow/lib/stage.tcl
 source flow/scripts/clocks.tcl
@@ -281,9 +281,13 @@ if {$trim > 0} {
     set location [lmap value [[[lindex [$root_net getITerms] 0] getInst] getLocation] {ord::dbu_to_microns $value}]
     for {set index 1} {$index <= -$trim} {incr index} {
         set net [get_nets -of [lindex $loads 0]]
-        insert_buffer -net $net -load_pins $loads -buffer_cell $clock_delay_buffer -location $location \
-            -buffer_name cfg_clock_trim_$index
-        touch_inst [$block findInst cfg_clock_trim_$index]
+        set buffer [insert_buffer -net $net -load_pins $loads -buffer_cell $clock_delay_buffer -location $location \
+            -buffer_name cfg_clock_trim_$index]
+        set created [$block findInst [get_full_name $buffer]]
+        if {$created eq "NULL"} {
+            utl::error FLW 62 "clk_cfg trim buffer $index not found"
+        }
+        touch_inst $created
     }
 }
 
