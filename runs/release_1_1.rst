@@ -225,9 +225,30 @@ This route serves only the repair stage. That stage reads its extraction, then
 takes up every wire, repairs the antennas and routes the block again. So
 the route step now counts the antenna violations and leaves them to the
 repair stage, and it has no antenna rounds of its own. Run eco-r7 restarted
-the route on eco-r6's repaired placement with that change. It was still
-running at the end of the session, so its route, the repair on the routed
-extraction, fill and GDS are not recorded here.
+the route on eco-r6's repaired placement with that change, and it routed in
+80 minutes: overflow 0, 0 violations, 190 antenna violations left to the
+repair stage.
+
+The repair stage then read the routed extraction. The figures below are the
+stage's own summary lines (slow corner, func mode):
+
+=====================  ===========  ===========  ==========  ==========
+Step (run eco-r7)      Setup WNS    Setup TNS    Hold WNS    Hold TNS
+=====================  ===========  ===========  ==========  ==========
+routed                 -3.432 ns    -150.110 ns  -0.290 ns   -4.511 ns
+sized                  -2.749 ns    -62.517 ns   -0.290 ns   -4.511 ns
+design and hold        -1.431 ns    -36.430 ns   0.000 ns    0.000 ns
+repaired               -1.052 ns    -11.012 ns   0.000 ns    0.000 ns
+=====================  ===========  ===========  ==========  ==========
+
+The routed setup is 3.4 ns worse than the 0.000 ns that the placement
+estimate gave after the repair before the route, and its worst paths have
+not been read yet. The stage then stopped in legalization (DPL-0033): the
+clk_cfg trim had added one delay buffer at the place of the delay buffer
+that it drives, and the stage held it there with the cells in place before
+the repair. The ECO's copy now takes its snapshot of held cells before the
+trim, which has not run yet. Fill, GDS, views, own checks and sign-off did
+not run.
 
 What failed or went unchecked
 =============================
@@ -237,9 +258,13 @@ What failed or went unchecked
   the RTL was changed.
 * eco-r6's route did not converge in its first antenna round and was
   stopped; the route step was changed.
-* The repair on the routed extraction, fill, GDS, views and own checks of the
-  ECO, and its sign-off run, normal and with the release bars, have not run
-  on revision 4. Timing on the routed extraction is not known.
+* eco-r7's repair on the routed extraction left setup at -1.052 ns and then
+  stopped in legalization. Fill, GDS, views and own checks of the ECO, and
+  its sign-off run, normal and with the release bars, have not run on
+  revision 4.
+* The placement estimate after the repair before the route (0.000 ns) was
+  3.4 ns more hopeful than the routed extraction (-3.432 ns); why is not yet
+  known.
 * Revision 2's figure of 25 of 30 mutants by the main bench alone no longer
   stands: with sfd and sfd_patterns in the main bench, revision 4 gives 27 of
   30 and 18 of 20 (eco-func-2).

@@ -71,6 +71,8 @@ eco-t1     ECO repair   tree     -0.017    -0.017    not run   n/a       n/a    
 probe-24   bench        tree     n/a       n/a       n/a       n/a       n/a    n/a
 eco-p2     ECO repair   tree     n/a       n/a       n/a       n/a       n/a    not recorded
 eco-r6     ECO route    9409c19  0.000     0.000     not run   not rec.  171    984,415
+ci-7       placement    9409c19  0.000     0.000     not run   not run   n/a    883,078
+eco-r7     ECO repair   a24ad55  -1.052    -11.012   0.000     0         0      not recorded
 =========  ===========  =======  ========  ========  ========  ========  =====  ==================
 
 Timing is setup at the slow corner in func mode, and hold is the worse of
@@ -156,5 +158,9 @@ branch of the ECO's repair copy on eco-r6's repaired placement, by a script
 outside the flow. eco-r6 is revision 4 through the repair before the route
 (timing and cell area after its last legalization) and a route that was
 stopped in its first antenna round with 171 violations (the router's count);
-its global route's overflow was not kept.
-
+its global route's overflow was not kept. ci-7 is .ci/run on a
+clean clone of 9409c19 with an empty HOME, which passed in 1,472 seconds, its
+placement repeating ci-6's. eco-r7 is the route of eco-r6's placement without
+antenna rounds (overflow 0, 0 violations, the router's count) and the repair
+on its routed extraction, which read -3.432 ns before the repair and -1.052
+ns after it, and then stopped in legalization.

@@ -3,12 +3,13 @@
 # Clock trim and timing repair on the routed database, for the functional ECO
 # ============================================================================
 
-# The release's repair stage (eco.tcl) with two changes, both in the branch
+# The release's repair stage (eco.tcl) with three changes, all for the branch
 # of the clk_cfg trim that adds delay buffers, which release 1.0 never took.
 # It took the root net's first pin as [[$root_net getITerms] 0], which calls
-# a pin with the method 0 (run eco-r4, 'Invalid method'), and it looked the
-# new buffer up by the name it asked for, to which insert_buffer adds a
-# number. eco.tcl is an input of release 1.0's build and stays as released.
+# a pin with the method 0 (run eco-r4, 'Invalid method'); it looked the new
+# buffer up by the name it asked for, to which insert_buffer adds a number;
+# and it counted the new buffer among the cells held in legalization (run
+# eco-r7). eco.tcl is an input of release 1.0's build and stays as released.
 
 source flow/lib/stage.tcl
 source flow/scripts/clocks.tcl
@@ -214,6 +215,15 @@ extract_corners $build_dir/8_eco_routed $repair_corners
 
 set summary_lines [list [corner_slacks "eco  routed      "]]
 
+# Cells in place before the trim and the repair stay where they are, so that
+# only new and resized cells move in legalization. The trim's delay buffers
+# are new: taken as placed, the first one stayed locked on top of the delay
+# buffer whose place it was given (DPL-0033, run eco-r7).
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
 # ----------------------------------------------------------------------------
 # clk_cfg trim
 # ----------------------------------------------------------------------------
@@ -295,12 +305,6 @@ if {$trim > 0} {
 # Timing repair
 # ----------------------------------------------------------------------------
 
-# Cells in place before the repair stay where they are, so that only new
-# and resized cells move in legalization.
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
 
 # The repairs read the routed extraction, each corner scaled as the
 # sign-off scales it, and estimate only the nets that they change. Without

@@ -202,15 +202,19 @@ the repair on the routed extraction runs as the ECO's own copy of the
 release's script, with its clk_cfg trim fixed. eco-r6 reached 0.000 ns at
 placement and a clean first detailed route. Its first antenna round then
 stuck at 171 violations and was stopped. The route step now leaves antennas
-to the repair stage, which routes the block again, and run eco-r7 was routing
-at the end of the session ("Run record: frame marker ECO for release 1.1").
+to the repair stage, which routes the block again. eco-r7 routed clean, but
+its routed extraction read -3.432 ns of setup, 3.4 ns worse than the
+placement estimate. The repair left -1.052 ns and then stopped in
+legalization on a clk_cfg trim buffer, which the ECO's copy now treats as
+new ("Run record: frame marker ECO for release 1.1").
 
 What is open for release 1.1:
 
-- The ECO's route (eco-r7), its repair on the routed extraction, fill and
-  GDS; then `make eco-frozen`, the views, the own checks, the sign-off run
-  normal and with the release bars (`--record` first), and the commit
-  "Release 1.1". Timing on the routed extraction is not yet known.
+- Setup on the routed extraction: -3.432 ns before the repair and -1.052 ns
+  after it (eco-r7), against 0.000 ns on the placement estimate. Its worst
+  paths are not yet read. Then the repair stage again, fill and GDS, `make
+  eco-frozen`, the views, the own checks, the sign-off run normal and with
+  the release bars (`--record` first), and the commit "Release 1.1".
 - The goals for cells added (8,000) and utilization (53.5%) were set from
   eco-r6's figures before the route, not from the plan alone, and the frozen
   check's count of added cells has not been seen.
