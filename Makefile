@@ -387,10 +387,15 @@ ci-layout:
 include flow/checks.mk
 include tests/loop.mk
 
-# Release 1.0 and the ECO of release 1.1, each to the GDS and the hand-off
-# views, then for each the sign-off command, the cell-list audit at every
-# stage and the project's own checks (with their self-tests for the release). A failure does not stop the later checks, and the target
-# fails at the end. RECORD=--record renews runs/signoff.csv.
+# One release per run: make signoff signs off the newest release, and
+# RELEASE=1.0 or RELEASE=1.1 an earlier one. Each builds only what it needs
+# (release 1.1 starts from release 1.0's final database, not its GDS or
+# views), then runs the sign-off command beside the project's own checks
+# (make -k -j2): the command reads only the GDS, database and netlist, so
+# the views and checks need not wait for it. A failure does not stop the
+# other checks, and the target fails at the end. RECORD=--record renews
+# runs/signoff.csv.
+RELEASE     ?= 1.1
 RECORD      ?=
 SIGNOFF_OUT ?= build/signoff/full
 OWN_CHECKS  := audit audit-selftest check-layout check-layout-selftest check-scan check-scan-selftest \
@@ -399,19 +404,45 @@ OWN_CHECKS  := audit audit-selftest check-layout check-layout-selftest check-sca
 SIGNOFF_ECO_OUT ?= build/signoff/eco
 ECO_OWN_CHECKS  := eco-audit eco-checks eco-check-views
 
-signoff: gds views eco-release eco-views
-	@status=0; \
-	$(SIGNOFF) $(RECORD) --out $(SIGNOFF_OUT) || status=1; \
-	for target in $(OWN_CHECKS); do \
-	    echo "[$(DESIGN)] $$target"; \
-	    $(MAKE) --no-print-directory $$target || { status=1; echo "[$(DESIGN)] $$target FAILED"; }; \
+RELEASES := 1.0 1.1
+ifeq ($(filter $(RELEASE),$(RELEASES)),)
+$(error RELEASE=$(RELEASE) is not one of $(RELEASES))
+endif
+
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.0-command signoff-1.0-own signoff-1.1-command signoff-1.1-own
+
+signoff: signoff-$(RELEASE)
+
+# Runs the make targets named in $(1) in turn, each to its end, and fails
+# at the end if any failed
+define own_checks
+	@status=0; for target in $(1); do \
+	    echo "[$(DESIGN) $(2)] $$target"; \
+	    $(MAKE) --no-print-directory $$target || { status=1; echo "[$(DESIGN) $(2)] $$target FAILED"; }; \
 	done; \
-	$(SIGNOFF_ECO) $(RECORD) --out $(SIGNOFF_ECO_OUT) || status=1; \
-	for target in $(ECO_OWN_CHECKS); do \
-	    echo "[$(DESIGN) eco] $$target"; \
-	    $(MAKE) --no-print-directory $$target || { status=1; echo "[$(DESIGN) eco] $$target FAILED"; }; \
-	done; \
+	if [ $$status = 0 ]; then echo "[$(DESIGN) $(2)] own checks PASS"; else echo "[$(DESIGN) $(2)] own checks FAILED"; fi; \
 	exit $$status
+endef
+
+signoff-1.0: gds
+	@$(MAKE) --no-print-directory -k -j2 signoff-1.0-command signoff-1.0-own
+
+signoff-1.0-command: gds
+	$(SIGNOFF) $(RECORD) --out $(SIGNOFF_OUT)
+
+signoff-1.0-own: gds
+	@$(MAKE) --no-print-directory views
+	$(call own_checks,$(OWN_CHECKS),1.0)
+
+signoff-1.1: eco-release $(ECO_SRC)/design.json
+	@$(MAKE) --no-print-directory -k -j2 signoff-1.1-command signoff-1.1-own
+
+signoff-1.1-command: eco-release $(ECO_SRC)/design.json
+	$(SIGNOFF_ECO) $(RECORD) --out $(SIGNOFF_ECO_OUT)
+
+signoff-1.1-own: eco-release
+	@$(MAKE) --no-print-directory eco-views
+	$(call own_checks,$(ECO_OWN_CHECKS),1.1)
 
 clean:
 	rm -rf $(BUILD) $(APPROVED)
