@@ -434,7 +434,12 @@ signoff-1.0-own: gds
 	@$(MAKE) --no-print-directory views
 	$(call own_checks,$(OWN_CHECKS),1.0)
 
-signoff-1.1: eco-release $(ECO_SRC)/design.json
+# The ECO reads release 1.0's final database and netlists without making
+# them, so they are built first. The netlist proof runs beside the ECO's
+# route (-j2).
+signoff-1.1:
+	@$(MAKE) --no-print-directory $(ECO_RELEASED) $(BUILD)/final.def
+	@$(MAKE) --no-print-directory -j2 eco-release $(ECO_SRC)/design.json
 	@$(MAKE) --no-print-directory -k -j2 signoff-1.1-command signoff-1.1-own
 
 signoff-1.1-command: eco-release $(ECO_SRC)/design.json
