@@ -302,6 +302,7 @@ $(ECO_SRC)/design.json: $(ECO_SRC).stamp
 eco-sources: $(ECO_SRC)/design.json
 
 include flow/eco.mk
+include flow/lp.mk
 
 # The frozen placement's exceptions are the released cells that the ECO
 # removed or moved, taken from the two final DEFs. The output is committed,

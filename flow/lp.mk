@@ -1,0 +1,32 @@
+# ============================================================================
+# lp.mk
+# Release 1.2: power recovery on release 1.1's function
+# ============================================================================
+
+# Release 1.2 is a new implementation of release 1.1's patched RTL with the
+# power patch (lp/rtl.patch) on top, built by the release flow in a folder of
+# its own on release 1.1's floorplan, outline and pins. The RTL, bench and
+# model of releases 1.0 and 1.1 are locked, so the patches apply to a copy
+# under build/, named by a design file of its own.
+LP_SRC     := build/lp_src
+LP_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch lp/rtl.patch
+
+.PHONY: lp-sources
+
+$(LP_SRC).stamp: scripts/eco_sources.py $(LP_PATCHES) lp/rtl_files.txt eco/bench_runs.txt $(RTL) \
+		$(wildcard tb/*.sv model/*.py) $(wildcard eco/cases/*.hex) design.json FORCE
+	$(call stamp)
+
+$(LP_SRC)/design.json: $(LP_SRC).stamp
+	@$(PYTHON) scripts/eco_sources.py --out $(LP_SRC) $(foreach patch,$(LP_PATCHES),--patch $(patch)) \
+	    --rtl-list lp/rtl_files.txt --data eco/cases --bench-runs eco/bench_runs.txt
+
+lp-sources: $(LP_SRC)/design.json
+
+# The start of the frozen check: release 1.1's die, rows and pins. The DEF
+# is committed, so that the sign-off configuration stands without a build.
+.PHONY: lp-start-def
+lp-start-def: $(ECO_DIR)/final.odb
+	@LP_START_ODB=$(ECO_DIR)/final.odb LP_START_DEF=signoff/$(DESIGN)_lp_start.def \
+	    $(OPENROAD) flow/scripts/lp_start_def.tcl > build/lp_start_def.log 2>&1 || { tail build/lp_start_def.log; exit 1; }
+	@grep '^lp_start_def' build/lp_start_def.log
