@@ -5,6 +5,9 @@
 
 DESIGN    ?= rxbb
 THREADS   ?= 8
+# Folder of the block's own settings under flow/; release 1.2 overrides
+# release 1.0's in flow/rxbb_lp
+BLOCK     ?= $(DESIGN)
 BUILD     ?= build/$(DESIGN)
 APPROVED  ?= build/approved
 PYTHON    ?= python3
@@ -60,7 +63,8 @@ SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
 export SDC_FUNC SDC_SHIFT
 
 KIT_LIBS  := $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/*.lib)
-FLOW_LIB  := $(wildcard flow/lib/*.tcl) flow/$(DESIGN)/setup.tcl
+BLOCK_SETUP := $(if $(filter-out $(DESIGN),$(BLOCK)),flow/$(BLOCK)/setup.tcl)
+FLOW_LIB  := $(wildcard flow/lib/*.tcl) flow/$(DESIGN)/setup.tcl $(BLOCK_SETUP)
 YOSYS_VERSION    := $(shell yosys -V 2>&1 | head -1)
 OPENROAD_VERSION := openroad $(shell openroad -version 2>&1 | head -1) threads=$(THREADS)
 
@@ -82,7 +86,7 @@ define openroad_stage
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	@echo "[$(DESIGN)] $(basename $(@F))"
 	@start=$$(date +%s); \
-	$(OPENROAD) -log $(BUILD)/logs/$(basename $(@F)).log flow/scripts/$(1).tcl \
+	DESIGN=$(BLOCK) $(OPENROAD) -log $(BUILD)/logs/$(basename $(@F)).log flow/scripts/$(1).tcl \
 	    > $(BUILD)/logs/$(basename $(@F)).out 2>&1 || { tail -20 $(BUILD)/logs/$(basename $(@F)).out; exit 1; }; \
 	echo "[$(DESIGN)] $(basename $(@F)) done in $$(( $$(date +%s) - start )) s"
 	@$(AUDIT) $@ > $(BUILD)/reports/audit_$(basename $(@F)).txt || \
@@ -108,14 +112,14 @@ $(APPROVED)/approved.txt $(APPROVED)/removed.txt &: $(APPROVED)/approved.stamp
 
 synth: $(BUILD)/1_synth.v
 
-$(BUILD)/1_synth.stamp: flow/scripts/synth.tcl flow/$(DESIGN)/setup.tcl $(RTL) $(APPROVED)/removed.txt FORCE
+$(BUILD)/1_synth.stamp: flow/scripts/synth.tcl flow/$(DESIGN)/setup.tcl $(BLOCK_SETUP) $(RTL) $(APPROVED)/removed.txt FORCE
 	$(call stamp,$(YOSYS_VERSION))
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	@echo "[$(DESIGN)] 1_synth"
 	@start=$$(date +%s); \
-	RTL_FILES="$(RTL)" $(YOSYS) $(BUILD)/logs/1_synth.log -c flow/scripts/synth.tcl \
+	DESIGN=$(BLOCK) RTL_FILES="$(RTL)" $(YOSYS) $(BUILD)/logs/1_synth.log -c flow/scripts/synth.tcl \
 	    > $(BUILD)/logs/1_synth.out 2>&1 || { tail -20 $(BUILD)/logs/1_synth.out; exit 1; }; \
 	echo "[$(DESIGN)] 1_synth done in $$(( $$(date +%s) - start )) s"
 	@$(AUDIT) $@ > $(BUILD)/reports/audit_1_synth.txt || { cat $(BUILD)/reports/audit_1_synth.txt; exit 1; }

@@ -30,3 +30,28 @@ lp-start-def: $(ECO_DIR)/final.odb
 	@LP_START_ODB=$(ECO_DIR)/final.odb LP_START_DEF=signoff/$(DESIGN)_lp_start.def \
 	    $(OPENROAD) flow/scripts/lp_start_def.tcl > build/lp_start_def.log 2>&1 || { tail build/lp_start_def.log; exit 1; }
 	@grep '^lp_start_def' build/lp_start_def.log
+
+# ----------------------------------------------------------------------------
+# Implementation
+# ----------------------------------------------------------------------------
+
+# Release 1.0's stage rules build release 1.2 in its own folder, from the
+# patched copy's RTL and with the settings of flow/rxbb_lp, which start from
+# release 1.0's. Floorplan, pins and channels are release 1.0's, which
+# release 1.1 kept. Any stage target can be named, e.g. make lp-stage
+# LP_STAGE=place.
+LP_BUILD   ?= build/$(DESIGN)_lp
+LP_RTL      = $(addprefix $(LP_SRC)/,$(shell grep -v '^[[:space:]]*\(\#\|$$\)' lp/rtl_files.txt))
+LP_MAKE     = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) BLOCK=$(DESIGN)_lp RTL="$(LP_RTL)"
+LP_STAGE   ?= gds
+
+.PHONY: lp-stage lp-release lp-place
+
+lp-stage: $(LP_SRC)/design.json
+	@$(LP_MAKE) $(LP_STAGE)
+
+lp-place: $(LP_SRC)/design.json
+	@$(LP_MAKE) place
+
+lp-release: $(LP_SRC)/design.json
+	@$(LP_MAKE) gds
