@@ -55,3 +55,44 @@ lp-place: $(LP_SRC)/design.json
 
 lp-release: $(LP_SRC)/design.json
 	@$(LP_MAKE) gds
+
+# ----------------------------------------------------------------------------
+# Views, own checks and sign-off
+# ----------------------------------------------------------------------------
+
+# The own checks read release 1.2's folder. The layout is held to the
+# utilization goal of release 1.1 (specification, section 10), and the RTL
+# of the reset check is the patched copy.
+LP_UTILIZATION ?= 53.5
+LP_CHECKS      := check-scan check-reset check-skew check-layout
+SIGNOFF_LP     := signoff run signoff/$(DESIGN)_lp.toml -j $(THREADS)
+SIGNOFF_LP_OUT ?= build/signoff/lp
+
+.PHONY: lp-views lp-checks lp-audit lp-check-views signoff-1.2 signoff-1.2-command signoff-1.2-own
+
+lp-views: $(LP_SRC)/design.json
+	@$(LP_MAKE) views
+
+lp-checks: $(LP_SRC)/design.json
+	@status=0; for target in $(LP_CHECKS); do \
+	    echo "[$(DESIGN) lp] $$target"; \
+	    $(LP_MAKE) $$target RESET_DESIGN=$(LP_SRC)/design.json CHECK_MAX_UTILIZATION=$(LP_UTILIZATION) || \
+	        { status=1; echo "[$(DESIGN) lp] $$target FAILED"; }; \
+	done; exit $$status
+
+lp-audit: $(LP_SRC)/design.json
+	@$(LP_MAKE) audit
+
+lp-check-views: $(LP_SRC)/design.json
+	@$(LP_MAKE) check-views
+
+signoff-1.2:
+	@$(MAKE) --no-print-directory lp-release
+	@$(MAKE) --no-print-directory -k -j2 signoff-1.2-command signoff-1.2-own
+
+signoff-1.2-command: lp-release
+	$(SIGNOFF_LP) $(RECORD) --out $(SIGNOFF_LP_OUT)
+
+signoff-1.2-own: lp-release
+	@$(MAKE) --no-print-directory lp-views
+	$(call own_checks,lp-audit lp-checks lp-check-views,1.2)

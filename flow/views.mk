@@ -34,12 +34,12 @@ $(VIEWS)/$(DESIGN).lef: $(VIEWS)/views.stamp
 	@mkdir -p $(BUILD)/logs
 	@echo "[$(DESIGN)] views"
 	@for corner in $(VIEW_CORNERS); do \
-	    VIEW_DIR=$(VIEWS) VIEW_CORNER=$$corner $(OPENROAD) -log $(BUILD)/logs/views_$$corner.log \
+	    DESIGN=$(BLOCK) VIEW_DIR=$(VIEWS) VIEW_CORNER=$$corner $(OPENROAD) -log $(BUILD)/logs/views_$$corner.log \
 	        flow/scripts/views.tcl > $(BUILD)/logs/views_$$corner.out 2>&1 || \
 	        { tail -20 $(BUILD)/logs/views_$$corner.out; exit 1; }; \
 	done
 	@for mode in $(VIEW_MODES); do \
-	    VIEW_DIR=$(VIEWS) VIEW_MODE=$$mode $(OPENROAD) -log $(BUILD)/logs/views_$$mode.log \
+	    DESIGN=$(BLOCK) VIEW_DIR=$(VIEWS) VIEW_MODE=$$mode $(OPENROAD) -log $(BUILD)/logs/views_$$mode.log \
 	        flow/scripts/views_sdc.tcl > $(BUILD)/logs/views_$$mode.out 2>&1 || \
 	        { tail -20 $(BUILD)/logs/views_$$mode.out; exit 1; }; \
 	done

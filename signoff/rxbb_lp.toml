@@ -8,9 +8,14 @@ design = "build/lp_src/design.json"
 patience = 4
 related_clocks = [["clk_core", "clk_cfg"]]
 
+# The database is the final one. An estimate on an earlier stage names it,
+# e.g. signoff run ... --only power -D stage=7_cts
+[vars]
+stage = "final"
+
 [files]
 synth = "build/rxbb_lp/1_synth.v"
-odb   = "build/rxbb_lp/final.odb"
+odb   = "build/rxbb_lp/$stage.odb"
 gds   = "build/rxbb_lp/final.gds"
 
 # ----------------------------------------------------------------------------
