@@ -211,13 +211,16 @@ $(BUILD)/8_route.odb: $(BUILD)/8_route.stamp
 	    -rd png_file=$(BUILD)/reports/8_route.png > $(BUILD)/logs/8_route_image.log 2>&1 || \
 	    { tail $(BUILD)/logs/8_route_image.log; exit 1; }
 
-$(BUILD)/8_eco.stamp: flow/scripts/eco.tcl flow/scripts/eco_report.tcl flow/scripts/clocks.tcl $(FLOW_LIB) $(SDC_FUNC) \
+# Release 1.2 repairs with its own copy of the stage (ECO_SCRIPT=eco_lp)
+ECO_SCRIPT ?= eco
+
+$(BUILD)/8_eco.stamp: flow/scripts/$(ECO_SCRIPT).tcl flow/scripts/eco_report.tcl flow/scripts/clocks.tcl $(FLOW_LIB) $(SDC_FUNC) \
 		$(BUILD)/8_route.odb FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 
 # The routed result is extracted and reported in a session of its own
 $(BUILD)/8_eco.odb: $(BUILD)/8_eco.stamp
-	$(call openroad_stage,eco)
+	$(call openroad_stage,$(ECO_SCRIPT))
 	@$(OPENROAD) -log $(BUILD)/logs/8_eco_report.log flow/scripts/eco_report.tcl \
 	    > $(BUILD)/logs/8_eco_report.out 2>&1 || { tail -20 $(BUILD)/logs/8_eco_report.out; exit 1; }
 	@cat $(BUILD)/reports/eco_summary.txt

@@ -42,7 +42,7 @@ lp-start-def: $(ECO_DIR)/final.odb
 # LP_STAGE=place.
 LP_BUILD   ?= build/$(DESIGN)_lp
 LP_RTL      = $(addprefix $(LP_SRC)/,$(shell grep -v '^[[:space:]]*\(\#\|$$\)' lp/rtl_files.txt))
-LP_MAKE     = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) BLOCK=$(DESIGN)_lp RTL="$(LP_RTL)"
+LP_MAKE     = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) BLOCK=$(DESIGN)_lp RTL="$(LP_RTL)" ECO_SCRIPT=eco_lp
 LP_STAGE   ?= gds
 
 .PHONY: lp-stage lp-release lp-place

@@ -290,21 +290,24 @@ in one lane and the flow's checks in another, side by side (two make jobs).
 `.ci/run` installs what it needs and calls it; on a clean clone with an empty
 HOME it passed in 766 seconds (run ci-8).
 
-`make signoff` rebuilds release 1.0 and the ECO of release 1.1 from a clean
-checkout, each to the GDS and the hand-off views under build/rxbb/views and
-build/rxbb_eco/views (GDS, LEF abstract, netlist and power netlist, and for
-each corner a Liberty model, its parasitics and the mean clock arrival beside
-it, with the SDC of each mode). It runs the sign-off command on both
-configurations and after each the project's own checks: the cell-list audit of
-every stage, the final layout (utilization, outline, macros, pins, hold delay
-cells), the scan shift through every chain, the four-state reset simulation,
-the clock skew and insertion delay, and the reading of every view in the
-integrator's tools, each with a self-test on a broken input for the release.
-`RECORD=--record` renews runs/signoff.csv. Release 1.0 alone takes about four
-hours on eight threads: signoff-4 spent 87 minutes in the sign-off command's
-DRC, 48 in the detailed route and 50 in the ECO stage, signoff-5 45 minutes in
-its ECO and 74 in DRC, and signoff-6, which built every stage from an empty
-folder, 2.5 hours to the views and 95 minutes in DRC.
+`make signoff` signs off one release from a clean checkout: the newest by
+default, and `make signoff RELEASE=1.0` or `RELEASE=1.1` an earlier one. Each
+builds only what it needs. Release 1.0 builds its stages to the GDS, and
+release 1.1 builds release 1.0's stages to its final database (not its GDS or
+views) and then the ECO. The sign-off command then runs beside the hand-off
+views and the project's own checks, since it reads only the GDS, the database
+and the netlist. The views go under build/rxbb/views or build/rxbb_eco/views
+(GDS, LEF abstract, netlist and power netlist, and for each corner a Liberty
+model, its parasitics and the mean clock arrival beside it, with the SDC of
+each mode). The own checks are the cell-list audit of every stage, the final
+layout (utilization, outline, macros, pins, hold delay cells), the scan shift
+through every chain, the four-state reset simulation, the clock skew and
+insertion delay, and the reading of every view in the integrator's tools,
+with a self-test on a broken input for release 1.0's. A failure does not stop
+the other checks, and the target fails at the end. `RECORD=--record` renews
+runs/signoff.csv. Release 1.0 alone took about four hours on eight threads
+(signoff-6 built every stage from an empty folder in 2.5 hours to the views
+and spent 95 minutes in the command's DRC).
 
 The flow's stages are synthesis, floorplan, scan replacement, power grid,
 placement, scan stitching, clock tree, global route (with repair on the
