@@ -54,7 +54,7 @@ lp-place: $(LP_SRC)/design.json
 	@$(LP_MAKE) place
 
 lp-release: $(LP_SRC)/design.json
-	@$(LP_MAKE) gds
+	@$(LP_MAKE) gds fill
 
 # ----------------------------------------------------------------------------
 # Views, own checks and sign-off

@@ -265,6 +265,34 @@ What is open for release 1.1:
 - Power (33.2 mW) is an estimate on a typical-only SRAM model, as for
   release 1.0.
 
+## Release 1.2 (in progress, not signed off)
+
+Release 1.2 recovers power on release 1.1's function with clock gates on
+the register groups that load in few workload cycles (lp/rtl.patch, applied
+by make to a copy under build/lp_src), built by the release flow in
+build/rxbb_lp and signed off with signoff/rxbb_lp.toml (rxbb-lp). Its first
+implementation (run lp-1, record runs/power_first.rst) draws 20.90 mW on the
+sustained workload at typ against release 1.1's 33.22 mW (run full-1.1), so
+the goal of at most 26.5 mW is met. Function, ports, decision latency (4
+cycles), search span (4,096 cycles) and overhead (106 cycles) are release
+1.1's: the locked bench passes 16 of 16 runs on the patched copy, with line
+and branch coverage of 99.2% and 98.3% and mutants 28 of 30 and 18 of 20.
+
+Open in release 1.2, each with its figure and cause in the run record:
+
+* pins: the flow places the pins again, so 191 pins differ from release
+  1.1's and the frozen check fails; the floorplan must take them from the
+  start DEF;
+* clock slew: three first path result flops at 226.3 ps against 150 ps;
+* port register skew on clk_core: 0.404 ns against 0.350 ns (own check);
+* the four-state reset check on the RTL does not compile in Icarus (an enum
+  ternary in the receive sequencer); it passes on both netlists;
+* no reviewer's table of the gates (DR-41 onward), no extra bench for the
+  four surviving mutants, no clock tree or sizing work and no flow timing
+  with the kit's Liberty yet;
+* `make signoff` still signs off release 1.1 by default, until release 1.2
+  passes.
+
 ## Required tools
 
 The sign-off command `signoff` judges the project and must be on PATH. Only
