@@ -244,10 +244,11 @@ by the sign-off command.
 
 What is open for release 1.1:
 
-- `make signoff` has not run in one go on a clean checkout with the ECO. Its
-  parts ran: signoff-6 built and signed off release 1.0 from an empty build
-  folder, eco-r8 built the ECO from an empty ECO folder on that build, and
-  signoff-e1, release-1.1 and the own checks judged the ECO's database.
+- `make signoff RELEASE=1.1` ran in one go on a clean checkout with an
+  empty build folder (run full-1.1, about five hours at eight threads): SIGNOFF
+  PASS on rxbb-eco with 31 checks passed and the own checks passing. Its
+  figures equal signoff-e1's (power 33.224 mW, setup +0.048 ns, hold
+  +0.080 ns, utilization 53.08%), so this item is closed.
 - The flow's timing of the final route reads -0.178 ns of setup on 13
   slicer endpoints, where the sign-off command reads +0.048 ns. The whole
   difference is the cell Liberty: the flow reads the kit's, the command an
