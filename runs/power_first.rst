@@ -66,8 +66,10 @@ Sign-off and own checks
 The command passed lock, design, size, structure, equiv, crossings, grid,
 antenna, bench (16 of 16), placement, parasitics, electrical, corners,
 slack, exceptions, constrained, sdc, coverage, power, routing, macros,
-gatesim, ir, rtl, lvs and mutants (28 of 30 and 18 of 20, the same four
-survivors as release 1.1's run full-1.1). It failed these:
+gatesim, ir, rtl, lvs, drc (4,885 s), goals (13 of 13, power among them)
+and mutants (28 of 30 and 18 of 20, the same four survivors as release
+1.1's run full-1.1). Its verdict was SIGNOFF FAIL with 28 checks passed. It
+failed record, since the run was not recorded, and these:
 
 * clocks: three clock pins in the first path's result register reach
   226.3 ps of slew at the typical corner against 150 ps
