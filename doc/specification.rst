@@ -888,6 +888,126 @@ enable on scan_en so that every gate is open during shift. The gates are:
 
 Gated flops keep their asynchronous reset.
 
+6.1 Clock gates of release 1.2
+------------------------------
+
+Release 1.2 adds 14 clock gates, two on clk_cfg and twelve on clk_core, which
+stop the clock of 1,925 register bits (1,883 flops after synthesis) while they
+have nothing to load. They are listed below, with flop counts from the RTL bit
+widths and, in parentheses, the synthesized count where synthesis removes
+constant bits.
+
+===================================  ====================================  ====================================  ==============================================
+Gate                                 Enable                                Group                                 Why the group holds while closed
+===================================  ====================================  ====================================  ==============================================
+u_axi_lite_slave.u_request_gate      transfer accepted, step is ACCEPT     request write, unit, address, write   They load only in ACCEPT, and the register
+                                     (step)                                data and strobe, 52 flops (51) on     file and the memory bridge read them until the
+                                                                           clk_cfg                               next transfer.
+u_register_file.u_field_gate         register write (reg_write)            read-write configuration fields, 208  A field loads only on a write to its address,
+                                                                           flops on clk_cfg                      and the core units and the read multiplexer
+                                                                                                                 read the held values.
+u_memory_bridge.u_bridge_gate        access active, new request toggle or  access state, unit select, address,   Nothing loads without a request or an access,
+                                     configuration side in reset (active,  write data, response and request      and the units and the AXI slave read the held
+                                     request_toggle, request_seen,         pulses, 89 flops                      address, data and response.
+                                     cfg_ready)
+u_receive_sequencer.u_ctl_gate       step not IDLE, start possible, or     step, tag, tries, search counter,     In IDLE without a start every pulse is already
+                                     abort or end-word pulse high (step,   frame pulses, payload flags and       low, and the units and the register file read
+                                     rx_enable, armed, abort, eof_push)    decision counts, 75 flops             the held step, tag and counts.
+u_receive_sequencer.u_word_gate      step is DETECT_START, DETECT_DECIDE,  report and end-of-frame words,        Each register loads only in these steps, and
+                                     ACQUIRE_ALIGN, SEARCH, MARKER,        detection and search results,         the units, the report stream and the register
+                                     FIRST_PATH, REPORT, TRIGGER or ABORT  accumulation settings, tracked bin,   file read the held values in the others.
+                                     (step)                                first path base and timestamp tag,
+                                                                           258 flops (220)
+u_profile_accumulator.u_timing_gate  accumulation start or run, frame      run flag, symbol counts, coarse       Nothing loads outside a run or a slip, and the
+                                     start, or slip in progress            flag, last symbol, offset and lead    banks, the timing loop, the first path and the
+                                     (acc_start, run_q, frame_start,       offset, 52 flops                      slicer read the held offset.
+                                     slip_up, slip_down, pending_up_q,
+                                     pending_down_q, up_lead_q,
+                                     down_lead_q)
+u_profile_accumulator.u_window_gate  profile window request (mem_req)      window bank, word and write data of   They load only on a window request, and only
+                                                                           the four bank adders (42 each) and    the bank ports read them, in the access that
+                                                                           the bank select, 170 flops            follows.
+u_profile_accumulator.u_rdata_gate   window read data due (mem_valid_q3)   window read data, 32 flops            The data loads only with mem_valid_q3, and the
+                                                                                                                 memory bridge reads it with the acknowledge.
+u_timing_loop.u_loop_gate            frame start, abort, acquisition       run and symbol counts, window sums,   Nothing loads outside acquisition and an
+                                     start or run, search end, update      tracked bin, loop filter, phase and   update, and the ADC, the frame marker and the
+                                     due, filter step or slip              slips, 279 flops (276)                early and late gates read the held phase and
+                                     (loop_clock_on)                                                             bin.
+u_frame_marker.u_marker_gate         delimiter search on or just turned    symbol sum and decision registers,    Nothing loads with the search off and no frame
+                                     off, frame start, abort, acquired,    42 flops                              event, and the sequencer reads the held found,
+                                     counting or ready (search_on,                                               ready and timeout flags.
+                                     search_on_q, frame_start, abort,
+                                     acquired, counting_q, ready_q)
+u_report_stream.u_store_gate         frame start, push, end word pushed    seven 64-bit entries, write pointer,  Every write, drop and clear needs one of
+                                     or pending, flush pending or packer   end-of-frame word and drop count,     these, and the output register and the
+                                     full (store_enable)                   516 flops                             register file read the held entries and count.
+u_report_stream.u_out_gate           output valid or a word stored         output register, valid flag and read  Nothing loads with the store empty and
+                                     (rpt_valid, store_count)              pointer, 68 flops                     rpt_valid low, and the report port holds its
+                                                                                                                 last word with rpt_valid low.
+u_report_stream.u_pack_gate          frame start, slicer decision, flush   packer bits, count and flush flag,    Nothing loads without a decision or a flush,
+                                     requested or pending, or packer full  63 flops                              and the store reads the packer only when a
+                                     (frame_start, dec_strobe, pay_flush,                                        word is emitted.
+                                     flush_pending, pack_count)
+u_responder.u_count_gate             counting, or last decision in the     turnaround count and counting flag,   The count loads only from the last bit on, and
+                                     slicer (counting_q, last_decision)    21 flops                              the trigger logic reads it only while
+                                                                                                                 counting.
+===================================  ====================================  ====================================  ==============================================
+
+The gates of release 1.0 (bank, lanes, column buffers, first path, slicer and
+profile adders) keep their enables and their groups unchanged.
+
+Every gate takes scan_en as its test enable, so every gate is open in shift.
+
+Every new enable is an OR or a decode of flops, and none is a combinational
+function of a block input port. rpt_ready is left out of the output gate's
+enable, because the output register holds by its own condition while rpt_ready
+is low. The packer and count gates take the slicer's dec_valid and last_bit
+flops, brought in on two new ports (dec_strobe and last_decision), rather than
+frame_dec_valid and frame_last_bit, which the sequencer forms from them with
+payload_open. Three enables use clk_cfg flops. The sequencer's control gate
+takes rx_enable, the marker gate takes a decode of the DELIMITER length field
+(search_on), and the bridge gate takes request_toggle and cfg_ready. These
+reach the gate latches as single-cycle paths between the clocks (section 5.1).
+The slicer gate still takes pay_go, a combinational decode in the sequencer, as
+in release 1.0.
+
+The gated flops keep their asynchronous reset. Every new enable contains
+!rst_n, so each new gate is open while the reset of its domain is asserted. The
+release 1.0 enables have no reset term.
+
+The patch removes no flop. It adds one (search_on_q in the frame marker), which
+keeps the marker gate open for the cycle after the delimiter search is turned
+off, so that the symbol sum clears. Where a group loaded under exactly its
+gate's enable, the hold multiplexer is removed. This applies to 218 bits: the
+request write, unit and address (16), the window request registers of the
+accumulator and its four bank adders (170) and the window read data (32). The
+other groups keep their own load conditions behind the gate. Registers that
+load while their module's gate would be closed stay on the free clock, for
+example armed in the sequencer and restart_q in the timing loop. The modules
+whose enable is an OR of several terms carry simulation checks, excluded from
+synthesis, that flag a load in a cycle with the gate closed.
+
+
+6.2 Power of release 1.2
+------------------------
+
+The gates bring the sustained workload's power at the typical corner from
+33.22 mW in release 1.1 (run full-1.1) to 20.90 mW (run lp-1-signoff), against
+a target of at most 26.5 mW. The sign-off command's power figure is split by
+cell kind below. The SRAM figure rests on the typical-only SRAM model and is
+an estimate.
+
+=====================  ===========  ===========
+Part                   1.1 (mW)     1.2 (mW)
+=====================  ===========  ===========
+Flops                  16.05        8.51
+Clock buffers          12.18        7.56
+Clock gates            0.08         0.11
+Logic                  2.38         2.20
+SRAMs                  2.52         2.52
+Total                  33.22        20.90
+=====================  ===========  ===========
+
 ============
 7. Floorplan
 ============
