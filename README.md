@@ -288,8 +288,11 @@ Open in release 1.2, each with its figure and cause in the run record:
 * port register skew on clk_core: 0.404 ns against 0.350 ns (own check);
 * the four-state reset check on the RTL does not compile in Icarus (an enum
   ternary in the receive sequencer); it passes on both netlists;
-* no reviewer's table of the gates (DR-41 onward), no extra bench for the
-  four surviving mutants, no clock tree or sizing work and no flow timing
+* the four surviving mutants (25, 30, 101, 105) change no output on the
+  locked runs (output digests equal to the unmutated design's in a
+  simulation of each), and reading the RTL gives a reason for each; no proof
+  or assertion has been run, so they stay listed;
+* no reviewer's table of the gates (DR-41 onward), no clock tree or sizing work and no flow timing
   with the kit's Liberty yet;
 * `make signoff` still signs off release 1.1 by default, until release 1.2
   passes.
