@@ -17,7 +17,9 @@ DR-25 from the timing loop's unit bench. DR-16 is fixed in release 1.1 by the
 frame marker of section 2.9, and DR-26 to DR-40 come from a check of that
 revision by a reviewer with no part in it, worked on a model of the plan. Each
 serious finding has a bench run. DR-29 and the last row were not taken for the
-reasons given. The others are fixed in the specification. Sections cited are those of the
+reasons given. The others are fixed in the specification. DR-41 to DR-55 come from a check
+of release 1.2's clock gates by a reviewer with no part in them, on the
+patched RTL against release 1.1; the minor rows among them are open. Sections cited are those of the
 specification unless another document is named.
 
 =====  ========================================  =========  ========================================  ==================================
@@ -301,4 +303,140 @@ Cells  The specification's cell limit is         not taken  None. The 31,000 is 
                                                             steered by the lane count instead, set
                                                             at the first synthesis to 32 lanes, the
                                                             count nearest 31,000 (section 1.3).
+DR-41  Release 1.2 must not change function.     none       None needed.                              Confirmed by simulation. The 12
+       Every output port was traced in every                                                          runs of the main bench and
+       clk_core cycle of the 16 bench runs, on                                                        first_path_wrap, profile_range,
+       the patched RTL and on release 1.1 (the                                                        sfd_edges and sfd_abort, with a
+       patch reversed). This held. The 16 runs                                                        port trace beside the locked
+       pass with the gate checks on, and the                                                          testbench.
+       two traces are identical in every run.
+DR-42  First cycle of a frame and return to      none       None needed.                              Confirmed by simulation (runs
+       idle. The control gate opens on                                                                abort, sfd_abort and workload,
+       rx_enable and armed in the cycle in                                                            traces identical).
+       which start can be true, so DETECT_START
+       is entered on the same edge as in
+       release 1.1. The abort pulse after CLOSE
+       and eof_push after ABORT are high in
+       IDLE and hold the gate open for the edge
+       that clears them. marker_go and
+       payload_open are 0 before IDLE is
+       reached. This held.
+DR-43  An abort in each gated unit. The timing   none       None needed.                              Confirmed by simulation (runs
+       loop, the accumulator timing group and                                                         abort and sfd_abort).
+       the marker take abort or frame_start in
+       their enables. In the responder an abort
+       only clears counting_q, which is itself
+       in the enable, so a closed gate loses
+       nothing. This held.
+DR-44  Release of each domain's reset. Every     none       None needed.                              Confirmed by simulation for the
+       gated flop keeps its asynchronous reset                                                        bridge, sequencer and report
+       and no group has a load due in the first                                                       stream (run reset_isolation).
+       cycle after either reset ends. After a                                                         Window gates by reading only.
+       configuration reset alone, !cfg_ready
+       keeps the bridge gate open while the
+       toggles clear. This held. The reset run
+       reads a code or result window, so the
+       profile window and read data gates
+       (mem_req, mem_valid_q3) were checked
+       under reset by reading only.
+DR-45  An AXI write to a register behind a       none       None needed.                              Confirmed by simulation (runs
+       gate. The field gate opens exactly on                                                          registers, sfd and sfd_patterns).
+       reg_write and the request gate exactly
+       in ACCEPT, which were the only load
+       cycles in release 1.1. A write of a
+       nonzero DELIMITER length opens the
+       marker gate on the edge at which the
+       symbol sum first loads. A write of
+       length 0 keeps it open one more cycle
+       (search_on_q), so the sum clears. This
+       held.
+DR-46  Window reads of the profile SRAMs, a      none       None needed.                              Confirmed by simulation (registers
+       group that never loads in the workload                                                         with 25 and profile_range with
+       (window and read data gates open 0 of                                                          1,024 window cycles, traces
+       63,581 cycles). Each enable equals the                                                         identical).
+       release 1.1 load condition, so removing
+       the hold multiplexers changes nothing.
+       This held.
+DR-47  Back-pressure on the report stream.       none       None needed.                              Confirmed by simulation (run
+       rpt_valid keeps the output gate open                                                           report_backpressure, output gate
+       while rpt_ready is low, so the port                                                            open 43,410 cycles, traces
+       stays out of the enable. A push into a                                                         identical).
+       full store opens the store gate and the
+       drop is counted. An end-of-frame word
+       waiting for room holds the gate open
+       through eof_pending. This held.
+DR-48  A release 1.1 load condition that an      none       None needed.                              Reading, with the port traces of
+       enable leaves out. The word group                                                              DR-41.
+       repeats the control case step by step,
+       and the MARKER timeout term is the
+       negation of the two earlier branches.
+       marker_found is high only in SEARCH or
+       MARKER, because the marker counts only
+       with marker_search. dec_strobe and
+       last_decision cover frame_dec_valid and
+       frame_last_bit. No omission was found.
+DR-49  Late enables. The longest new enable      none       None needed.                              Reading only. The clock gating
+       cones are the loop gate (an OR of 13                                                           checks of the func mode at both
+       flops) and the store gate (7 terms with                                                        corners were not run.
+       a 6-bit compare), at most four gate
+       levels. The enables from clk_cfg
+       (rx_enable, the DELIMITER length decode,
+       request_toggle and cfg_ready) are a flop
+       and one or two gates. In the func mode
+       no enable depends on a block input port.
+       The gate setup is taken at the cell's
+       clock pin, which is earlier than the
+       leaves by the gated subtree, and leaves
+       most of a period. No failing path was
+       found.
+DR-50  Section 6.1 states that no new enable is  minor      Remove !rst_n from the 14 enables, or     Reading only. The scan shift check
+       a combinational function of a block                  correct the sentence in section 6.1 to    and the four-state reset check
+       input port. In shift mode the reset                  name the reset ports in shift mode.       were not run.
+       synchronizers are bypassed, so the
+       !rst_n term of all 14 new enables comes
+       combinationally from rst_core_n or
+       rst_cfg_n. The term also does nothing in
+       func mode, because every gated flop is
+       reset asynchronously and the term is 0
+       from the first edge after release.
+DR-51  With the delimiter search on, the marker  minor      State in section 6.2 that the workload    Confirmed by simulation (gate open
+       gate is open in 138,057 of the 165,885               runs with the delimiter off and the       counts in runs workload and sfd).
+       cycles of the sfd run, idle included,                marker gate saves nothing with it on.
+       because search_on alone opens it and the             Narrowing the sum's clock needs its own
+       symbol sum runs whenever the length is               proof that the first counted decision
+       nonzero. In the workload (length 0) it               still sees a whole symbol.
+       opens once. The saving of this gate is
+       therefore only that of the release 1.0
+       configuration.
+DR-52  The workload run has 63,581 clk_core      minor      Give the power run the frame window       Confirmed by simulation for the
+       cycles, of which 33,165 lie outside the              (workload_start_ns to workload_end_ns,    gate open counts. Power itself was
+       frame (setup and the code table load),               which the testbench prints) and measure   not run.
+       and release 1.2 power takes no window,               both releases there, or state in section
+       so the idle half earns full gating                   6.2 that the figure averages a run that
+       credit. In the frame the control gate is             is half idle.
+       open in every cycle, the loop gate in
+       54%, the accumulator timing gate in 57%
+       and the word gate in 16%. Back-to-back
+       frames would save less than the 20.90 mW
+       figure shows.
+DR-53  Shift with every gate. All 21 gates, the  none       None needed.                              Reading only. The scan shift
+       14 new ones and the seven of release                                                           simulation through the chains was
+       1.0, take scan_en on their test enable,                                                        not run.
+       and the cell passes the clock whenever
+       it is high. This held.
+DR-54  A group too small to pay for its gate.    none       None needed.                              Confirmed by simulation (gate open
+       The smallest new group is the                                                                  counts in the workload run).
+       responder's 21 flops, open in 301 of
+       63,581 workload cycles. The 32 read data
+       flops and the 170 window flops stay
+       closed through the workload. Each gate
+       costs one sg13g2_slgcp_1 and a short OR,
+       which these duties repay. This held.
+DR-55  Section 6.1 says the simulation checks    minor      Per gated group, assert that with its     Reading only. The port trace of
+       flag a load with the gate closed. The                gate closed the release 1.1 next value    DR-41 covers the present RTL.
+       word check of the sequencer tests only               equals the held value, or keep the port
+       marker_found, and the marker and                     trace comparison against release 1.1 as
+       accumulator checks list some load terms              a bench run.
+       but do not compare state. A wrong enable
+       in the word group would pass every run.
 =====  ========================================  =========  ========================================  ==================================
