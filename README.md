@@ -292,7 +292,11 @@ Open in release 1.2, each with its figure and cause in the run record:
   locked runs (output digests equal to the unmutated design's in a
   simulation of each), and reading the RTL gives a reason for each; no proof
   or assertion has been run, so they stay listed;
-* no reviewer's table of the gates (DR-41 onward), no clock tree or sizing work and no flow timing
+* the review of the gates (design review, DR-41 to DR-55) leaves four minor
+  rows open: the reset term of the enables in shift (DR-50), the marker
+  gate's duty (DR-51), the power run's window (DR-52) and the word gate's
+  check (DR-55);
+* no clock tree or sizing work and no flow timing
   with the kit's Liberty yet;
 * `make signoff` still signs off release 1.1 by default, until release 1.2
   passes.
