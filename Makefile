@@ -133,12 +133,17 @@ scan:      $(BUILD)/3_scan.odb
 pdn:       $(BUILD)/4_pdn.odb
 place:     $(BUILD)/5_place.odb
 
-$(BUILD)/2_floorplan.stamp: flow/scripts/floorplan.tcl flow/$(DESIGN)/floorplan.tcl $(FLOW_LIB) \
-		$(BUILD)/1_synth.v $(APPROVED)/removed.txt FORCE
+# Release 1.2 places its pins from release 1.1's with its own copy of the
+# stage (FLOORPLAN_SCRIPT=floorplan_lp, which reads FLOORPLAN_INPUTS)
+FLOORPLAN_SCRIPT ?= floorplan
+FLOORPLAN_INPUTS ?=
+
+$(BUILD)/2_floorplan.stamp: $(sort flow/scripts/floorplan.tcl flow/scripts/$(FLOORPLAN_SCRIPT).tcl) flow/$(DESIGN)/floorplan.tcl \
+		$(FLOORPLAN_INPUTS) $(FLOW_LIB) $(BUILD)/1_synth.v $(APPROVED)/removed.txt FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.stamp
-	$(call openroad_stage,floorplan)
+	$(call openroad_stage,$(FLOORPLAN_SCRIPT))
 
 # Scan flops replace plain flops before the grid exists: scan_replace
 # crashes on this kit once the power grid is built.
@@ -154,12 +159,16 @@ $(BUILD)/4_pdn.stamp: flow/scripts/pdn.tcl $(FLOW_LIB) $(BUILD)/3_scan.odb FORCE
 $(BUILD)/4_pdn.odb: $(BUILD)/4_pdn.stamp
 	$(call openroad_stage,pdn)
 
-$(BUILD)/5_place.stamp: flow/scripts/place.tcl flow/$(DESIGN)/place.tcl flow/$(DESIGN)/channels.tcl \
+# Release 1.2 places on fixed pins with its own copy of the stage
+# (PLACE_SCRIPT=place_lp)
+PLACE_SCRIPT ?= place
+
+$(BUILD)/5_place.stamp: flow/scripts/$(PLACE_SCRIPT).tcl flow/$(DESIGN)/place.tcl flow/$(DESIGN)/channels.tcl \
 		flow/$(DESIGN)/regions.tcl flow/scripts/layout_image.py $(FLOW_LIB) $(SDC_FUNC) $(BUILD)/4_pdn.odb FORCE
 	$(call stamp,$(OPENROAD_VERSION) regions=$(PLACE_REGIONS))
 
 $(BUILD)/5_place.odb: $(BUILD)/5_place.stamp
-	$(call openroad_stage,place)
+	$(call openroad_stage,$(PLACE_SCRIPT))
 	@cat $(BUILD)/reports/place_summary.txt
 	@klayout -zz -r flow/scripts/layout_image.py -rd def_file=$(BUILD)/5_place.def \
 	    -rd png_file=$(BUILD)/reports/5_place.png > $(BUILD)/logs/5_place_image.log 2>&1 || \
@@ -185,12 +194,17 @@ eco:   $(BUILD)/8_eco.odb
 fill:  $(BUILD)/final.odb
 gds:   $(BUILD)/final.gds
 
-$(BUILD)/7_cts.stamp: flow/scripts/cts.tcl flow/scripts/clocks.tcl flow/scripts/chains.tcl flow/$(DESIGN)/stitch.tcl flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/channels.tcl $(FLOW_LIB) $(SDC_FUNC) \
+# Release 1.2 adds leaf buffers and port register alignment with its own
+# copy of the stage (CTS_SCRIPT=cts_lp, which reads CTS_INPUTS)
+CTS_SCRIPT ?= cts
+CTS_INPUTS ?=
+
+$(BUILD)/7_cts.stamp: flow/scripts/$(CTS_SCRIPT).tcl $(CTS_INPUTS) flow/scripts/clocks.tcl flow/scripts/chains.tcl flow/$(DESIGN)/stitch.tcl flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/channels.tcl $(FLOW_LIB) $(SDC_FUNC) \
 		$(BUILD)/6_stitch.odb FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 
 $(BUILD)/7_cts.odb: $(BUILD)/7_cts.stamp
-	$(call openroad_stage,cts)
+	$(call openroad_stage,$(CTS_SCRIPT))
 	@cat $(BUILD)/reports/cts_summary.txt
 
 $(BUILD)/8_groute.stamp: flow/scripts/groute.tcl $(FLOW_LIB) $(SDC_FUNC) $(BUILD)/7_cts.odb FORCE

@@ -958,8 +958,11 @@ profile adders) keep their enables and their groups unchanged.
 
 Every gate takes scan_en as its test enable, so every gate is open in shift.
 
-Every new enable is an OR or a decode of flops, and none is a combinational
-function of a block input port. rpt_ready is left out of the output gate's
+Every new enable is an OR or a decode of flops and its domain's reset, and no
+other block input port reaches it combinationally. In shift mode the reset
+synchronizers are bypassed, so rst_core_n and rst_cfg_n reach the gate latches
+of their domains as port paths there. The tester holds both resets steady in
+shift, and every gate is open by scan_en anyway. rpt_ready is left out of the output gate's
 enable, because the output register holds by its own condition while rpt_ready
 is low. The packer and count gates take the slicer's dec_valid and last_bit
 flops, brought in on two new ports (dec_strobe and last_decision), rather than

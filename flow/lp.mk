@@ -37,12 +37,15 @@ lp-start-def: $(ECO_DIR)/final.odb
 
 # Release 1.0's stage rules build release 1.2 in its own folder, from the
 # patched copy's RTL and with the settings of flow/rxbb_lp, which start from
-# release 1.0's. Floorplan, pins and channels are release 1.0's, which
-# release 1.1 kept. Any stage target can be named, e.g. make lp-stage
-# LP_STAGE=place.
+# release 1.0's. Floorplan and channels are release 1.0's, which release
+# 1.1 kept; the pins are release 1.1's, placed from the frozen check's start
+# DEF by the floorplan stage (flow/scripts/floorplan_lp.tcl). Any stage
+# target can be named, e.g. make lp-stage LP_STAGE=place.
 LP_BUILD   ?= build/$(DESIGN)_lp
 LP_RTL      = $(addprefix $(LP_SRC)/,$(shell grep -v '^[[:space:]]*\(\#\|$$\)' lp/rtl_files.txt))
-LP_MAKE     = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) BLOCK=$(DESIGN)_lp RTL="$(LP_RTL)" ECO_SCRIPT=eco_lp
+LP_MAKE     = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) BLOCK=$(DESIGN)_lp RTL="$(LP_RTL)" ECO_SCRIPT=eco_lp \
+              FLOORPLAN_SCRIPT=floorplan_lp FLOORPLAN_INPUTS=signoff/$(DESIGN)_lp_start.def PLACE_SCRIPT=place_lp \
+              CTS_SCRIPT=cts_lp CTS_INPUTS=flow/$(DESIGN)_lp/clock.tcl
 LP_STAGE   ?= gds
 
 .PHONY: lp-stage lp-release lp-place
