@@ -89,6 +89,16 @@ lp-audit: $(LP_SRC)/design.json
 lp-check-views: $(LP_SRC)/design.json
 	@$(LP_MAKE) check-views
 
+# The measured tables of the integration notes' release 1.2 section, from
+# the views, their checks and a sign-off run, e.g. make lp-integration-tables
+# RUN=lp-2-signoff
+.PHONY: lp-integration-tables
+lp-integration-tables:
+	@[ -n "$(RUN)" ] || { echo "lp-integration-tables: name the run, e.g. RUN=lp-2-signoff"; exit 1; }
+	@$(PYTHON) checks/integration_tables.py --run $(RUN) --views $(LP_BUILD)/views --signoff $(SIGNOFF_LP_OUT) \
+	    --checks $(LP_BUILD)/checks/views --config $(DESIGN)-lp --prefix 'lp ' \
+	    --blocks clocks hold model decisions drop power
+
 signoff-1.2:
 	@$(MAKE) --no-print-directory lp-release
 	@$(MAKE) --no-print-directory -k -j2 signoff-1.2-command signoff-1.2-own

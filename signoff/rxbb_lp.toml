@@ -93,6 +93,16 @@ top      = "rxbb_tb"
 files    = ["build/lp_src/tb/rxbb_tb_pkg.sv", "build/lp_src/tb/rxbb_tb.sv"]
 plusargs = ["+test=first_path_wrap", "+test=profile_range", "+test=sfd_edges", "+test=sfd_abort"]
 
+# Word gate of the receive sequencer. One run ends a frame from every step
+# that loads the end word, each end word differing from the one held
+# before it, and checks the report words and result registers at the ports,
+# so that a load lost behind the gate shows (Solofrana-RXBB Design Review,
+# DR-55).
+[[extra_bench]]
+top      = "rxbb_gate_tb"
+files    = ["build/lp_src/tb/rxbb_tb_pkg.sv", "lp/tb/rxbb_gate_tb.sv"]
+plusargs = ["+test=end_words"]
+
 # ----------------------------------------------------------------------------
 # Frozen outline and pins
 # ----------------------------------------------------------------------------
