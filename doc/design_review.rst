@@ -432,11 +432,11 @@ DR-54  A group too small to pay for its gate.    none       None needed.        
        closed through the workload. Each gate
        costs one sg13g2_slgcp_1 and a short OR,
        which these duties repay. This held.
-DR-55  Section 6.1 says the simulation checks    minor      Per gated group, assert that with its     Reading only. The port trace of
-       flag a load with the gate closed. The                gate closed the release 1.1 next value    DR-41 covers the present RTL.
-       word check of the sequencer tests only               equals the held value, or keep the port
-       marker_found, and the marker and                     trace comparison against release 1.1 as
-       accumulator checks list some load terms              a bench run.
-       but do not compare state. A wrong enable
-       in the word group would pass every run.
+DR-55  Section 6.1 says the simulation checks    minor      A port-level bench run in a new bench     Run end_words (lp-mut-2): passes
+       flag a load with the gate closed. The                file (rxbb_gate_tb, run end_words) ends   on the design, fails with each of
+       word check of the sequencer tests only               a frame from every step that loads the    the nine enable terms removed and
+       marker_found, and the marker and                     end word, each word differing from the    each of the 21 word loads dropped.
+       accumulator checks list some load terms              one held, and checks the report words     No formal proof.
+       but do not compare state. A wrong enable             and result registers. A formal check of
+       in the word group would pass every run.              the held value per group is not done.
 =====  ========================================  =========  ========================================  ==================================

@@ -291,6 +291,104 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# Late port registers
+# Every port register must be clocked within 0.5 ns of its clock's mean at
+# the slow corner, and the chain tails that drive scan_out count as port
+# registers in functional mode too. In run lp-2 the tail of chain 4
+# (u_receive_sequencer/acq_start) sat behind a leaf buffer, 516 um from its
+# leaf, and arrived 0.529 ns after the mean. A port register later than
+# the mean by more than late_register_limit gets a buffer of its own beside
+# it, fed from the lowest net of its tree whose driver's output arrives by
+# late_register_target after the mean, less the new buffer and its wire
+# (late_register_buffer), never above a clock gate or a port. Fed straight
+# from that net, the register's clock pin reached 0.24 ns of slew at slow.
+set late_register_limit  0.35
+set late_register_target 0.25
+set late_register_buffer 0.15
+
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc db_pin_arrival {iterm} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    return [dict get [pin_arrivals [list $pin]] slow]
+}
+
+set port_inputs {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk_core clk_cfg rst_core_n rst_cfg_n}} {
+        lappend port_inputs $port
+    }
+}
+set port_flops {}
+foreach pin [concat [get_fanout -from $port_inputs -endpoints_only -flat] \
+        [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {[catch {get_property $pin lib_pin_name} name] || $name ni {D SCD CLK}} continue
+    set cell [get_cells -of $pin]
+    if {[string match sg13g2_sdfrbp_* [get_property $cell ref_name]]} {
+        dict set port_flops [get_full_name $cell] 1
+    }
+}
+
+set moved_registers 0
+foreach clock {clk_core clk_cfg} {
+    set mean [dict get [arrival_spread [clock_registers $clock] slow] mean]
+    foreach pin [clock_registers $clock] {
+        set cell [get_full_name [get_cells -of $pin]]
+        if {![dict exists $port_flops $cell]} continue
+        set arrival [lindex [dict get [pin_arrivals [list $pin]] slow] 0]
+        if {$arrival - $mean <= $late_register_limit} continue
+
+        set clock_iterm [[sta::sta_to_db_inst [get_cells -of $pin]] findITerm CLK]
+        set net [$clock_iterm getNet]
+        set target $net
+        while {1} {
+            set driver [driver_iterm $net]
+            if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+            set upper [[[$driver getInst] findITerm A] getNet]
+            if {$upper eq "NULL" || [driver_iterm $upper] eq "NULL"} break
+            set target $upper
+            set upper_driver [driver_iterm $upper]
+            if {[lindex [db_pin_arrival $upper_driver] 0] + $late_register_buffer - $mean <= $late_register_target} break
+            set net $upper
+        }
+        if {$target eq [$clock_iterm getNet]} {
+            utl::warn FLW 51 "$cell arrives [format %.3f [expr {$arrival - $mean}]] ns after the mean with no net above it"
+            continue
+        }
+        set old_net [$clock_iterm getNet]
+        incr moved_registers
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_buffers] late_register_buffer_$moved_registers]
+        $buffer setLocation {*}[[$clock_iterm getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block late_register_buffer_${moved_registers}_net]
+        $output setSigType CLOCK
+        $clock_iterm disconnect
+        [$buffer findITerm A] connect $target
+        [$buffer findITerm X] connect $output
+        $clock_iterm connect $output
+        lappend touched_nets [$old_net getName] [$target getName] [$output getName]
+
+        # Buffers left without loads go, up to the new net
+        while {$old_net ne $target && [llength [$old_net getITerms]] == 1} {
+            set driver [driver_iterm $old_net]
+            set upper [[[$driver getInst] findITerm A] getNet]
+            odb::dbInst_destroy [$driver getInst]
+            odb::dbNet_destroy $old_net
+            set old_net $upper
+        }
+        puts [format "eco  %s: %.3f ns after the %s mean, a buffer from %s" $cell [expr {$arrival - $mean}] \
+            $clock [$target getName]]
+    }
+}
+lappend summary_lines [format "eco  %d late port registers buffered from higher in their tree" $moved_registers]
+
 # The repairs read the routed extraction, each corner scaled as the
 # sign-off scales it, and estimate only the nets that they change. Without
 # a parasitics source they had read wire-load models (EST-0027, run
