@@ -56,7 +56,12 @@ scan_out     out  9      clk_core (bits 7:0), clk_cfg (bit 8), shift    10 ns ou
 Every output is driven from a flop. axi_awprot and axi_arprot are accepted and
 ignored. In functional mode scan_en and scan_mode are held at 0. The scan chains
 are stitched in the layout, so scan_out is 0 in RTL simulation. Drivers and
-loads assumed at the ports are given in the integration notes, section 4.
+loads assumed at the ports are given in the integration notes, section 5.
+
+Releases 1.1 and 1.2 keep every port, budget and pin of this table. Release
+1.2 builds new clock trees, so its mean clock arrival at the port registers,
+from which the budgets count, is given with its views (integration notes,
+section 13).
 
 ================================
 2. Sample input and phase output

@@ -995,21 +995,199 @@ synthesis, that flag a load in a cycle with the gate closed.
 ------------------------
 
 The gates bring the sustained workload's power at the typical corner from
-33.22 mW in release 1.1 (run full-1.1) to 20.90 mW (run lp-1-signoff), against
+33.22 mW in release 1.1 (run full-1.1) to 21.21 mW (run lp-3-signoff), against
 a target of at most 26.5 mW. The sign-off command's power figure is split by
 cell kind below. The SRAM figure rests on the typical-only SRAM model and is
-an estimate.
+an estimate. The first implementation of release 1.2 (run lp-1-signoff) drew
+20.90 mW. The leaf buffers and port register delay chains that its clock slew
+and port skew needed add 0.31 mW.
 
 =====================  ===========  ===========
 Part                   1.1 (mW)     1.2 (mW)
 =====================  ===========  ===========
-Flops                  16.05        8.51
-Clock buffers          12.18        7.56
+Flops                  16.05        8.49
+Clock buffers          12.18        7.86
 Clock gates            0.08         0.11
-Logic                  2.38         2.20
+Logic                  2.38         2.23
 SRAMs                  2.52         2.52
-Total                  33.22        20.90
+Total                  33.22        21.21
 =====================  ===========  ===========
+
+6.3 Flop and clock power by unit
+--------------------------------
+
+Release 1.1 (run power-e1, 33.22 mW) and release 1.2 (run power-lp3, 21.21 mW) are
+compared below on the sustained workload at the typical corner, with the
+activity of the sign-off command's own simulation of the workload test (530
+us). The flops draw 16.05 and 8.49 mW, of which their clock pins draw 13.41 and
+5.80 mW, and the clock tree draws 12.27 and 7.97 mW. These totals equal the
+command's sequential and clock figures of each run to within 1e-12 mW.
+Run power-e1 is the power check alone on release 1.1's database, built again
+from a clean checkout with the figures of full-1.1, and run power-lp3 the
+same on the database of lp-3. The tables are written by checks/power_table.py.
+The command adds each flop's unconditional clock-pin power table to its
+state-dependent ones. If the cell library means the unconditional table as a
+default only, the clock-pin power is overstated by about 7.4 mW in release 1.1
+and 3.3 mW in release 1.2.
+
+The flops of each unit are listed below. The clocked share is the share of its
+clock's cycles in which a flop's clock pin pulses, and the load share the share
+in which the flop takes data. A flop without an enable takes data at every
+pulse, so its load share is its clocked share, and a flop with an enable takes
+data at a pulse with the enable on. The enables are counted in a simulation of
+the workload test on a generic netlist of each release's RTL, which the flow's
+synthesis script maps up to the cell library. Register power is the whole power
+of the flops, and the clock-pin power is the part drawn by their CLK pins. It
+is computed from the cell library at each pin's slew and activity as the
+command computes it. For the 1,767 and 1,574 flops whose other pins never
+toggle, it equals the command's internal power of the flop to within 0.0001%.
+The correlator bank is split into its lanes, its column buffer (u_buffer_a),
+its control and schedule (u_control) and its other registers, and (top) holds
+the flops outside the units.
+
+============================  =====  =====  =======  =======  =======  =======  =========  =========  ========  ========
+Unit                          Flops  Flops  Clocked  Clocked  Load     Load     Clock pin  Clock pin  Register  Register
+                              1.1    1.2    1.1 (%)  1.2 (%)  1.1 (%)  1.2 (%)  1.1 (mW)   1.2 (mW)   1.1 (mW)  1.2 (mW)
+============================  =====  =====  =======  =======  =======  =======  =========  =========  ========  ========
+u_axi_lite_slave              99     99     100.00   51.87    10.91    10.91    0.230      0.119      0.242     0.132
+u_cfg_reset_sync              2      2      100.00   100.00   100.00   100.00   0.005      0.005      0.005     0.005
+u_core_reset_sync             2      2      100.00   100.00   100.00   100.00   0.010      0.010      0.011     0.010
+u_correlator_bank lanes       1,600  1,600  8.12     8.12     8.12     8.12     0.650      0.650      1.191     1.188
+u_correlator_bank u_buffer_a  2,048  2,048  12.88    12.88    12.88    12.88    1.173      1.173      2.107     2.112
+u_correlator_bank u_control   86     86     13.24    13.24    10.40    10.40    0.053      0.053      0.076     0.077
+u_correlator_bank other       350    350    13.07    13.07    5.47     5.47     0.231      0.231      0.260     0.262
+u_first_path                  872    872    19.86    19.86    9.32     9.32     0.804      0.805      0.868     0.869
+u_frame_marker                73     74     100.00   43.25    69.86    43.25    0.363      0.151      0.394     0.181
+u_memory_bridge               91     91     100.00   21.17    10.71    6.28     0.389      0.084      0.399     0.094
+u_profile_accumulator         560    560    72.69    29.88    32.32    29.21    1.945      0.733      2.568     1.353
+u_receive_sequencer           332    332    100.00   26.93    30.74    16.49    1.586      0.432      1.590     0.436
+u_register_file               215    215    100.00   3.32     3.26     3.26     0.555      0.017      0.556     0.017
+u_report_stream               651    651    100.00   0.66     1.39     0.16     3.079      0.022      3.080     0.023
+u_responder                   23     23     100.00   9.14     13.46    9.13     0.119      0.011      0.119     0.011
+u_slicer                      283    283    28.85    28.85    24.54    24.54    0.395      0.395      0.439     0.443
+u_timing_loop                 330    330    100.00   37.93    25.73    23.93    1.473      0.556      1.591     0.682
+(top)                         80     80     100.00   100.00   100.00   100.00   0.350      0.351      0.553     0.594
+Total                         7,697  7,698  39.12    16.73    14.49    13.15    13.412     5.799      16.049    8.488
+============================  =====  =====  =======  =======  =======  =======  =========  =========  ========  ========
+
+The clock tree cells are listed below by level, counted in cells from the clock
+port. A cell's power includes the switching power of the clock net that it
+drives. The nets driven by the clock ports themselves have no driving cell and
+are not counted. At its first levels, clk_cfg runs through a chain of single
+buffers (25 and 19 levels), mostly the delay buffers that match its insertion
+delay to that of clk_core (section 5.1).
+
+========  =====  ==============  =====  =====  ========  ========
+Clock     Level  Master          Cells  Cells  Power     Power
+                                 1.1    1.2    1.1 (mW)  1.2 (mW)
+========  =====  ==============  =====  =====  ========  ========
+clk_core  1      sg13g2_buf_8    2      2      0.032     0.031
+clk_core  2      sg13g2_buf_8    5      5      0.135     0.108
+clk_core  3      sg13g2_buf_8    6      5      0.107     0.128
+clk_core  4      sg13g2_buf_8    7      6      0.142     0.112
+clk_core  5      sg13g2_buf_8    8      7      0.139     0.109
+clk_core  6      sg13g2_buf_8    8      7      0.122     0.121
+clk_core  6      sg13g2_slgcp_1  1      -      0.005     -
+clk_core  7      sg13g2_buf_8    8      8      0.111     0.136
+clk_core  8      sg13g2_buf_8    9      8      0.139     0.176
+clk_core  8      sg13g2_slgcp_1  -      1      -         0.002
+clk_core  9      sg13g2_buf_8    8      10     0.081     0.107
+clk_core  9      sg13g2_slgcp_1  -      1      -         0.002
+clk_core  10     sg13g2_buf_8    7      11     0.076     0.107
+clk_core  10     sg13g2_slgcp_1  -      2      -         0.005
+clk_core  11     sg13g2_buf_8    21     16     0.171     0.127
+clk_core  11     sg13g2_slgcp_1  -      1      -         0.003
+clk_core  12     sg13g2_buf_8    69     21     0.404     0.142
+clk_core  12     sg13g2_slgcp_1  -      2      -         0.005
+clk_core  13     sg13g2_buf_8    6      47     0.089     0.201
+clk_core  14     sg13g2_buf_8    7      107    0.092     0.271
+clk_core  14     sg13g2_slgcp_1  2      2      0.005     0.004
+clk_core  15     sg13g2_buf_8    10     139    0.098     0.549
+clk_core  15     sg13g2_slgcp_1  3      3      0.007     0.006
+clk_core  16     sg13g2_buf_8    14     529    0.110     1.402
+clk_core  16     sg13g2_slgcp_1  -      3      -         0.008
+clk_core  17     sg13g2_buf_8    21     327    0.132     1.015
+clk_core  17     sg13g2_slgcp_1  -      22     -         0.047
+clk_core  18     sg13g2_buf_8    45     133    0.255     0.315
+clk_core  18     sg13g2_slgcp_1  -      10     -         0.020
+clk_core  19     sg13g2_buf_8    142    322    0.665     0.596
+clk_core  19     sg13g2_slgcp_1  -      3      -         0.006
+clk_core  20     sg13g2_buf_8    273    111    1.187     0.267
+clk_core  21     sg13g2_buf_8    444    52     1.327     0.453
+clk_core  21     sg13g2_slgcp_1  13     -      0.027     -
+clk_core  22     sg13g2_buf_8    93     68     1.606     0.877
+clk_core  22     sg13g2_slgcp_1  19     -      0.040     -
+clk_core  23     sg13g2_buf_8    383    12     4.137     0.151
+clk_core  24     sg13g2_buf_8    160    -      0.207     -
+clk_cfg   1      sg13g2_buf_8    1      1      0.005     0.005
+clk_cfg   2      sg13g2_buf_8    1      1      0.005     0.005
+clk_cfg   3      sg13g2_buf_8    1      1      0.006     0.005
+clk_cfg   4      sg13g2_buf_8    1      1      0.006     0.005
+clk_cfg   5      sg13g2_buf_8    1      1      0.006     0.005
+clk_cfg   6      sg13g2_buf_8    1      1      0.005     0.005
+clk_cfg   7      sg13g2_buf_8    1      1      0.006     0.005
+clk_cfg   8      sg13g2_buf_8    1      1      0.005     0.006
+clk_cfg   9      sg13g2_buf_8    1      1      0.005     0.005
+clk_cfg   10     sg13g2_buf_8    1      1      0.005     0.005
+clk_cfg   11     sg13g2_buf_8    1      1      0.005     0.005
+clk_cfg   12     sg13g2_buf_8    1      1      0.005     0.006
+clk_cfg   13     sg13g2_buf_8    1      1      0.005     0.005
+clk_cfg   14     sg13g2_buf_8    1      1      0.005     0.005
+clk_cfg   15     sg13g2_buf_8    1      1      0.005     0.005
+clk_cfg   16     sg13g2_buf_8    1      1      0.006     0.006
+clk_cfg   17     sg13g2_buf_8    1      1      0.005     0.006
+clk_cfg   18     sg13g2_buf_8    1      1      0.006     0.006
+clk_cfg   19     sg13g2_buf_8    1      1      0.005     0.010
+clk_cfg   20     sg13g2_buf_8    1      2      0.005     0.014
+clk_cfg   21     sg13g2_buf_8    1      3      0.006     0.019
+clk_cfg   22     sg13g2_buf_8    1      2      0.006     0.012
+clk_cfg   22     sg13g2_slgcp_1  -      1      -         0.001
+clk_cfg   23     sg13g2_buf_8    1      2      0.006     0.005
+clk_cfg   23     sg13g2_slgcp_1  -      1      -         0.001
+clk_cfg   24     sg13g2_buf_8    1      10     0.009     0.013
+clk_cfg   25     sg13g2_buf_8    1      45     0.015     0.041
+clk_cfg   26     sg13g2_buf_8    4      24     0.028     0.124
+clk_cfg   27     sg13g2_buf_8    8      4      0.100     0.022
+clk_cfg   28     sg13g2_buf_8    47     -      0.343     -
+Total                            1,878  2,116  12.267    7.967
+========  =====  ==============  =====  =====  ========  ========
+
+The same cells are listed below by kind. A buffer behind a gate is one below a
+clock gate, nested or not, and a buffer on the free clock runs at every cycle
+of its clock.
+
+=========================  =====  =====  ========  ========
+Kind                       Cells  Cells  Power     Power
+                           1.1    1.2    1.1 (mW)  1.2 (mW)
+=========================  =====  =====  ========  ========
+Buffers on the free clock  632    312    9.451     4.379
+Buffers behind a gate      1,208  1,752  2.733     3.478
+Clock gates                38     52     0.083     0.111
+Total                      1,878  2,116  12.267    7.967
+=========================  =====  =====  ========  ========
+
+The same cells are listed below by master.
+
+==============  =====  =====  ========  ========  =========  =========  ========  ========
+Master          Cells  Cells  Internal  Internal  Switching  Switching  Total     Total
+                1.1    1.2    1.1 (mW)  1.2 (mW)  1.1 (mW)   1.2 (mW)   1.1 (mW)  1.2 (mW)
+==============  =====  =====  ========  ========  =========  =========  ========  ========
+sg13g2_buf_8    1,840  2,064  6.755     4.507     5.427      3.348      12.184    7.856
+sg13g2_slgcp_1  38     52     0.075     0.101     0.008      0.009      0.083     0.111
+Total           1,878  2,116  6.830     4.608     5.435      3.357      12.267    7.967
+==============  =====  =====  ========  ========  =========  =========  ========  ========
+
+The flops, the clock tree and the other cells add up to each run's power figure
+as listed below.
+
+===========  ========  ========
+Part         1.1 (mW)  1.2 (mW)
+===========  ========  ========
+Flops        16.049    8.488
+Clock tree   12.267    7.967
+Other cells  4.909     4.753
+Total        33.224    21.209
+===========  ========  ========
 
 ============
 7. Floorplan
