@@ -412,12 +412,13 @@ include tests/loop.mk
 # One release per run: make signoff signs off the newest release, and
 # RELEASE=1.0 or RELEASE=1.1 an earlier one. Each builds only what it needs
 # (release 1.1 starts from release 1.0's final database, not its GDS or
-# views), then runs the sign-off command beside the project's own checks
+# views, and release 1.2 builds its own stages from its patched RTL), then
+# runs the sign-off command beside the project's own checks
 # (make -k -j2): the command reads only the GDS, database and netlist, so
 # the views and checks need not wait for it. A failure does not stop the
 # other checks, and the target fails at the end. RECORD=--record renews
 # runs/signoff.csv.
-RELEASE     ?= 1.1
+RELEASE     ?= 1.2
 RECORD      ?=
 SIGNOFF_OUT ?= build/signoff/full
 OWN_CHECKS  := audit audit-selftest check-layout check-layout-selftest check-scan check-scan-selftest \
@@ -426,7 +427,7 @@ OWN_CHECKS  := audit audit-selftest check-layout check-layout-selftest check-sca
 SIGNOFF_ECO_OUT ?= build/signoff/eco
 ECO_OWN_CHECKS  := eco-audit eco-checks eco-check-views
 
-RELEASES := 1.0 1.1
+RELEASES := 1.0 1.1 1.2
 ifeq ($(filter $(RELEASE),$(RELEASES)),)
 $(error RELEASE=$(RELEASE) is not one of $(RELEASES))
 endif
