@@ -19,7 +19,8 @@ revision by a reviewer with no part in it, worked on a model of the plan. Each
 serious finding has a bench run. DR-29 and the last row were not taken for the
 reasons given. The others are fixed in the specification. DR-41 to DR-55 come from a check
 of release 1.2's clock gates by a reviewer with no part in them, on the
-patched RTL against release 1.1; the minor rows among them are open. Sections cited are those of the
+patched RTL against release 1.1. DR-50 is fixed in section 6.1 and DR-55 has a
+port-level bench run, and DR-51 and DR-52 are open. Sections cited are those of the
 specification unless another document is named.
 
 =====  ========================================  =========  ========================================  ==================================
@@ -389,10 +390,10 @@ DR-49  Late enables. The longest new enable      none       None needed.        
        leaves by the gated subtree, and leaves
        most of a period. No failing path was
        found.
-DR-50  Section 6.1 states that no new enable is  minor      Remove !rst_n from the 14 enables, or     Reading only. The scan shift check
-       a combinational function of a block                  correct the sentence in section 6.1 to    and the four-state reset check
-       input port. In shift mode the reset                  name the reset ports in shift mode.       were not run.
-       synchronizers are bypassed, so the
+DR-50  Section 6.1 states that no new enable is  minor      Section 6.1 now names the reset ports as  Scan shift through all nine chains
+       a combinational function of a block                  the enables' port paths in shift mode.    and the four-state reset check on
+       input port. In shift mode the reset                  The !rst_n term stays, and the tester     the RTL and both netlists pass on
+       synchronizers are bypassed, so the                   holds both resets steady in shift.        lp-3.
        !rst_n term of all 14 new enables comes
        combinationally from rst_core_n or
        rst_cfg_n. The term also does nothing in

@@ -1,6 +1,6 @@
-==========================================
-Release 1.2, first implementation (lp-1)
-==========================================
+====================================================
+Run record: release 1.2, first implementation (lp-1)
+====================================================
 
 Run lp-1 built the power patch on release 1.1's RTL with the release flow at
 eight threads (make lp-release, build/rxbb_lp) from synthesis to the GDS in
