@@ -67,6 +67,12 @@ mean, never above a clock gate. In lp-3 this took three sequencer registers
 placement estimate, with 32 ps of clock slew. Only the repair stage ran
 again for lp-3, so lp-2 and lp-3 share everything up to the route.
 
+The route stage that lp-2 and lp-3 share is drawn below
+(flow/scripts/layout_image.py on build/rxbb_lp/8_route.def, run lp-2).
+SRAMs are grey and standard cells blue.
+
+.. image:: lp_route.png
+
 Flow timing
 -----------
 

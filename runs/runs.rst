@@ -89,6 +89,11 @@ signoff-e1   sign-off     f4ba722  +0.048    0.000     +0.080    n/a       0    
 release-1.1  sign-off     f4ba722  +0.048    0.000     +0.080    n/a       0      986,201
 eco-p6       ECO GDS      78de08e  -0.178    -1.150    n/a       n/a       n/a    not recorded
 ci-9         placement    78de08e  0.000     0.000     not run   not run   n/a    883,078
+lp-2         ECO GDS      1f2feb9  -0.077    -0.375    0.000     0         0      not recorded
+lp-2-signoff sign-off     d4db788  +0.141    0.000     +0.041    n/a       0      977,867
+lp-3         ECO GDS      tree     -0.026    -0.026    0.000     0         0      not recorded
+lp-3-signoff sign-off     6b4e8e7  +0.191    0.000     +0.043    n/a       0      978,110
+release-1.2  sign-off     b048076  RELEASE_ROW
 ===========  ===========  =======  ========  ========  ========  ========  =====  ==================
 
 Timing is setup at the slow corner in func mode, and hold is the worse of
@@ -207,3 +212,20 @@ the sign-off command's) and either cell Liberty (the kit's, the command's):
 -0.178 ns with the kit's and +0.048 ns with the command's, whichever SPEF;
 the row gives the kit's. ci-9 is .ci/run on a clean clone of 78de08e
 ("Release 1.1") with an empty HOME, which passed in 798 seconds. The DRC column of these runs is the sign-off command's.
+
+lp-2 and lp-3 are make lp-release at eight threads, release 1.2 on the
+pins of release 1.1; lp-3 reran only the routed repair, with the late port
+register buffers of flow/scripts/eco_lp.tcl as committed in 6b4e8e7. Their
+WNS and TNS are the flow's timing of the final route with the kit's cell
+Liberty. lp-2-signoff and lp-3-signoff are `signoff run
+signoff/rxbb_lp.toml --record` on them: lp-2-signoff failed its clocks
+check on one port register (0.529 ns after the mean, limit 0.5 ns),
+lp-3-signoff passed. lp-2-frozen is the frozen check alone on lp-2's clock
+tree database (pass). lp-mut-1 and lp-mut-2 are the mutants, and then bench,
+coverage and mutants with the new run end_words, on the patched RTL (28 of
+30, 18 of 20, both). rebuild-1.1 built release 1.1 again at eight threads
+for the power tables, with the same flow figures as eco-r8 (-0.178 ns);
+power-e1 and power-lp3 are the power check alone on rebuild-1.1 and lp-3
+(33.224 and 21.209 mW). release-1.2 is `signoff run signoff/rxbb_lp.toml
+--release` on lp-3. All are recorded in "Run record: release 1.2, pins,
+clock leaves and port skew".

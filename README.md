@@ -266,40 +266,92 @@ What is open for release 1.1:
 - Power (33.2 mW) is an estimate on a typical-only SRAM model, as for
   release 1.0.
 
-## Release 1.2 (in progress, not signed off)
+## Release 1.2
 
-Release 1.2 recovers power on release 1.1's function with clock gates on
-the register groups that load in few workload cycles (lp/rtl.patch, applied
-by make to a copy under build/lp_src), built by the release flow in
-build/rxbb_lp and signed off with signoff/rxbb_lp.toml (rxbb-lp). Its first
-implementation (run lp-1, record runs/power_first.rst) draws 20.90 mW on the
-sustained workload at typ against release 1.1's 33.22 mW (run full-1.1), so
-the goal of at most 26.5 mW is met. Function, ports, decision latency (4
-cycles), search span (4,096 cycles) and overhead (106 cycles) are release
-1.1's: the locked bench passes 16 of 16 runs on the patched copy, with line
-and branch coverage of 99.2% and 98.3% and mutants 28 of 30 and 18 of 20.
+Release 1.2 recovers power on release 1.1's function with clock gates on the
+register groups that load in few workload cycles: 14 new sg13g2_slgcp_1
+gates (lp/rtl.patch, applied by make to a copy under build/lp_src), each
+open while scan_en is high, whose enables, groups and reasons are given in
+the specification, section 6.1. It is a new implementation by the release
+flow in build/rxbb_lp on release 1.1's outline, floorplan and pins, and a
+drop-in replacement for release 1.1: the ports, pins, registers, port
+cycles and decision latency are unchanged (integration notes, section 13).
+Releases 1.0 and 1.1 are still built by make exactly as released.
 
-Open in release 1.2, each with its figure and cause in the run record:
+Release 1.2 takes its own copies of four stages, chosen in flow/lp.mk.
 
-* pins: the flow places the pins again, so 191 pins differ from release
-  1.1's and the frozen check fails; the floorplan must take them from the
-  start DEF;
-* clock slew: three first path result flops at 226.3 ps against 150 ps;
-* port register skew on clk_core: 0.404 ns against 0.350 ns (own check);
-* the four-state reset check on the RTL does not compile in Icarus (an enum
-  ternary in the receive sequencer); it passes on both netlists;
-* the four surviving mutants (25, 30, 101, 105) change no output on the
-  locked runs (output digests equal to the unmutated design's in a
-  simulation of each), and reading the RTL gives a reason for each; no proof
-  or assertion has been run, so they stay listed;
-* the review of the gates (design review, DR-41 to DR-55) leaves four minor
-  rows open: the reset term of the enables in shift (DR-50), the marker
-  gate's duty (DR-51), the power run's window (DR-52) and the word gate's
-  check (DR-55);
-* no clock tree or sizing work and no flow timing
-  with the kit's Liberty yet;
-* `make signoff` still signs off release 1.1 by default, until release 1.2
-  passes.
+1. The floorplan places and fixes every signal pin where release 1.1 has
+   it, from the frozen check's start DEF (flow/scripts/floorplan_lp.tcl).
+2. Placement runs without the pin placer, which crashes with every pin
+   fixed (flow/scripts/place_lp.tcl).
+3. The clock tree stage adds, after release 1.0's trees, a buffer beside
+   each group of flops farther than 150 um from its leaf, and delay chains
+   ahead of the earliest port registers (flow/scripts/cts_lp.tcl,
+   flow/rxbb_lp/clock.tcl).
+4. The routed repair also gives every port register more than 0.35 ns after
+   its clock's mean a buffer of its own from higher in its tree, and runs
+   the setup repair through the flow's repair_setup, which takes out the
+   chained rebuffers that the bare repair strung onto release 1.1's worst
+   path (flow/scripts/eco_lp.tcl).
+
+Signed off: `signoff run signoff/rxbb_lp.toml --record` on run lp-3
+(lp-3-signoff) ended with SIGNOFF PASS, 30 checks passed, and the release
+run RELEASE_RUN_RESULT. Every own check passed on the same database. The
+records are "Run record: release 1.2, first implementation (lp-1)" and
+"Run record: release 1.2, pins, clock leaves and port skew" (lp-2, lp-3).
+
+The table compares release 1.2 with release 1.1.
+
+| Item | Release 1.1 | Release 1.2 | Runs |
+|---|---|---|---|
+| Power, sustained workload at typ | 33.22 mW | 21.21 mW (goal at most 26.5 mW) | full-1.1, lp-3-signoff |
+| Flops, clock buffers, gates, logic, SRAMs | 16.05, 12.18, 0.08, 2.38, 2.52 mW | 8.49, 7.86, 0.11, 2.23, 2.52 mW | full-1.1, lp-3-signoff |
+| Flops behind a gate | 5,403 of 7,697 (38 gates) | 7,286 of 7,698 (52 gates) | final databases of rebuild-1.1 and lp-3 |
+| Clock buffers | 1,840 buf_8 | 2,064 buf_8 | the same |
+| clk_core mean insertion delay, slow / typ / fast | 2.905 / 1.826 / 1.236 ns | 2.736 / 1.728 / 1.165 ns | signoff-e1, lp-3-signoff |
+| clk_cfg mean insertion delay, slow / typ / fast | 3.076 / 1.932 / 1.323 ns | 2.861 / 1.801 / 1.233 ns | signoff-e1, lp-3-signoff |
+| Port register spread, own check at slow | within 0.350 ns | 0.221 ns (clk_core and clk_cfg) | lp-3 |
+| Setup, sign-off command's cell Liberty | +0.048 ns | +0.191 ns | signoff-e1, lp-3-signoff |
+| Setup, kit's cell Liberty (flow) | -0.178 ns | -0.026 ns on one endpoint | eco-p6, lp-3 |
+| Hold, sign-off command / kit's Liberty | +0.080 ns / met | +0.043 ns / met | signoff-e1, lp-3 |
+| Cell area, utilization | 986,201 um2, 53.08% | 978,110 um2, 52.85% (goal 53.5%) | signoff-e1, lp-3-signoff |
+| Decision latency, search span, overhead | 4, 4,096, 106 cycles | 4, 4,096, 106 cycles | signoff-e1, lp-3-signoff |
+| Bench, coverage, mutants (main bench alone) | 16 of 16, 99.2/98.4%, 27/30 and 18/20 | 16 of 16, 99.2/98.3%, 28/30 and 18/20 | signoff-e1, lp-3-signoff |
+
+The per-unit power of both releases and the clock tree by level are in the
+specification, section 6.3, written by checks/power_table.py from the power
+check alone on each database (runs power-e1 and power-lp3). `make lp-views`
+and `make lp-check-views` write and read back release 1.2's hand-off views,
+and `make lp-integration-tables RUN=name` refills section 13 of the
+integration notes.
+
+What is open for release 1.2:
+
+- The flow's timing of the final route with the kit's cell Liberty misses
+  setup by 0.026 ns on one endpoint (u_timing_loop/positive_limit_q, from
+  u_timing_loop/upper_lane_q[1], with two buf_1 on the path). The routed
+  repair reaches 0.000 ns on its global route estimate, and the detailed
+  route after it adds the rest. The sign-off command's timing, with its
+  own cell Liberty, reads +0.191 ns. No repair was run for it.
+- The four surviving mutants (25 and 30 in the timing loop, 101 in the
+  first path, 105 in the receive sequencer) are the same as release 1.1's.
+  Reading the RTL gives a reason for each why no output can change, and a
+  simulation of each mutant beside the design, over the 16 locked runs and
+  end_words, found no difference reaching a point where it is read. No
+  formal proof was run, and the command kept them as survivors.
+- DR-55 asks for a check per gated group that a closed gate never drops a
+  load. The new bench run end_words covers the word gate at the ports (it
+  fails with each enable term removed and each word load dropped). No
+  formal check of the other groups was made.
+- DR-51 (the marker gate is open most cycles with the delimiter search on)
+  and DR-52 (the power run has no frame window, so about half its cycles
+  are idle, as for release 1.1) stay open as documented.
+- The command adds each flop's unconditional clock-pin power table to its
+  state-dependent ones. If the cell library means it as a default only, the
+  clock-pin power of both releases is overstated (by about 7.4 mW in
+  release 1.1 and 3.3 mW in release 1.2), which the goal's 20% does not
+  depend on.
+- `make signoff` (release 1.2) on a clean checkout: CLEAN_RUN_RESULT
 
 ## Required tools
 
