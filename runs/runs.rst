@@ -93,7 +93,7 @@ lp-2         ECO GDS      1f2feb9  -0.077    -0.375    0.000     0         0    
 lp-2-signoff sign-off     d4db788  +0.141    0.000     +0.041    n/a       0      977,867
 lp-3         ECO GDS      tree     -0.026    -0.026    0.000     0         0      not recorded
 lp-3-signoff sign-off     6b4e8e7  +0.191    0.000     +0.043    n/a       0      978,110
-release-1.2  sign-off     b048076  RELEASE_ROW
+release-1.2  sign-off     b048076  +0.191    0.000     +0.043    n/a       0      978,110
 ===========  ===========  =======  ========  ========  ========  ========  =====  ==================
 
 Timing is setup at the slow corner in func mode, and hold is the worse of

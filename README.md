@@ -70,7 +70,8 @@ judged the same database with the release bars and ended with SIGNOFF PASS
 empty build folder for the ECO of release 1.1, with the same figures, and
 again ended with SIGNOFF PASS, the lock and the record included, with every
 own check passing ("Run record: frame marker ECO for release 1.1"). Release 1.1, the frame marker ECO on that database, is signed
-off too (runs signoff-e1 and release-1.1; see Release 1.1).
+off too (runs signoff-e1 and release-1.1; see Release 1.1), and so is release
+1.2, the power recovery (runs lp-3-signoff and release-1.2; see Release 1.2).
 
 What changed since signoff-2:
 
@@ -296,7 +297,9 @@ Release 1.2 takes its own copies of four stages, chosen in flow/lp.mk.
 
 Signed off: `signoff run signoff/rxbb_lp.toml --record` on run lp-3
 (lp-3-signoff) ended with SIGNOFF PASS, 30 checks passed, and the release
-run RELEASE_RUN_RESULT. Every own check passed on the same database. The
+run release-1.2 (`signoff run signoff/rxbb_lp.toml --release`, the release
+bars, the lock and the record included) ended with SIGNOFF PASS, 31 checks
+passed. Every own check passed on the same database. The
 records are "Run record: release 1.2, first implementation (lp-1)" and
 "Run record: release 1.2, pins, clock leaves and port skew" (lp-2, lp-3).
 
@@ -351,7 +354,12 @@ What is open for release 1.2:
   clock-pin power of both releases is overstated (by about 7.4 mW in
   release 1.1 and 3.3 mW in release 1.2), which the goal's 20% does not
   depend on.
-- `make signoff` (release 1.2) on a clean checkout: CLEAN_RUN_RESULT
+- The release run's DRC leaves out the kit's extra rules for a block of over
+  10,000 cells, and density is not checked by either run; lp-3-signoff ran
+  the extra rules on the same GDS.
+- `make signoff` (release 1.2) from a clean checkout with an empty build
+  folder has not finished in one go yet: lp-3 reused lp-2's stages up to the
+  route.
 
 ## Required tools
 
@@ -378,13 +386,15 @@ in one lane and the flow's checks in another, side by side (two make jobs).
 `.ci/run` installs what it needs and calls it; on a clean clone with an empty
 HOME it passed in 766 seconds (run ci-8).
 
-`make signoff` signs off one release from a clean checkout: the newest by
-default, and `make signoff RELEASE=1.0` or `RELEASE=1.1` an earlier one. Each
-builds only what it needs. Release 1.0 builds its stages to the GDS, and
+`make signoff` signs off one release from a clean checkout: the newest (1.2)
+by default, and `make signoff RELEASE=1.0` or `RELEASE=1.1` an earlier one.
+Each builds only what it needs. Release 1.0 builds its stages to the GDS,
 release 1.1 builds release 1.0's stages to its final database (not its GDS or
-views) and then the ECO. The sign-off command then runs beside the hand-off
+views) and then the ECO, and release 1.2 builds its own stages from its
+patched RTL in build/rxbb_lp. The sign-off command then runs beside the hand-off
 views and the project's own checks, since it reads only the GDS, the database
-and the netlist. The views go under build/rxbb/views or build/rxbb_eco/views
+and the netlist. The views go under build/rxbb/views, build/rxbb_eco/views or
+build/rxbb_lp/views
 (GDS, LEF abstract, netlist and power netlist, and for each corner a Liberty
 model, its parasitics and the mean clock arrival beside it, with the SDC of
 each mode). The own checks are the cell-list audit of every stage, the final
@@ -447,12 +457,13 @@ the GDS.
 | rtl/ | SystemVerilog RTL, one module per file |
 | tb/, tests/cases/ | self-checking testbench, its generated case files and the checks' broken inputs |
 | eco/ | release 1.1 patches of the RTL, model and bench, the RTL file list, the patched copy's main bench runs and the new case files |
+| lp/ | release 1.2's power patch of the RTL, its RTL file list and the word gate's bench (lp/tb) |
 | tests/ | also the timing loop's unit bench, its make rules and the former loop timing as a patch |
 | model/ | reference model and the case generator |
 | constraints/ | SDC for the func and shift modes |
-| flow/ | the Tcl flow: common procedures, block settings, one script per stage, the checks' and the views' make rules |
+| flow/ | the Tcl flow: common procedures, block settings (flow/rxbb_lp for release 1.2), one script per stage with release 1.2's copies (*_lp.tcl), the checks' and the views' make rules |
 | scripts/ | approved cell list, the cell-list audit, the patched copy of release 1.1, the ECO's cone compare and its frozen-placement list |
-| checks/ | floorplan, final layout, scan shift, four-state reset, clock skew and hand-off view checks, and the tables of the integration notes |
-| signoff/ | sign-off configurations of release 1.0 and 1.1, the ECO's frozen placement, locked limits, pending items |
+| checks/ | floorplan, final layout, scan shift, four-state reset, clock skew and hand-off view checks, the tables of the integration notes and the power tables of the specification |
+| signoff/ | sign-off configurations of releases 1.0, 1.1 and 1.2, the ECO's frozen placement, release 1.2's start DEF, locked limits, pending items |
 | doc/ | specification, interface, integration notes, review table |
 | runs/ | run table, run records, layout pictures and report excerpts |
