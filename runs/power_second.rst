@@ -14,6 +14,26 @@ flow/rxbb_lp/clock.tcl). The four-state reset check now compiles the
 patched RTL, whose REPORT step is written as if and else instead of an enum
 ternary.
 
+Synthesis
+---------
+
+The patched RTL synthesizes to fewer cells than release 1.1's, since the
+gated groups lose their hold multiplexers (from the synthesis logs of lp-2
+and rebuild-1.1).
+
+==================  ===========  ===========
+Synthesis           Release 1.1  Release 1.2
+==================  ===========  ===========
+Cells               36,806       36,417
+Area (um2)          700,838      697,417
+Clock gates         38           52
+==================  ===========  ===========
+
+A power estimate on the placed database, before any route, could not be
+made with the sign-off command: its power check extracts the routed nets
+and stopped on lp-2's placement with "extraction found no routed net"
+(run lp-place-power). The first routed figure is lp-1's.
+
 Frozen pins
 -----------
 

@@ -8,8 +8,10 @@ design = "build/lp_src/design.json"
 patience = 4
 related_clocks = [["clk_core", "clk_cfg"]]
 
-# The database is the final one. An estimate on an earlier stage names it,
-# e.g. signoff run ... --only power -D stage=7_cts
+# The database is the final one. A check on an earlier stage names it, e.g.
+# signoff run ... --only frozen -D stage=7_cts. The power check extracts the
+# routed nets, so it cannot run before 8_route (on 5_place it stopped with
+# "extraction found no routed net").
 [vars]
 stage = "final"
 
