@@ -227,5 +227,6 @@ coverage and mutants with the new run end_words, on the patched RTL (28 of
 for the power tables, with the same flow figures as eco-r8 (-0.178 ns);
 power-e1 and power-lp3 are the power check alone on rebuild-1.1 and lp-3
 (33.224 and 21.209 mW). release-1.2 is `signoff run signoff/rxbb_lp.toml
---release` on lp-3. All are recorded in "Run record: release 1.2, pins,
+--release` on lp-3. lp-place-power is the power check alone on lp-2's
+placed database, which stopped because extraction found no routed net. All are recorded in "Run record: release 1.2, pins,
 clock leaves and port skew".

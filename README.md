@@ -354,6 +354,9 @@ What is open for release 1.2:
   clock-pin power of both releases is overstated (by about 7.4 mW in
   release 1.1 and 3.3 mW in release 1.2), which the goal's 20% does not
   depend on.
+- No power estimate was made on the placed database before the route: the
+  sign-off command's power check needs routed nets (run lp-place-power), so
+  the first figure of release 1.2 is lp-1's after the route.
 - The release run's DRC leaves out the kit's extra rules for a block of over
   10,000 cells, and density is not checked by either run; lp-3-signoff ran
   the extra rules on the same GDS.
