@@ -387,7 +387,7 @@ cell-list audit, `signoff run --early` on the placed database, and the
 floorplan check with its deliberately broken input. The function checks run
 in one lane and the flow's checks in another, side by side (two make jobs).
 `.ci/run` installs what it needs and calls it; on a clean clone with an empty
-HOME it passed in 766 seconds (run ci-8).
+HOME it passed in 586 seconds (run ci-10, on the commit "Release 1.2").
 
 `make signoff` signs off one release from a clean checkout: the newest (1.2)
 by default, and `make signoff RELEASE=1.0` or `RELEASE=1.1` an earlier one.
