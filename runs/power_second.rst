@@ -136,9 +136,21 @@ Figure                         Release 1.1      lp-2             lp-3
                                (signoff-e1)     (lp-2-signoff)   (lp-3-signoff)
 =============================  ===============  ===============  ===============
 Power (mW)                     33.22            21.20            21.21
+  flops                        16.05            not split        8.49
+  clock buffers                12.18            not split        7.86
+  clock gates                  0.08             not split        0.11
+  logic                        2.38             not split        2.23
+  SRAMs (estimate)             2.52             2.52             2.52
+clk_core mean, slow (ns)       2.905            not read         2.736
+clk_core mean, typ (ns)        1.826            not read         1.728
+clk_core mean, fast (ns)       1.236            not read         1.165
+clk_cfg mean, slow (ns)        3.076            not read         2.861
+clk_cfg mean, typ (ns)         1.932            not read         1.801
+clk_cfg mean, fast (ns)        1.323            not read         1.233
 Setup, command (ns)            +0.048           +0.141           +0.191
 Hold, command (ns)             +0.080           +0.041           +0.043
 Setup, kit's Liberty (ns)      -0.178           -0.077           -0.026
+Hold, kit's Liberty (ns)       met              met              met
 Cell area (um2)                986,201          977,867          978,110
 Utilization (%)                53.08            52.84            52.85
 Wire (m)                       3.51             3.40             3.40
@@ -148,7 +160,7 @@ clk_core port skew, command    pass             fail, 0.529 ns   pass
 Verdict                        SIGNOFF PASS     FAIL (clocks)    SIGNOFF PASS
 =============================  ===============  ===============  ===============
 
-The power tables of the specification, section 6.3, come from the power
+The power by unit is in the specification, section 6.3. Its tables come from the power
 check alone on the release 1.1 database built again in this session at
 eight threads (run power-e1, 33.224 mW, with the flow's timing of its final
 route as before, -0.178 ns) and on lp-3's database (run power-lp3,
