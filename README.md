@@ -319,7 +319,7 @@ The table compares release 1.2 with release 1.1.
 | Hold, sign-off command / kit's Liberty | +0.080 ns / met | +0.043 ns / met | signoff-e1, lp-3 |
 | Cell area, utilization | 986,201 um2, 53.08% | 978,110 um2, 52.85% (goal 53.5%) | signoff-e1, lp-3-signoff |
 | Decision latency, search span, overhead | 4, 4,096, 106 cycles | 4, 4,096, 106 cycles | signoff-e1, lp-3-signoff |
-| Bench, coverage, mutants (main bench alone) | 16 of 16, 99.2/98.4%, 27/30 and 18/20 | 16 of 16, 99.2/98.3%, 28/30 and 18/20 | signoff-e1, lp-3-signoff |
+| Bench check items, coverage and mutants (main bench alone) | 16 of 16, 99.2/98.4%, 27/30 and 18/20 | 16 of 16, 99.2/98.3%, 28/30 and 18/20 | signoff-e1, lp-3-signoff |
 
 The per-unit power of both releases and the clock tree by level are in the
 specification, section 6.3, written by checks/power_table.py from the power
