@@ -109,3 +109,20 @@ signoff-1.2-command: lp-release
 signoff-1.2-own: lp-release
 	@$(MAKE) --no-print-directory lp-views
 	$(call own_checks,lp-audit lp-checks lp-check-views,1.2)
+
+# ----------------------------------------------------------------------------
+# Proofs of the surviving mutants
+# ----------------------------------------------------------------------------
+
+# Each .sby proves one survivor equivalent to the design from reset and
+# shows, in its check task, that the same miter fails on a mutant that does
+# change an output. sby exits 0 only when both hold.
+LP_FORMAL := $(basename $(notdir $(wildcard lp/formal/mutant*.sby)))
+
+.PHONY: lp-formal
+lp-formal: $(LP_SRC)/design.json
+	@$(PYTHON) lp/formal/miter.py
+	@status=0; for proof in $(LP_FORMAL); do \
+	    sby -j 4 -f --prefix build/lp_formal/run_$$proof lp/formal/$$proof.sby > build/lp_formal/$$proof.log 2>&1 \
+	        && echo "lp-formal: $$proof PASS" || { status=1; echo "lp-formal: $$proof FAIL (build/lp_formal/$$proof.log)"; }; \
+	done; exit $$status

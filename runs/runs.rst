@@ -228,7 +228,8 @@ coverage and mutants with the new run end_words, on the patched RTL (28 of
 for the power tables, with the same flow figures as eco-r8 (-0.178 ns);
 power-e1 and power-lp3 are the power check alone on rebuild-1.1 and lp-3
 (33.224 and 21.209 mW). release-1.2 is `signoff run signoff/rxbb_lp.toml
---release` on lp-3. ci-10 is .ci/run on a clean clone of e990b4b ("Release 1.2") with an
+--release` on lp-3. formal-1 is make lp-formal (sby with four processes): survivors 25, 30, 101 and 105 proved equivalent by k-induction
+at depth 4, each miter failing on its bad input. ci-10 is .ci/run on a clean clone of e990b4b ("Release 1.2") with an
 empty HOME, which passed in 586 seconds. lp-place-power is the power check alone on lp-2's
 placed database, which stopped because extraction found no routed net. All are recorded in "Run record: release 1.2, pins,
 clock leaves and port skew".

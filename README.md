@@ -336,12 +336,15 @@ What is open for release 1.2:
   repair reaches 0.000 ns on its global route estimate, and the detailed
   route after it adds the rest. The sign-off command's timing, with its
   own cell Liberty, reads +0.191 ns. No repair was run for it.
-- The four surviving mutants (25 and 30 in the timing loop, 101 in the
-  first path, 105 in the receive sequencer) are the same as release 1.1's.
-  Reading the RTL gives a reason for each why no output can change, and a
-  simulation of each mutant beside the design, over the 16 locked runs and
-  end_words, found no difference reaching a point where it is read. No
-  formal proof was run, and the command kept them as survivors.
+- The four surviving mutants of the command's draw (25 and 30 in the timing
+  loop, 101 in the first path, 105 in the receive sequencer) are the same as
+  release 1.1's and stay survivors in its count. `make lp-formal` proves
+  each one equivalent to the design from reset for every input sequence, by
+  k-induction at depth 4 on a miter of the module and its mutated copy, with
+  the neighbour block that drives its inputs for 25 and 105, and shows the
+  same miter failing on a mutant that does change an output (run formal-1,
+  all four proved). The proofs model each clock gate as an enable and leave
+  scan mode and the reset bypass out.
 - DR-55 asks for a check per gated group that a closed gate never drops a
   load. The new bench run end_words covers the word gate at the ports (it
   fails with each enable term removed and each word load dropped). No
@@ -370,7 +373,8 @@ The sign-off command `signoff` judges the project and must be on PATH. Only
 its SIGNOFF PASS counts as signed off. The flow also needs yosys (with
 read_slang), OpenROAD with OpenSTA (`sta`), Verilator, Icarus Verilog,
 KLayout, GNU make and Python 3, and the IHP SG13G2 kit under
-`$PDK_ROOT/ihp-sg13g2`.
+`$PDK_ROOT/ihp-sg13g2`. The mutant proofs of release 1.2 (`make lp-formal`)
+need SymbiYosys (`sby`) with Yices.
 
 ## Test command
 
@@ -460,7 +464,7 @@ the GDS.
 | rtl/ | SystemVerilog RTL, one module per file |
 | tb/, tests/cases/ | self-checking testbench, its generated case files and the checks' broken inputs |
 | eco/ | release 1.1 patches of the RTL, model and bench, the RTL file list, the patched copy's main bench runs and the new case files |
-| lp/ | release 1.2's power patch of the RTL, its RTL file list and the word gate's bench (lp/tb) |
+| lp/ | release 1.2's power patch of the RTL, its RTL file list, the word gate's bench (lp/tb) and the proofs of the surviving mutants (lp/formal) |
 | tests/ | also the timing loop's unit bench, its make rules and the former loop timing as a patch |
 | model/ | reference model and the case generator |
 | constraints/ | SDC for the func and shift modes |
