@@ -166,5 +166,12 @@ eight threads (run power-e1, 33.224 mW, with the flow's timing of its final
 route as before, -0.178 ns) and on lp-3's database (run power-lp3,
 21.209 mW).
 
+Run full-1.2, make signoff on a clean clone of c9c0e5a with an empty build
+folder, built every stage again and ran the command and the own checks in
+1 h 43 min at eight threads, beside the release run. It ended with SIGNOFF
+PASS (30 checks, the lock not applicable outside the project's folder) and
+every own check passing, and its final netlist and DEF equal lp-3's byte for
+byte.
+
 Not run: a formal check of the held value of each gated group, and a repair
 of the last 0.026 ns of the kit's Liberty timing.

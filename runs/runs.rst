@@ -94,6 +94,7 @@ lp-2-signoff sign-off     d4db788  +0.141    0.000     +0.041    n/a       0    
 lp-3         ECO GDS      tree     -0.026    -0.026    0.000     0         0      not recorded
 lp-3-signoff sign-off     6b4e8e7  +0.191    0.000     +0.043    n/a       0      978,110
 release-1.2  sign-off     b048076  +0.191    0.000     +0.043    n/a       0      978,110
+full-1.2     sign-off     c9c0e5a  +0.191    0.000     +0.043    n/a       0      978,110
 ci-10        placement    e990b4b  0.000     0.000     not run   not run   n/a    883,078
 ===========  ===========  =======  ========  ========  ========  ========  =====  ==================
 
@@ -228,7 +229,9 @@ coverage and mutants with the new run end_words, on the patched RTL (28 of
 for the power tables, with the same flow figures as eco-r8 (-0.178 ns);
 power-e1 and power-lp3 are the power check alone on rebuild-1.1 and lp-3
 (33.224 and 21.209 mW). release-1.2 is `signoff run signoff/rxbb_lp.toml
---release` on lp-3. formal-1 is make lp-formal (sby with four processes): survivors 25, 30, 101 and 105 proved equivalent by k-induction
+--release` on lp-3. full-1.2 is make signoff (release 1.2) on a clean clone of c9c0e5a with an
+empty build folder: SIGNOFF PASS, every own check passing, its final netlist
+and DEF byte for byte those of lp-3. formal-1 is make lp-formal (sby with four processes): survivors 25, 30, 101 and 105 proved equivalent by k-induction
 at depth 4, each miter failing on its bad input. ci-10 is .ci/run on a clean clone of e990b4b ("Release 1.2") with an
 empty HOME, which passed in 586 seconds. lp-place-power is the power check alone on lp-2's
 placed database, which stopped because extraction found no routed net. All are recorded in "Run record: release 1.2, pins,

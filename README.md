@@ -299,7 +299,12 @@ Signed off: `signoff run signoff/rxbb_lp.toml --record` on run lp-3
 (lp-3-signoff) ended with SIGNOFF PASS, 30 checks passed, and the release
 run release-1.2 (`signoff run signoff/rxbb_lp.toml --release`, the release
 bars, the lock and the record included) ended with SIGNOFF PASS, 31 checks
-passed. Every own check passed on the same database. The
+passed. Every own check passed on the same database. `make signoff` then
+ran in one go on a clean clone of commit c9c0e5a with an empty build folder
+(run full-1.2, 1 h 43 min at eight threads beside the release run): SIGNOFF
+PASS on rxbb-lp with 30 checks passed and the record within its bars (the
+lock was not applicable outside the project's folder), every own check
+passing, and a final netlist and DEF byte for byte those of lp-3. The
 records are "Run record: release 1.2, first implementation (lp-1)" and
 "Run record: release 1.2, pins, clock leaves and port skew" (lp-2, lp-3).
 
@@ -363,9 +368,6 @@ What is open for release 1.2:
 - The release run's DRC leaves out the kit's extra rules for a block of over
   10,000 cells, and density is not checked by either run; lp-3-signoff ran
   the extra rules on the same GDS.
-- `make signoff` (release 1.2) from a clean checkout with an empty build
-  folder has not finished in one go yet: lp-3 reused lp-2's stages up to the
-  route.
 
 ## Required tools
 
