@@ -239,11 +239,15 @@ $(BUILD)/8_eco.odb: $(BUILD)/8_eco.stamp
 	    > $(BUILD)/logs/8_eco_report.out 2>&1 || { tail -20 $(BUILD)/logs/8_eco_report.out; exit 1; }
 	@cat $(BUILD)/reports/eco_summary.txt
 
-$(BUILD)/9_fill.stamp: flow/scripts/fill.tcl $(FLOW_LIB) $(BUILD)/8_eco.odb FORCE
+# Release 1.2 fills its sized stage (FILL_SCRIPT=fill_lp FILL_INPUT=8_size)
+FILL_SCRIPT ?= fill
+FILL_INPUT  ?= 8_eco
+
+$(BUILD)/9_fill.stamp: flow/scripts/$(FILL_SCRIPT).tcl $(FLOW_LIB) $(BUILD)/$(FILL_INPUT).odb FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 
 $(BUILD)/9_fill.odb: $(BUILD)/9_fill.stamp
-	$(call openroad_stage,fill)
+	$(call openroad_stage,$(FILL_SCRIPT))
 	@cat $(BUILD)/reports/fill_summary.txt
 
 $(BUILD)/final.odb: $(BUILD)/9_fill.odb
@@ -284,7 +288,7 @@ include flow/views.mk
 audit: $(APPROVED)/approved.txt
 	@found=0; status=0; for file in $(BUILD)/1_synth.v $(BUILD)/2_floorplan.odb $(BUILD)/3_scan.odb \
 	        $(BUILD)/4_pdn.odb $(BUILD)/5_place.odb $(BUILD)/6_stitch.odb $(BUILD)/7_cts.odb \
-	        $(BUILD)/8_groute.odb $(BUILD)/8_route.odb $(BUILD)/8_eco.odb $(BUILD)/9_fill.odb $(BUILD)/final.gds; do \
+	        $(BUILD)/8_groute.odb $(BUILD)/8_route.odb $(BUILD)/8_eco.odb $(BUILD)/8_size.odb $(BUILD)/9_fill.odb $(BUILD)/final.gds; do \
 	    [ -f $$file ] || continue; found=1; \
 	    $(AUDIT) $$file > $(BUILD)/reports/audit.txt 2>&1 || status=1; \
 	    grep -E '^audit |UNLISTED' $(BUILD)/reports/audit.txt; \

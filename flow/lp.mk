@@ -45,8 +45,24 @@ LP_BUILD   ?= build/$(DESIGN)_lp
 LP_RTL      = $(addprefix $(LP_SRC)/,$(shell grep -v '^[[:space:]]*\(\#\|$$\)' lp/rtl_files.txt))
 LP_MAKE     = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) BLOCK=$(DESIGN)_lp RTL="$(LP_RTL)" ECO_SCRIPT=eco_lp \
               FLOORPLAN_SCRIPT=floorplan_lp FLOORPLAN_INPUTS=signoff/$(DESIGN)_lp_start.def PLACE_SCRIPT=place_lp \
-              CTS_SCRIPT=cts_lp CTS_INPUTS=flow/$(DESIGN)_lp/clock.tcl
+              CTS_SCRIPT=cts_lp CTS_INPUTS=flow/$(DESIGN)_lp/clock.tcl FILL_SCRIPT=fill_lp FILL_INPUT=8_size \
+              SKEW_SPEF=$(LP_BUILD)/8_size
 LP_STAGE   ?= gds
+
+# The last setup misses of the routed block on its own extraction with the
+# kit's cell Liberty are sized away in place (flow/scripts/size_lp.tcl),
+# and the result is extracted and reported in a session of its own.
+$(BUILD)/8_size.stamp: flow/scripts/size_lp.tcl flow/scripts/size_report_lp.tcl $(FLOW_LIB) $(SDC_FUNC) \
+		$(BUILD)/8_eco.odb FORCE
+	$(call stamp,$(OPENROAD_VERSION))
+
+$(BUILD)/8_size.odb: $(BUILD)/8_size.stamp
+	$(call openroad_stage,size_lp)
+	@$(OPENROAD) -log $(BUILD)/logs/8_size_report.log flow/scripts/size_report_lp.tcl \
+	    > $(BUILD)/logs/8_size_report.out 2>&1 || { tail -20 $(BUILD)/logs/8_size_report.out; exit 1; }
+	@cat $(BUILD)/reports/size_summary.txt
+
+$(BUILD)/8_size_%.spef: $(BUILD)/8_size.odb ;
 
 .PHONY: lp-stage lp-release lp-place
 
