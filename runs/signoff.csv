@@ -48,7 +48,7 @@ rxbb-lp,bench_search_cycles,4096
 rxbb-lp,bench_search_total_cycles,4202
 rxbb-lp,bench_workload_end_ns,255145
 rxbb-lp,bench_workload_start_ns,1575
-rxbb-lp,cell_area_um2,978110
+rxbb-lp,cell_area_um2,978127
 rxbb-lp,core_area_um2,3.45783e+06
 rxbb-lp,die_area_um2,3.54845e+06
 rxbb-lp,excepted_endpoints,15502
@@ -56,11 +56,11 @@ rxbb-lp,exceptions,8
 rxbb-lp,hold_slack_ns,0.042944
 rxbb-lp,max_delays_ns,8.333
 rxbb-lp,period_ns,8.333
-rxbb-lp,power_mw,21.2088
+rxbb-lp,power_mw,21.2099
 rxbb-lp,search_lane_cycles,131072
 rxbb-lp,search_overhead_cycles,106
-rxbb-lp,setup_slack_ns,0.19057
+rxbb-lp,setup_slack_ns,0.238205
 rxbb-lp,synth_cells,36409
 rxbb-lp,timed_endpoints,47293
-rxbb-lp,utilization_pct,52.8486
-rxbb-lp,wire_length_um,3.39912e+06
+rxbb-lp,utilization_pct,52.8491
+rxbb-lp,wire_length_um,3.39917e+06
