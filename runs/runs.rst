@@ -96,6 +96,11 @@ lp-3-signoff sign-off     6b4e8e7  +0.191    0.000     +0.043    n/a       0    
 release-1.2  sign-off     b048076  +0.191    0.000     +0.043    n/a       0      978,110
 full-1.2     sign-off     c9c0e5a  +0.191    0.000     +0.043    n/a       0      978,110
 ci-10        placement    e990b4b  0.000     0.000     not run   not run   n/a    883,078
+size-1       ECO GDS      tree     +0.033    0.000     +0.032    0         0      not recorded
+lp-4         ECO GDS      0151574  +0.033    0.000     +0.032    0         0      not recorded
+lp-4-signoff sign-off     0151574  +0.238    0.000     +0.043    n/a       0      978,127
+lp-4-buffers ECO GDS      0151574  n/a       n/a       n/a       n/a       n/a    not recorded
+release-1.2b sign-off     efb8d1a  +0.238    0.000     +0.043    n/a       0      978,127
 ===========  ===========  =======  ========  ========  ========  ========  =====  ==================
 
 Timing is setup at the slow corner in func mode, and hold is the worse of
@@ -236,3 +241,16 @@ at depth 4, each miter failing on its bad input. ci-10 is .ci/run on a clean clo
 empty HOME, which passed in 586 seconds. lp-place-power is the power check alone on lp-2's
 placed database, which stopped because extraction found no routed net. All are recorded in "Run record: release 1.2, pins,
 clock leaves and port skew".
+
+size-1 ran the sizing stage (flow/scripts/size_lp.tcl) on a copy of lp-3's
+ECO database in a trial folder, and its own report session after it; its
+timing is that of the stage's extraction with the kit's cell Liberty. lp-4
+is make lp-release at eight threads with the sizing stage, which reran only
+8_size, fill and GDS on lp-3's stages; its WNS and hold are the flow's
+timing of the final route with the kit's Liberty (slow setup, fast hold).
+lp-4-signoff is `signoff run signoff/rxbb_lp.toml --record` on lp-4 (SIGNOFF
+PASS, 30 checks), release-1.2b the run with --release on the same database
+(SIGNOFF PASS, 31 checks, its DRC without the kit's extra rules).
+lp-4-buffers is a probe outside the flow that counted the buf_1 cells of
+lp-4's sized database by output slew and load on its slow extraction. All
+are recorded in "Run record: release 1.2, sizing on the routed extraction".

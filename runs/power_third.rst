@@ -1,0 +1,133 @@
+==========================================================
+Run record: release 1.2, sizing on the routed extraction
+==========================================================
+
+Run lp-3 left the flow's own timing of the final route, with the kit's cell
+Liberty, at -0.026 ns of setup on one endpoint, and the sign-off command
+at +0.191 ns with its own cell Liberty. Release 1.2 now has a stage of its
+own after the routed repair, 8_size (flow/scripts/size_lp.tcl), that
+mends such misses on the routed database, and run lp-4 (make lp-release at
+eight threads, commit 0151574) rebuilt from the ECO stage on: the stages up
+to 8_eco kept lp-3's content stamps and were not run again.
+
+The sizing stage
+----------------
+
+The stage reads the ECO stage's database and the extraction that the ECO's
+report session wrote for each corner (slow and fast, capacitance scaled as
+the sign-off scales it), with the kit's cell Liberty and the functional
+SDC. While any endpoint has less than the repairs' setup margin (0.05 ns),
+it takes the worst, follows its worst path back from the endpoint through
+the input of least slack at each cell, and tries the next larger approved
+size of each cell on the way (no register, clock gate, hold delay cell or
+clock net). The step that gains the endpoint the most is kept if the
+block's worst setup and hold slack get no worse; an endpoint with no such
+step is listed and left. The nets keep their extracted parasitics while
+cells are tried, since sizing changes no wire.
+
+The sizes are then made inside an incremental global route. Every other
+cell is locked through legalization, so only the sized cells can move; the
+nets of each sized or moved cell lose their wires, the global route is
+ended and the detailed router routes them again, with the same antenna
+rounds as the route stage. A session of its own then extracts the result
+and reports it (flow/scripts/size_report_lp.tcl), as the ECO's report
+session does, and the fill stage reads the sized database
+(flow/scripts/fill_lp.tcl). Releases 1.0 and 1.1 keep their stages: the
+fill stage's script and input default to fill.tcl and 8_eco.
+
+A first try of the stage read lp-3's ECO database in a trial folder (run
+size-1). Its path walk first took the points of each path from
+find_timing_paths, and the session crashed in PathExpanded::expand once a
+cell had been replaced; the walk now goes from the endpoint back by pin
+slack. size-1 then gave the same six sizes and the same extracted timing
+as lp-4.
+
+Run lp-4
+--------
+
+The stage summary of lp-4 (runs/excerpts/lp-4_size_summary.txt):
+
+::
+
+    size extraction    slow setup WNS -0.026 TNS -0.026 hold WNS 0.000   fast hold WNS 0.000
+    size 6 cells sized, 0 endpoints left below 0.050 ns
+      u_timing_loop/place13827   sg13g2_buf_1   -> sg13g2_buf_2
+      u_timing_loop/fanout17409  sg13g2_buf_1   -> sg13g2_buf_2
+      u_slicer/_4049_            sg13g2_nor2_1  -> sg13g2_nor2_2
+      u_slicer/_2882_            sg13g2_nand2_1 -> sg13g2_nand2_2
+      u_timing_loop/_6173_       sg13g2_nor2_1  -> sg13g2_nor2_2
+      place16734                 sg13g2_buf_1   -> sg13g2_buf_2
+    size 4 cells moved in legalization, 15 nets routed again
+    size DRC violations 0  antenna violations 0
+    size extracted     slow setup WNS 0.000 TNS 0.000 hold WNS 0.000   fast hold WNS 0.000
+    size worst slack   slow setup +0.033 hold +0.113  fast setup +2.820 hold +0.032
+    size delay cells 554  instances 45689  utilization 52.85%  unmatched constraints 0
+
+The stage took 199 s, the fill 9 s. On the sizing estimate no endpoint was
+left below 0.05 ns; the route of the 15 nets and the new extraction leave
+the worst at +0.033 ns, on a path parallel to lp-3's worst one, from
+u_timing_loop/upper_lane_q[1] through fanout17408 (buf_1) and place13831
+(buf_1) to u_timing_loop/positive_limit_q
+(runs/excerpts/lp-4_kit_liberty_worst_setup.txt).
+
+Sign-off and own checks
+-----------------------
+
+Run lp-4-signoff (``make signoff-1.2-command RECORD=--record``, that is
+``signoff run signoff/rxbb_lp.toml -j 8 --record``) ended with SIGNOFF PASS,
+30 checks passed, in about 32 minutes, the DRC with the kit's extra rules in
+1,909 s (runs/excerpts/lp-4-signoff_command.txt). ``make signoff-1.2-own``
+on lp-4 passed every own check: the cell-list audit of every stage, the new
+8_size included, and the GDS; the scan shift through all nine chains
+(7,698 flops); the four-state reset on the patched RTL and both netlists;
+the skew check on the 8_size extraction at slow and fast; the floorplan and
+final layout checks; and the reading of every view, written again from
+lp-4's database (runs/excerpts/lp-4_own_checks.txt).
+
+=============================  ===============  ===============
+Figure                         lp-3             lp-4
+                               (lp-3-signoff)   (lp-4-signoff)
+=============================  ===============  ===============
+Power (mW)                     21.209           21.210
+Setup, command (ns)            +0.191           +0.238
+Hold, command (ns)             +0.043           +0.043
+Setup, kit's Liberty (ns)      -0.026           +0.033
+Hold, kit's Liberty (ns)       met              +0.032
+Cell area (um2)                978,110          978,127
+Utilization (%)                52.85            52.85
+Wire (m)                       3.399            3.399
+Port register spread, slow     0.207 / 0.202    0.207 / 0.202
+  (clk_core / clk_cfg, ns)
+Verdict                        SIGNOFF PASS     SIGNOFF PASS
+=============================  ===============  ===============
+
+`make lp-integration-tables RUN=lp-4-signoff` wrote the tables of the
+integration notes, section 13, from this run and lp-4's views.
+
+Weak buffers that stay
+----------------------
+
+The worst path of release 1.1 (signoff-e1) had a buf_1 fanout buffer driving
+84 fF at 0.53 ns of slew. Such buffers come from the design repair of the
+placement stage, which buffers high fanout with the smallest buffer that
+meets its slew target on the placement estimate. A probe outside the flow
+(run lp-4-buffers, OpenROAD on lp-4's 8_size database and its slow
+extraction) counted 6,362 buf_1, of which 1,022 have an output slew over
+0.4 ns and 1,290 a load over 60 fF; the worst, fanout19649, drives 238 fF
+at 1.5 ns on a path with 2.6 ns of slack. All are within the sign-off's
+transition and load limits (its electrical check passed). The sizing stage
+sizes those on paths below its margin; the placement repair is left as it
+is, since changing it would make a new implementation of release 1.2.
+
+Release and clean runs
+----------------------
+
+Run release-1.2b (``signoff run signoff/rxbb_lp.toml -j 8 --release`` on
+lp-4, after the record of lp-4-signoff was committed in efb8d1a) ended with
+SIGNOFF PASS, 31 checks passed, the lock and the record included, in about
+17 minutes. Its DRC left out the kit's extra rules, as the command does for
+a release of over 10,000 cells; lp-4-signoff ran them on the same GDS
+(runs/excerpts/release-1.2b_command.txt).
+
+Not run: a formal check of the held value of each gated group (DR-55), and
+a power estimate on the placed database.

@@ -71,7 +71,7 @@ empty build folder for the ECO of release 1.1, with the same figures, and
 again ended with SIGNOFF PASS, the lock and the record included, with every
 own check passing ("Run record: frame marker ECO for release 1.1"). Release 1.1, the frame marker ECO on that database, is signed
 off too (runs signoff-e1 and release-1.1; see Release 1.1), and so is release
-1.2, the power recovery (runs lp-3-signoff and release-1.2; see Release 1.2).
+1.2, the power recovery (runs lp-4-signoff and release-1.2b; see Release 1.2).
 
 What changed since signoff-2:
 
@@ -279,7 +279,8 @@ drop-in replacement for release 1.1: the ports, pins, registers, port
 cycles and decision latency are unchanged (integration notes, section 13).
 Releases 1.0 and 1.1 are still built by make exactly as released.
 
-Release 1.2 takes its own copies of four stages, chosen in flow/lp.mk.
+Release 1.2 takes its own copies of four stages and one stage of its own,
+chosen in flow/lp.mk.
 
 1. The floorplan places and fixes every signal pin where release 1.1 has
    it, from the frozen check's start DEF (flow/scripts/floorplan_lp.tcl).
@@ -294,37 +295,48 @@ Release 1.2 takes its own copies of four stages, chosen in flow/lp.mk.
    the setup repair through the flow's repair_setup, which takes out the
    chained rebuffers that the bare repair strung onto release 1.1's worst
    path (flow/scripts/eco_lp.tcl).
+5. A sizing stage after the routed repair (8_size) reads the repair's
+   extraction with the kit's cell Liberty and sizes up, one step at a time,
+   cells on every path with less than the repairs' setup margin (0.05 ns),
+   where the endpoint gains and no setup or hold figure gets worse; it
+   legalizes only the sized cells and routes their nets again in an
+   incremental global route (flow/scripts/size_lp.tcl). A session of its
+   own extracts and reports the result (flow/scripts/size_report_lp.tcl),
+   and the fill stage fills it (flow/scripts/fill_lp.tcl). In run lp-4 it
+   sized three buf_1, two nor2_1 and one nand2_1 and routed 15 nets again,
+   in about 3 minutes.
 
-Signed off: `signoff run signoff/rxbb_lp.toml --record` on run lp-3
-(lp-3-signoff) ended with SIGNOFF PASS, 30 checks passed, and the release
-run release-1.2 (`signoff run signoff/rxbb_lp.toml --release`, the release
+Signed off: `signoff run signoff/rxbb_lp.toml --record` on run lp-4
+(lp-4-signoff) ended with SIGNOFF PASS, 30 checks passed, and the release
+run release-1.2b (`signoff run signoff/rxbb_lp.toml --release`, the release
 bars, the lock and the record included) ended with SIGNOFF PASS, 31 checks
-passed. Every own check passed on the same database. `make signoff` then
-ran in one go on a clean clone of commit c9c0e5a with an empty build folder
-(run full-1.2, 1 h 43 min at eight threads beside the release run): SIGNOFF
-PASS on rxbb-lp with 30 checks passed and the record within its bars (the
-lock was not applicable outside the project's folder), every own check
-passing, and a final netlist and DEF byte for byte those of lp-3. The
-records are "Run record: release 1.2, first implementation (lp-1)" and
-"Run record: release 1.2, pins, clock leaves and port skew" (lp-2, lp-3).
+passed. Every own check passed on the same database. Run lp-3, the same
+implementation before the sizing stage, had been signed off in the same way
+(lp-3-signoff, release-1.2), and `make signoff` had run in one go on a clean
+clone of commit c9c0e5a (run full-1.2, 1 h 43 min at eight threads): SIGNOFF
+PASS on rxbb-lp, every own check passing, and a final netlist and DEF byte
+for byte those of lp-3. The records are "Run record: release 1.2, first
+implementation (lp-1)", "Run record: release 1.2, pins, clock leaves and
+port skew" (lp-2, lp-3) and "Run record: release 1.2, sizing on the routed
+extraction" (lp-4).
 
 The table compares release 1.2 with release 1.1.
 
 | Item | Release 1.1 | Release 1.2 | Runs |
 |---|---|---|---|
-| Power, sustained workload at typ | 33.22 mW | 21.21 mW (goal at most 26.5 mW) | full-1.1, lp-3-signoff |
-| Flops, clock buffers, gates, logic, SRAMs | 16.05, 12.18, 0.08, 2.38, 2.52 mW | 8.49, 7.86, 0.11, 2.23, 2.52 mW | full-1.1, lp-3-signoff |
+| Power, sustained workload at typ | 33.22 mW | 21.21 mW (goal at most 26.5 mW) | full-1.1, lp-4-signoff |
+| Flops, clock buffers, gates, logic, SRAMs | 16.05, 12.18, 0.08, 2.38, 2.52 mW | 8.49, 7.86, 0.11, 2.23, 2.52 mW | full-1.1, lp-3-signoff (lp-4-signoff: the same sequential, clock and logic figures) |
 | Flops behind a gate | 5,403 of 7,697 (38 gates) | 7,286 of 7,698 (52 gates) | final databases of rebuild-1.1 and lp-3 |
 | Clock buffers | 1,840 buf_8 | 2,064 buf_8 | the same |
-| clk_core mean insertion delay, slow / typ / fast | 2.905 / 1.826 / 1.236 ns | 2.736 / 1.728 / 1.165 ns | signoff-e1, lp-3-signoff |
-| clk_cfg mean insertion delay, slow / typ / fast | 3.076 / 1.932 / 1.323 ns | 2.861 / 1.801 / 1.233 ns | signoff-e1, lp-3-signoff |
-| Port register spread, own check at slow | within 0.350 ns | 0.221 ns (clk_core and clk_cfg) | lp-3 |
-| Setup, sign-off command's cell Liberty | +0.048 ns | +0.191 ns | signoff-e1, lp-3-signoff |
-| Setup, kit's cell Liberty (flow) | -0.178 ns | -0.026 ns on one endpoint | eco-p6, lp-3 |
-| Hold, sign-off command / kit's Liberty | +0.080 ns / met | +0.043 ns / met | signoff-e1, lp-3 |
-| Cell area, utilization | 986,201 um2, 53.08% | 978,110 um2, 52.85% (goal 53.5%) | signoff-e1, lp-3-signoff |
-| Decision latency, search span, overhead | 4, 4,096, 106 cycles | 4, 4,096, 106 cycles | signoff-e1, lp-3-signoff |
-| Bench check items, coverage and mutants (main bench alone) | 16 of 16, 99.2/98.4%, 27/30 and 18/20 | 16 of 16, 99.2/98.3%, 28/30 and 18/20 | signoff-e1, lp-3-signoff |
+| clk_core mean insertion delay, slow / typ / fast | 2.905 / 1.826 / 1.236 ns | 2.736 / 1.728 / 1.165 ns | signoff-e1, lp-4-signoff |
+| clk_cfg mean insertion delay, slow / typ / fast | 3.076 / 1.932 / 1.323 ns | 2.861 / 1.801 / 1.233 ns | signoff-e1, lp-4-signoff |
+| Port register spread, own check at slow | within 0.350 ns | 0.207 ns (clk_core), 0.202 ns (clk_cfg) | lp-4 |
+| Setup, sign-off command's cell Liberty | +0.048 ns | +0.238 ns (lp-3: +0.191 ns) | signoff-e1, lp-4-signoff |
+| Setup, kit's cell Liberty (flow) | -0.178 ns | +0.033 ns (lp-3 before the sizing stage: -0.026 ns) | eco-p6, lp-4 |
+| Hold, sign-off command / kit's Liberty | +0.080 ns / met | +0.043 ns / +0.032 ns | signoff-e1, lp-4-signoff, lp-4 |
+| Cell area, utilization | 986,201 um2, 53.08% | 978,127 um2, 52.85% (goal 53.5%) | signoff-e1, lp-4-signoff |
+| Decision latency, search span, overhead | 4, 4,096, 106 cycles | 4, 4,096, 106 cycles | signoff-e1, lp-4-signoff |
+| Bench check items, coverage and mutants (main bench alone) | 16 of 16, 99.2/98.4%, 27/30 and 18/20 | 16 of 16, 99.2/98.3%, 28/30 and 18/20 | signoff-e1, lp-4-signoff |
 
 The per-unit power of both releases and the clock tree by level are in the
 specification, section 6.3, written by checks/power_table.py from the power
@@ -335,12 +347,18 @@ integration notes.
 
 What is open for release 1.2:
 
-- The flow's timing of the final route with the kit's cell Liberty misses
-  setup by 0.026 ns on one endpoint (u_timing_loop/positive_limit_q, from
-  u_timing_loop/upper_lane_q[1], with two buf_1 on the path). The routed
-  repair reaches 0.000 ns on its global route estimate, and the detailed
-  route after it adds the rest. The sign-off command's timing, with its
-  own cell Liberty, reads +0.191 ns. No repair was run for it.
+- The flow's timing of the final route with the kit's cell Liberty now
+  meets setup (+0.033 ns at slow) and hold (+0.032 ns at fast) in run lp-4,
+  by the sizing stage; lp-3 had missed setup by 0.026 ns on one endpoint.
+  This item is closed.
+- Weak buffers stay where the paths have slack: the placement stage's
+  design repair buffers high fanout with buf_1 on its placement estimate,
+  and in lp-4's final route 1,022 of the 6,362 buf_1 have an output slew
+  over 0.4 ns at slow (the worst 1.5 ns into 238 fF, fanout19649, on a path
+  with 2.6 ns of slack), within the sign-off's transition limits. The
+  sizing stage sizes those on paths below its margin (three in lp-4); the
+  placement repair itself was not changed, since that would be a new
+  implementation of release 1.2.
 - The four surviving mutants of the command's draw (25 and 30 in the timing
   loop, 101 in the first path, 105 in the receive sequencer) are the same as
   release 1.1's and stay survivors in its count. `make lp-formal` proves
