@@ -129,5 +129,14 @@ SIGNOFF PASS, 31 checks passed, the lock and the record included, in about
 a release of over 10,000 cells; lp-4-signoff ran them on the same GDS
 (runs/excerpts/release-1.2b_command.txt).
 
+Run full-1.2b, ``make signoff`` (release 1.2 by default) on a clean clone of
+0151574 with an empty build folder and HOME, built every stage of release
+1.2 again and ran the command and the own checks in 1 h 36 min at eight
+threads. It ended with SIGNOFF PASS (30 checks, the lock not applicable
+outside the project's folder) and every own check passing, and its sizing
+stage made the same six sizes; its final netlist and DEF equal lp-4's byte
+for byte (runs/excerpts/full-1.2b_make_signoff.txt). Run ci-11, .ci/run on
+a clean clone of 5efa229 with an empty HOME, passed in 542 seconds.
+
 Not run: a formal check of the held value of each gated group (DR-55), and
 a power estimate on the placed database.

@@ -101,6 +101,8 @@ lp-4         ECO GDS      0151574  +0.033    0.000     +0.032    0         0    
 lp-4-signoff sign-off     0151574  +0.238    0.000     +0.043    n/a       0      978,127
 lp-4-buffers ECO GDS      0151574  n/a       n/a       n/a       n/a       n/a    not recorded
 release-1.2b sign-off     efb8d1a  +0.238    0.000     +0.043    n/a       0      978,127
+full-1.2b    sign-off     0151574  +0.238    0.000     +0.043    n/a       0      978,127
+ci-11        placement    5efa229  0.000     0.000     not run   not run   n/a    883,078
 ===========  ===========  =======  ========  ========  ========  ========  =====  ==================
 
 Timing is setup at the slow corner in func mode, and hold is the worse of
@@ -253,4 +255,7 @@ PASS, 30 checks), release-1.2b the run with --release on the same database
 (SIGNOFF PASS, 31 checks, its DRC without the kit's extra rules).
 lp-4-buffers is a probe outside the flow that counted the buf_1 cells of
 lp-4's sized database by output slew and load on its slow extraction. All
-are recorded in "Run record: release 1.2, sizing on the routed extraction".
+are recorded in "Run record: release 1.2, sizing on the routed extraction". full-1.2b is make signoff (release 1.2) on a clean
+clone of 0151574 with an empty build folder: SIGNOFF PASS, every own check
+passing, its final netlist and DEF byte for byte those of lp-4. ci-11 is .ci/run on a clean clone of 5efa229 with an
+empty HOME, which passed in 542 seconds.

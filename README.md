@@ -310,12 +310,14 @@ Signed off: `signoff run signoff/rxbb_lp.toml --record` on run lp-4
 (lp-4-signoff) ended with SIGNOFF PASS, 30 checks passed, and the release
 run release-1.2b (`signoff run signoff/rxbb_lp.toml --release`, the release
 bars, the lock and the record included) ended with SIGNOFF PASS, 31 checks
-passed. Every own check passed on the same database. Run lp-3, the same
-implementation before the sizing stage, had been signed off in the same way
-(lp-3-signoff, release-1.2), and `make signoff` had run in one go on a clean
-clone of commit c9c0e5a (run full-1.2, 1 h 43 min at eight threads): SIGNOFF
-PASS on rxbb-lp, every own check passing, and a final netlist and DEF byte
-for byte those of lp-3. The records are "Run record: release 1.2, first
+passed. Every own check passed on the same database. `make signoff` then
+ran in one go on a clean clone of commit 0151574 with an empty build folder
+(run full-1.2b, 1 h 36 min at eight threads): SIGNOFF PASS on rxbb-lp with
+30 checks passed (the lock not applicable outside the project's folder),
+every own check passing, and a final netlist and DEF byte for byte those of
+lp-4. Run lp-3, the same implementation before the sizing stage, had been
+signed off in the same way (lp-3-signoff, release-1.2, full-1.2). The
+records are "Run record: release 1.2, first
 implementation (lp-1)", "Run record: release 1.2, pins, clock leaves and
 port skew" (lp-2, lp-3) and "Run record: release 1.2, sizing on the routed
 extraction" (lp-4).
@@ -411,7 +413,8 @@ cell-list audit, `signoff run --early` on the placed database, and the
 floorplan check with its deliberately broken input. The function checks run
 in one lane and the flow's checks in another, side by side (two make jobs).
 `.ci/run` installs what it needs and calls it; on a clean clone with an empty
-HOME it passed in 586 seconds (run ci-10, on the commit "Release 1.2").
+HOME it passed in 542 seconds (run ci-11, on commit 5efa229, release 1.2 with
+its sizing stage).
 
 `make signoff` signs off one release from a clean checkout: the newest (1.2)
 by default, and `make signoff RELEASE=1.0` or `RELEASE=1.1` an earlier one.
