@@ -68,7 +68,10 @@ left below 0.05 ns; the route of the 15 nets and the new extraction leave
 the worst at +0.033 ns, on a path parallel to lp-3's worst one, from
 u_timing_loop/upper_lane_q[1] through fanout17408 (buf_1) and place13831
 (buf_1) to u_timing_loop/positive_limit_q
-(runs/excerpts/lp-4_kit_liberty_worst_setup.txt).
+(runs/excerpts/lp-4_kit_liberty_worst_setup.txt). The route stage of lp-4 is
+lp-3's, whose layout is drawn in "Run record: release 1.2, pins, clock
+leaves and port skew" (runs/lp_route.png); the sizing stage moved four
+cells and rerouted 15 nets, which that picture does not resolve.
 
 Sign-off and own checks
 -----------------------
