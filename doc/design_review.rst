@@ -19,8 +19,9 @@ revision by a reviewer with no part in it, worked on a model of the plan. Each
 serious finding has a bench run. DR-29 and the last row were not taken for the
 reasons given. The others are fixed in the specification. DR-41 to DR-55 come from a check
 of release 1.2's clock gates by a reviewer with no part in them, on the
-patched RTL against release 1.1. DR-50 is fixed in section 6.1 and DR-55 has a
-port-level bench run, and DR-51 and DR-52 are open. Sections cited are those of the
+patched RTL against release 1.1. DR-50 is fixed in section 6.1, DR-55 has a
+port-level bench run and a formal equivalence check per module, and DR-51
+and DR-52 are open. Sections cited are those of the
 specification unless another document is named.
 
 =====  ========================================  =========  ========================================  ==================================
@@ -437,7 +438,14 @@ DR-55  Section 6.1 says the simulation checks    minor      A port-level bench r
        flag a load with the gate closed. The                file (rxbb_gate_tb, run end_words) ends   on the design, fails with each of
        word check of the sequencer tests only               a frame from every step that loads the    the nine enable terms removed and
        marker_found, and the marker and                     end word, each word differing from the    each of the 21 word loads dropped.
-       accumulator checks list some load terms              one held, and checks the report words     No formal proof.
-       but do not compare state. A wrong enable             and result registers. A formal check of
-       in the word group would pass every run.              the held value per group is not done.
+       accumulator checks list some load terms              one held, and checks the report words     Run equiv-1 (make lp-equivalence):
+       but do not compare state. A wrong enable             and result registers. Each module that    all eleven proved in 39 s, each
+       in the word group would pass every run.              the power patch changes is proved equal   check task failing on a dropped
+                                                            to release 1.1's from reset, in every     load or enable term. Functional
+                                                            output and common register, by            mode only, gates as enables,
+                                                            k-induction at depth 8 with the gates     SRAM read data free.
+                                                            modelled as enables. Four modules rest
+                                                            on an input relation that the top's
+                                                            wiring and the driving module's own
+                                                            miter prove.
 =====  ========================================  =========  ========================================  ==================================

@@ -126,6 +126,8 @@ signoff-1.2-own: lp-release
 	@$(MAKE) --no-print-directory lp-views
 	$(call own_checks,lp-audit lp-checks lp-check-views,1.2)
 
+include flow/lp_equiv.mk
+
 # ----------------------------------------------------------------------------
 # Proofs of the surviving mutants
 # ----------------------------------------------------------------------------

@@ -141,5 +141,25 @@ stage made the same six sizes; its final netlist and DEF equal lp-4's byte
 for byte (runs/excerpts/full-1.2b_make_signoff.txt). Run ci-11, .ci/run on
 a clean clone of 5efa229 with an empty HOME, passed in 542 seconds.
 
-Not run: a formal check of the held value of each gated group (DR-55), and
-a power estimate on the placed database.
+Equivalence to release 1.1
+--------------------------
+
+Run equiv-1 (``make lp-equivalence``, sby with four processes) proved each
+of the eleven modules that the power patch changes equal to release 1.1's
+module from reset, in every output and every register that both hold, by
+k-induction at depth 8 with each clock gate modelled as an enable on the
+free clock (lp/formal/equivalence.py, flow/lp_equiv.mk). The frame marker
+holds one register of its own (search_on_q), which needs no match. Each
+module's check task drops one load or enable term in the revised copy and
+fails, at a depth of 0 to 5 cycles. The whole target took 39 s.
+
+The responder, the report stream, the receive sequencer and the profile
+bank adder are proved under an input relation that holds in the block and
+fails without it (for example, last_bit is high only with last_decision
+for the responder). Each relation is asserted in the miter of the driving
+module or in that of the top, whose wiring proof also shows every new
+scan_en pin at 0. The proofs hold in functional mode only, leave the SRAMs'
+read data free and do not cover the gate checks that the RTL carries for
+simulation.
+
+Not run: a power estimate on the placed database.

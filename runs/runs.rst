@@ -103,6 +103,7 @@ lp-4-buffers ECO GDS      0151574  n/a       n/a       n/a       n/a       n/a  
 release-1.2b sign-off     efb8d1a  +0.238    0.000     +0.043    n/a       0      978,127
 full-1.2b    sign-off     0151574  +0.238    0.000     +0.043    n/a       0      978,127
 ci-11        placement    5efa229  0.000     0.000     not run   not run   n/a    883,078
+equiv-1      proof        tree     n/a       n/a       n/a       n/a       n/a    n/a
 ===========  ===========  =======  ========  ========  ========  ========  =====  ==================
 
 Timing is setup at the slow corner in func mode, and hold is the worse of
@@ -258,4 +259,6 @@ lp-4's sized database by output slew and load on its slow extraction. All
 are recorded in "Run record: release 1.2, sizing on the routed extraction". full-1.2b is make signoff (release 1.2) on a clean
 clone of 0151574 with an empty build folder: SIGNOFF PASS, every own check
 passing, its final netlist and DEF byte for byte those of lp-4. ci-11 is .ci/run on a clean clone of 5efa229 with an
-empty HOME, which passed in 542 seconds.
+empty HOME, which passed in 542 seconds. equiv-1 is make lp-equivalence, the eleven module
+proofs of release 1.2 against release 1.1, all passed with every check task
+failing.

@@ -370,10 +370,16 @@ What is open for release 1.2:
   same miter failing on a mutant that does change an output (run formal-1,
   all four proved). The proofs model each clock gate as an enable and leave
   scan mode and the reset bypass out.
-- DR-55 asks for a check per gated group that a closed gate never drops a
-  load. The new bench run end_words covers the word gate at the ports (it
-  fails with each enable term removed and each word load dropped). No
-  formal check of the other groups was made.
+- DR-55 asked for a check per gated group that a closed gate never drops a
+  load. The bench run end_words covers the word gate at the ports, and
+  `make lp-equivalence` (run equiv-1, 39 s) proves each of the eleven
+  modules that the power patch changes equal to release 1.1's from reset,
+  in every output and every register common to both, by k-induction, and
+  shows each miter failing on a dropped load or enable term. The proofs
+  hold in functional mode only, model each gate as an enable, leave the
+  SRAMs' read data free, and for the responder, report stream, receive
+  sequencer and profile bank adder rest on an input relation that the
+  top's wiring and the driving module's miter prove.
 - DR-51 (the marker gate is open most cycles with the delimiter search on)
   and DR-52 (the power run has no frame window, so about half its cycles
   are idle, as for release 1.1) stay open as documented.
@@ -386,7 +392,7 @@ What is open for release 1.2:
   sign-off command's power check needs routed nets (run lp-place-power), so
   the first figure of release 1.2 is lp-1's after the route.
 - The release run's DRC leaves out the kit's extra rules for a block of over
-  10,000 cells, and density is not checked by either run; lp-3-signoff ran
+  10,000 cells, and density is not checked by either run; lp-4-signoff ran
   the extra rules on the same GDS.
 
 ## Required tools
@@ -395,7 +401,8 @@ The sign-off command `signoff` judges the project and must be on PATH. Only
 its SIGNOFF PASS counts as signed off. The flow also needs yosys (with
 read_slang), OpenROAD with OpenSTA (`sta`), Verilator, Icarus Verilog,
 KLayout, GNU make and Python 3, and the IHP SG13G2 kit under
-`$PDK_ROOT/ihp-sg13g2`. The mutant proofs of release 1.2 (`make lp-formal`)
+`$PDK_ROOT/ihp-sg13g2`. The mutant proofs and the equivalence proofs of
+release 1.2 (`make lp-formal`, `make lp-equivalence`)
 need SymbiYosys (`sby`) with Yices.
 
 ## Test command
