@@ -103,7 +103,7 @@ lp-4-buffers ECO GDS      0151574  n/a       n/a       n/a       n/a       n/a  
 release-1.2b sign-off     efb8d1a  +0.238    0.000     +0.043    n/a       0      978,127
 full-1.2b    sign-off     0151574  +0.238    0.000     +0.043    n/a       0      978,127
 ci-11        placement    5efa229  0.000     0.000     not run   not run   n/a    883,078
-equiv-1      proof        tree     n/a       n/a       n/a       n/a       n/a    n/a
+equiv-1      proof        b0fb55a    n/a       n/a       n/a       n/a       n/a    n/a
 ===========  ===========  =======  ========  ========  ========  ========  =====  ==================
 
 Timing is setup at the slow corner in func mode, and hold is the worse of
