@@ -5,106 +5,106 @@ Run table
 Every run that decided something is listed below with the stage it reached.
 Records of each group of runs are kept beside this table.
 
-===========  ===========  =======  ========  ========  ========  ========  =====  ==================
-Run          Stage        Commit   WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Cell area (um2)
-===========  ===========  =======  ========  ========  ========  ========  =====  ==================
-synth-l32    synthesis    fd9eb3d  n/a       n/a       n/a       n/a       n/a    624,734
-synth-l64    synthesis    fd9eb3d  n/a       n/a       n/a       n/a       n/a    780,645
-synth-l96    synthesis    fd9eb3d  n/a       n/a       n/a       n/a       n/a    1,108,935
-place-1      placement    tree     -4.016    -268.779  not run   not run   n/a    1,018,537
-place-2      placement    fd9eb3d  -4.112    -175.747  not run   not run   n/a    819,176
-place-3      placement    fda8c34  -2.45     -44.65    not run   not run   n/a    819,176
-place-4      placement    97555c8  -0.020    -0.035    not run   not run   n/a    835,684
-place-5      placement    b5dfb4b  -0.059    -0.168    not run   not run   n/a    850,640
-ci-1         placement    dbb96b3  -0.059    -0.168    not run   not run   n/a    850,640
-cts-1        clock tree   tree     -0.303    -0.303    0.000     not run   n/a    852,645
-route-1      global rt.   tree     -4.429    -134.157  -0.279    0         n/a    not recorded
-route-2      global rt.   tree     -0.10     -0.35     -0.033    0         n/a    not recorded
-cts-2        clock tree   tree     -0.298    -0.603    0.000     not run   n/a    910,469
-route-3      global rt.   tree     -3.820    -83.735   -0.235    0         n/a    not recorded
-exp-1        global rt.   tree     -3.820    -81.030   -0.157    0         n/a    not recorded
-exp-2        global rt.   tree     -4.123    -170.980  -0.414    0         n/a    not recorded
-exp-3        global rt.   59c2b6e  -0.795    not rec.  not run   0         n/a    not recorded
-exp-4        global rt.   tree     not run   not run   not run   745       n/a    not recorded
-exp-5        global rt.   tree     -0.163    not rec.  -1.097    0         n/a    not recorded
-signoff-1    GDS          2bf33bb  -2.038    -25.6     -0.012    0         0      948,844
-exp-6        global rt.   a6f87d2  -0.333    -3.364    0.000     0         n/a    not recorded
-exp-7        global rt.   78164c1  -0.216    -1.751    0.000     0         n/a    not recorded
-ring-0       placement    f2eb74b  -1.169    -15.679   not run   14,735    n/a    872,275
-ci-2         placement    ad99efa  -1.041    -17.417   not run   not run   n/a    881,372
-signoff-2    GDS          ff04c40  -1.298    -28.88    0.015     0         0      947,672
-eco-1        ECO route    caadb06  not run   not run   not run   0         n/a    not recorded
-ci-3         placement    bb67c0b  -1.041    -17.417   not run   not run   n/a    881,372
-ring-0r      placement    tree     -4.003    -216.012  not run   13,306    n/a    876,907
-ring-1       placement    tree     -7.263    -598.006  not run   19,929    n/a    887,245
-ring-2       placement    tree     -7.797    -573.143  not run   19,145    n/a    887,443
-probe-30     bench        ec2f16b  n/a       n/a       n/a       n/a       n/a    n/a
-eco-2        ECO repair   tree     not run   not run   not run   n/a       n/a    not recorded
-eco-3        ECO repair   tree     not run   not run   not run   n/a       n/a    not recorded
-eco-4        ECO repair   tree     not run   not run   not run   n/a       n/a    not recorded
-eco-5        ECO repair   tree     not run   not run   not run   n/a       n/a    not recorded
-eco-6        ECO route    tree     -0.448    -7.959    0.000     0         0      not recorded
-eco-7        ECO repair   tree     not run   not run   not run   n/a       n/a    not recorded
-exp-8        global rt.   tree     -0.098    -0.275    0.000     0         n/a    not recorded
-signoff-3    GDS          d2166f2  -0.614    -4.193    0.013     0         0      945,360
-signoff-4    GDS          6c9a76e  -0.108    -0.519    0.040     0         0      946,623
-ci-4         placement    6c9a76e  0.000     0.000     not run   not run   n/a    883,078
-eco-8        ECO repair   tree     -0.229    -1.675    not run   n/a       n/a    not recorded
-signoff-5    GDS          9e74b7f  +0.029    0.000     0.047     0         0      946,946
-ci-5         placement    08ab3f3  0.000     0.000     not run   not run   n/a    883,078
-release-1    GDS          3ba505f  +0.029    0.000     0.047     0         0      946,946
-clean-5      GDS          932e8df  n/a       n/a       n/a       0         n/a    946,946
-loop-1       unit bench   4474383  n/a       n/a       n/a       n/a       n/a    n/a
-trial-1      synthesis    tree     n/a       n/a       n/a       n/a       n/a    689,562
-trial-2      synthesis    49aef8b  n/a       n/a       n/a       n/a       n/a    699,472
-signoff-6    GDS          b5a8be6  +0.029    0.000     0.047     0         0      946,946
-eco-func     bench        bd59438  n/a       n/a       n/a       n/a       n/a    n/a
-eco-r1       ECO route    bcb6092  not run   not run   not run   252       n/a    not recorded
-eco-r2       ECO route    tree     not run   not run   not run   252       12718  not recorded
-eco-r3       ECO route    44a42d9  -10.449   -693.190  -0.216    0         0      not recorded
-eco-r4       ECO repair   73ce1db  -10.449   -810.731  -0.216    n/a       n/a    not recorded
-ci-6         placement    8d251b6  0.000     0.000     not run   not run   n/a    883,078
-eco-p1       ECO clock    tree     -8.24     -364.26   not run   n/a       n/a    not recorded
-eco-func-2   bench        9409c19  n/a       n/a       n/a       n/a       n/a    n/a
-eco-r5       ECO repair   tree     -0.545    -1.981    not run   n/a       n/a    not recorded
-eco-t1       ECO repair   tree     -0.017    -0.017    not run   n/a       n/a    not recorded
-probe-24     bench        tree     n/a       n/a       n/a       n/a       n/a    n/a
-eco-p2       ECO repair   tree     n/a       n/a       n/a       n/a       n/a    not recorded
-eco-r6       ECO route    9409c19  0.000     0.000     not run   not rec.  171    984,415
-ci-7         placement    9409c19  0.000     0.000     not run   not run   n/a    883,078
-eco-r7       ECO repair   a24ad55  -1.052    -11.012   0.000     0         0      not recorded
-eco-p3       ECO route    7ee61d3  -3.432    -150.110  not run   n/a       n/a    not recorded
-eco-p4       ECO repair   7ee61d3  -12.704   -488.056  not run   n/a       n/a    not recorded
-eco-t2       ECO repair   tree     -1.046    -17.325   not run   n/a       n/a    982,841
-ci-8         placement    385d7c1  0.000     0.000     not run   not run   n/a    883,078
-eco-r8       ECO GDS      385d7c1  -0.178    -1.150    0.000     0         0      986,201
-eco-p5       ECO repair   tree     0.000     0.000     0.000     n/a       n/a    not recorded
-eco-s0       sign-off     385d7c1  +0.048    0.000     +0.080    n/a       n/a    n/a
-eco-q        sign-off     tree     n/a       n/a       n/a       n/a       n/a    n/a
-eco-fig      sign-off     tree     +0.048    0.000     +0.080    n/a       n/a    n/a
-eco-fig2     sign-off     tree     n/a       n/a       n/a       n/a       n/a    986,201
-eco-rel0     sign-off     f4ba722  +0.048    0.000     +0.080    n/a       0      986,201
-eco-fig3     sign-off     f4ba722  n/a       n/a       n/a       n/a       n/a    986,201
-signoff-e1   sign-off     f4ba722  +0.048    0.000     +0.080    n/a       0      986,201
-release-1.1  sign-off     f4ba722  +0.048    0.000     +0.080    n/a       0      986,201
-eco-p6       ECO GDS      78de08e  -0.178    -1.150    n/a       n/a       n/a    not recorded
-ci-9         placement    78de08e  0.000     0.000     not run   not run   n/a    883,078
-lp-2         ECO GDS      1f2feb9  -0.077    -0.375    0.000     0         0      not recorded
-lp-2-signoff sign-off     d4db788  +0.141    0.000     +0.041    n/a       0      977,867
-lp-3         ECO GDS      tree     -0.026    -0.026    0.000     0         0      not recorded
-lp-3-signoff sign-off     6b4e8e7  +0.191    0.000     +0.043    n/a       0      978,110
-release-1.2  sign-off     b048076  +0.191    0.000     +0.043    n/a       0      978,110
-full-1.2     sign-off     c9c0e5a  +0.191    0.000     +0.043    n/a       0      978,110
-ci-10        placement    e990b4b  0.000     0.000     not run   not run   n/a    883,078
-size-1       ECO GDS      tree     +0.033    0.000     +0.032    0         0      not recorded
-lp-4         ECO GDS      0151574  +0.033    0.000     +0.032    0         0      not recorded
-lp-4-signoff sign-off     0151574  +0.238    0.000     +0.043    n/a       0      978,127
-lp-4-buffers ECO GDS      0151574  n/a       n/a       n/a       n/a       n/a    not recorded
-release-1.2b sign-off     efb8d1a  +0.238    0.000     +0.043    n/a       0      978,127
-full-1.2b    sign-off     0151574  +0.238    0.000     +0.043    n/a       0      978,127
-ci-11        placement    5efa229  0.000     0.000     not run   not run   n/a    883,078
-equiv-1      proof        b0fb55a    n/a       n/a       n/a       n/a       n/a    n/a
-===========  ===========  =======  ========  ========  ========  ========  =====  ==================
+============  ===========  =======  ========  ========  ========  ========  =====  ==================
+Run           Stage        Commit   WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Cell area (um2)
+============  ===========  =======  ========  ========  ========  ========  =====  ==================
+synth-l32     synthesis    fd9eb3d  n/a       n/a       n/a       n/a       n/a    624,734
+synth-l64     synthesis    fd9eb3d  n/a       n/a       n/a       n/a       n/a    780,645
+synth-l96     synthesis    fd9eb3d  n/a       n/a       n/a       n/a       n/a    1,108,935
+place-1       placement    tree     -4.016    -268.779  not run   not run   n/a    1,018,537
+place-2       placement    fd9eb3d  -4.112    -175.747  not run   not run   n/a    819,176
+place-3       placement    fda8c34  -2.45     -44.65    not run   not run   n/a    819,176
+place-4       placement    97555c8  -0.020    -0.035    not run   not run   n/a    835,684
+place-5       placement    b5dfb4b  -0.059    -0.168    not run   not run   n/a    850,640
+ci-1          placement    dbb96b3  -0.059    -0.168    not run   not run   n/a    850,640
+cts-1         clock tree   tree     -0.303    -0.303    0.000     not run   n/a    852,645
+route-1       global rt.   tree     -4.429    -134.157  -0.279    0         n/a    not recorded
+route-2       global rt.   tree     -0.10     -0.35     -0.033    0         n/a    not recorded
+cts-2         clock tree   tree     -0.298    -0.603    0.000     not run   n/a    910,469
+route-3       global rt.   tree     -3.820    -83.735   -0.235    0         n/a    not recorded
+exp-1         global rt.   tree     -3.820    -81.030   -0.157    0         n/a    not recorded
+exp-2         global rt.   tree     -4.123    -170.980  -0.414    0         n/a    not recorded
+exp-3         global rt.   59c2b6e  -0.795    not rec.  not run   0         n/a    not recorded
+exp-4         global rt.   tree     not run   not run   not run   745       n/a    not recorded
+exp-5         global rt.   tree     -0.163    not rec.  -1.097    0         n/a    not recorded
+signoff-1     GDS          2bf33bb  -2.038    -25.6     -0.012    0         0      948,844
+exp-6         global rt.   a6f87d2  -0.333    -3.364    0.000     0         n/a    not recorded
+exp-7         global rt.   78164c1  -0.216    -1.751    0.000     0         n/a    not recorded
+ring-0        placement    f2eb74b  -1.169    -15.679   not run   14,735    n/a    872,275
+ci-2          placement    ad99efa  -1.041    -17.417   not run   not run   n/a    881,372
+signoff-2     GDS          ff04c40  -1.298    -28.88    0.015     0         0      947,672
+eco-1         ECO route    caadb06  not run   not run   not run   0         n/a    not recorded
+ci-3          placement    bb67c0b  -1.041    -17.417   not run   not run   n/a    881,372
+ring-0r       placement    tree     -4.003    -216.012  not run   13,306    n/a    876,907
+ring-1        placement    tree     -7.263    -598.006  not run   19,929    n/a    887,245
+ring-2        placement    tree     -7.797    -573.143  not run   19,145    n/a    887,443
+probe-30      bench        ec2f16b  n/a       n/a       n/a       n/a       n/a    n/a
+eco-2         ECO repair   tree     not run   not run   not run   n/a       n/a    not recorded
+eco-3         ECO repair   tree     not run   not run   not run   n/a       n/a    not recorded
+eco-4         ECO repair   tree     not run   not run   not run   n/a       n/a    not recorded
+eco-5         ECO repair   tree     not run   not run   not run   n/a       n/a    not recorded
+eco-6         ECO route    tree     -0.448    -7.959    0.000     0         0      not recorded
+eco-7         ECO repair   tree     not run   not run   not run   n/a       n/a    not recorded
+exp-8         global rt.   tree     -0.098    -0.275    0.000     0         n/a    not recorded
+signoff-3     GDS          d2166f2  -0.614    -4.193    0.013     0         0      945,360
+signoff-4     GDS          6c9a76e  -0.108    -0.519    0.040     0         0      946,623
+ci-4          placement    6c9a76e  0.000     0.000     not run   not run   n/a    883,078
+eco-8         ECO repair   tree     -0.229    -1.675    not run   n/a       n/a    not recorded
+signoff-5     GDS          9e74b7f  +0.029    0.000     0.047     0         0      946,946
+ci-5          placement    08ab3f3  0.000     0.000     not run   not run   n/a    883,078
+release-1     GDS          3ba505f  +0.029    0.000     0.047     0         0      946,946
+clean-5       GDS          932e8df  n/a       n/a       n/a       0         n/a    946,946
+loop-1        unit bench   4474383  n/a       n/a       n/a       n/a       n/a    n/a
+trial-1       synthesis    tree     n/a       n/a       n/a       n/a       n/a    689,562
+trial-2       synthesis    49aef8b  n/a       n/a       n/a       n/a       n/a    699,472
+signoff-6     GDS          b5a8be6  +0.029    0.000     0.047     0         0      946,946
+eco-func      bench        bd59438  n/a       n/a       n/a       n/a       n/a    n/a
+eco-r1        ECO route    bcb6092  not run   not run   not run   252       n/a    not recorded
+eco-r2        ECO route    tree     not run   not run   not run   252       12718  not recorded
+eco-r3        ECO route    44a42d9  -10.449   -693.190  -0.216    0         0      not recorded
+eco-r4        ECO repair   73ce1db  -10.449   -810.731  -0.216    n/a       n/a    not recorded
+ci-6          placement    8d251b6  0.000     0.000     not run   not run   n/a    883,078
+eco-p1        ECO clock    tree     -8.24     -364.26   not run   n/a       n/a    not recorded
+eco-func-2    bench        9409c19  n/a       n/a       n/a       n/a       n/a    n/a
+eco-r5        ECO repair   tree     -0.545    -1.981    not run   n/a       n/a    not recorded
+eco-t1        ECO repair   tree     -0.017    -0.017    not run   n/a       n/a    not recorded
+probe-24      bench        tree     n/a       n/a       n/a       n/a       n/a    n/a
+eco-p2        ECO repair   tree     n/a       n/a       n/a       n/a       n/a    not recorded
+eco-r6        ECO route    9409c19  0.000     0.000     not run   not rec.  171    984,415
+ci-7          placement    9409c19  0.000     0.000     not run   not run   n/a    883,078
+eco-r7        ECO repair   a24ad55  -1.052    -11.012   0.000     0         0      not recorded
+eco-p3        ECO route    7ee61d3  -3.432    -150.110  not run   n/a       n/a    not recorded
+eco-p4        ECO repair   7ee61d3  -12.704   -488.056  not run   n/a       n/a    not recorded
+eco-t2        ECO repair   tree     -1.046    -17.325   not run   n/a       n/a    982,841
+ci-8          placement    385d7c1  0.000     0.000     not run   not run   n/a    883,078
+eco-r8        ECO GDS      385d7c1  -0.178    -1.150    0.000     0         0      986,201
+eco-p5        ECO repair   tree     0.000     0.000     0.000     n/a       n/a    not recorded
+eco-s0        sign-off     385d7c1  +0.048    0.000     +0.080    n/a       n/a    n/a
+eco-q         sign-off     tree     n/a       n/a       n/a       n/a       n/a    n/a
+eco-fig       sign-off     tree     +0.048    0.000     +0.080    n/a       n/a    n/a
+eco-fig2      sign-off     tree     n/a       n/a       n/a       n/a       n/a    986,201
+eco-rel0      sign-off     f4ba722  +0.048    0.000     +0.080    n/a       0      986,201
+eco-fig3      sign-off     f4ba722  n/a       n/a       n/a       n/a       n/a    986,201
+signoff-e1    sign-off     f4ba722  +0.048    0.000     +0.080    n/a       0      986,201
+release-1.1   sign-off     f4ba722  +0.048    0.000     +0.080    n/a       0      986,201
+eco-p6        ECO GDS      78de08e  -0.178    -1.150    n/a       n/a       n/a    not recorded
+ci-9          placement    78de08e  0.000     0.000     not run   not run   n/a    883,078
+lp-2          ECO GDS      1f2feb9  -0.077    -0.375    0.000     0         0      not recorded
+lp-2-signoff  sign-off     d4db788  +0.141    0.000     +0.041    n/a       0      977,867
+lp-3          ECO GDS      tree     -0.026    -0.026    0.000     0         0      not recorded
+lp-3-signoff  sign-off     6b4e8e7  +0.191    0.000     +0.043    n/a       0      978,110
+release-1.2   sign-off     b048076  +0.191    0.000     +0.043    n/a       0      978,110
+full-1.2      sign-off     c9c0e5a  +0.191    0.000     +0.043    n/a       0      978,110
+ci-10         placement    e990b4b  0.000     0.000     not run   not run   n/a    883,078
+size-1        ECO GDS      tree     +0.033    0.000     +0.032    0         0      not recorded
+lp-4          ECO GDS      0151574  +0.033    0.000     +0.032    0         0      not recorded
+lp-4-signoff  sign-off     0151574  +0.238    0.000     +0.043    n/a       0      978,127
+lp-4-buffers  ECO GDS      0151574  n/a       n/a       n/a       n/a       n/a    not recorded
+release-1.2b  sign-off     efb8d1a  +0.238    0.000     +0.043    n/a       0      978,127
+full-1.2b     sign-off     0151574  +0.238    0.000     +0.043    n/a       0      978,127
+ci-11         placement    5efa229  0.000     0.000     not run   not run   n/a    883,078
+equiv-1       proof        b0fb55a  n/a       n/a       n/a       n/a       n/a    n/a
+============  ===========  =======  ========  ========  ========  ========  =====  ==================
 
 Timing is setup at the slow corner in func mode, and hold is the worse of
 the slow and fast corners. The runs marked "tree" ran on a working tree, as
