@@ -998,8 +998,9 @@ The gates bring the sustained workload's power at the typical corner from
 33.22 mW in release 1.1 (run full-1.1) to 21.21 mW (run lp-3-signoff), against
 a target of at most 26.5 mW. The final implementation (run lp-4-signoff), which
 sizes six cells after the route, reads 21.210 mW against lp-3's 21.209 mW, with
-the same split to two decimals. The sign-off command's power figure is split by
-cell kind below. The SRAM figure rests on the typical-only SRAM model and is
+the same split to two decimals. Before the route, the project's own estimate
+on the clock tree database reads 21.39 mW (run est-power-1). The sign-off
+command's power figure is split by cell kind below. The SRAM figure rests on the typical-only SRAM model and is
 an estimate. The first implementation of release 1.2 (run lp-1-signoff) drew
 20.90 mW. The leaf buffers and port register delay chains that its clock slew
 and port skew needed add 0.31 mW.

@@ -127,6 +127,7 @@ signoff-1.2-own: lp-release
 	$(call own_checks,lp-audit lp-checks lp-check-views,1.2)
 
 include flow/lp_equiv.mk
+include flow/placed_power.mk
 
 # ----------------------------------------------------------------------------
 # Proofs of the surviving mutants

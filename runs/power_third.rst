@@ -162,4 +162,45 @@ scan_en pin at 0. The proofs hold in functional mode only, leave the SRAMs'
 read data free and do not cover the gate checks that the RTL carries for
 simulation.
 
-Not run: a power estimate on the placed database.
+Power before the route
+----------------------
+
+The sign-off command's power check needs routed nets, so a project estimate
+stands in before the route (checks/placed_power.py, ``make lp-placed-power``,
+STAGE=7_cts by default). It simulates the locked workload run in full
+(530 us) on the stage's own netlist in Verilator with the kit's cell
+functions, and reads the activity with the kit's typical Liberty and
+placement-estimated parasitics in OpenROAD. It fails when fewer than 95% of
+the pins get their activity from the file or from a free-running clock, when
+the workload does not finish, or on an unread report, and its self-test
+(``make lp-placed-power-selftest``) sees it reject a truncated activity file
+and one without the flops.
+
+Run est-power-1 on the clock tree database of lp-3 and lp-4 (7_cts, the
+two share it) read 21.39 mW, against 21.21 mW after the route
+(lp-4-signoff), with 98.97% of the pins annotated and all 52 gated clocks
+below their input clock (runs/excerpts/est-power-1.txt). The simulation
+took 42 minutes at one thread, the power step 19 s.
+
+=============  ===============  ===============
+Part           7_cts estimate   Routed (mW)
+               (mW)             lp-4-signoff
+=============  ===============  ===============
+Flops          8.41             8.49
+Clock buffers  8.18             7.86
+Clock gates    0.11             0.11
+Logic          2.17             2.23
+SRAMs          2.52             2.52
+Total          21.39            21.21
+=============  ===============  ===============
+
+Verilator's activity file holds one transition on clk_core and its ungated
+tree, against 127,197 driven, while clk_cfg, the gated clocks and the data
+are right. The estimate therefore leaves the 1,108 pins of the free-running
+trees out of the file and checks that the timer gives each the clock's own
+activity. The kit's cell models leave their delayed inputs undriven, which
+stops every flop in Verilator, so the estimate writes a copy that drives
+them from the pins. On the placement database (5_place) there is no tree
+and the clocks are ideal, so the clock distribution is left out: the same
+script read 13.28 mW there in a scratch folder (run est-power-0), a
+figure that is not comparable for clock power.

@@ -104,6 +104,8 @@ release-1.2b  sign-off     efb8d1a  +0.238    0.000     +0.043    n/a       0   
 full-1.2b     sign-off     0151574  +0.238    0.000     +0.043    n/a       0      978,127
 ci-11         placement    5efa229  0.000     0.000     not run   not run   n/a    883,078
 equiv-1       proof        b0fb55a  n/a       n/a       n/a       n/a       n/a    n/a
+est-power-0   power        tree     n/a       n/a       n/a       n/a       n/a    n/a
+est-power-1   power        tree     n/a       n/a       n/a       n/a       n/a    n/a
 ============  ===========  =======  ========  ========  ========  ========  =====  ==================
 
 Timing is setup at the slow corner in func mode, and hold is the worse of
@@ -261,4 +263,8 @@ clone of 0151574 with an empty build folder: SIGNOFF PASS, every own check
 passing, its final netlist and DEF byte for byte those of lp-4. ci-11 is .ci/run on a clean clone of 5efa229 with an
 empty HOME, which passed in 542 seconds. equiv-1 is make lp-equivalence, the eleven module
 proofs of release 1.2 against release 1.1, all passed with every check task
-failing.
+failing. est-power-0 and est-power-1 are the
+project's power estimate before the route (checks/placed_power.py): the
+first run directly on the placement database of lp-3 in a scratch folder
+(13.28 mW with ideal clocks), the second make lp-placed-power-selftest on
+lp-3's and lp-4's clock tree database, 21.39 mW, self-test passed.

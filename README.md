@@ -388,9 +388,13 @@ What is open for release 1.2:
   clock-pin power of both releases is overstated (by about 7.4 mW in
   release 1.1 and 3.3 mW in release 1.2), which the goal's 20% does not
   depend on.
-- No power estimate was made on the placed database before the route: the
-  sign-off command's power check needs routed nets (run lp-place-power), so
-  the first figure of release 1.2 is lp-1's after the route.
+- The sign-off command's power check needs routed nets (run
+  lp-place-power), so the project's own estimate stands in before the route:
+  `make lp-placed-power` simulates the workload on the clock tree database's
+  netlist and reads it with placement-estimated parasitics (21.39 mW on
+  7_cts, run est-power-1, against 21.21 mW routed). It was made after
+  release 1.2's route, so the first figure that guided the release was
+  lp-1's after its route.
 - The release run's DRC leaves out the kit's extra rules for a block of over
   10,000 cells, and density is not checked by either run; lp-4-signoff ran
   the extra rules on the same GDS.
