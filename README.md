@@ -357,7 +357,8 @@ What is open for release 1.2:
   design repair buffers high fanout with buf_1 on its placement estimate,
   and in lp-4's final route 1,022 of the 6,362 buf_1 have an output slew
   over 0.4 ns at slow (the worst 1.5 ns into 238 fF, fanout19649, on a path
-  with 2.6 ns of slack), within the sign-off's transition limits. The
+  with 2.6 ns of slack, probe lp-4-buffers), within the sign-off's
+  transition limits. The
   sizing stage sizes those on paths below its margin (three in lp-4); the
   placement repair itself was not changed, since that would be a new
   implementation of release 1.2.
