@@ -139,7 +139,9 @@ threads. It ended with SIGNOFF PASS (30 checks, the lock not applicable
 outside the project's folder) and every own check passing, and its sizing
 stage made the same six sizes; its final netlist and DEF equal lp-4's byte
 for byte (runs/excerpts/full-1.2b_make_signoff.txt). Run ci-11, .ci/run on
-a clean clone of 5efa229 with an empty HOME, passed in 542 seconds.
+a clean clone of 5efa229 with an empty HOME, passed in 542 seconds. Run ci-12,
+the same on 4aeed3c with the equivalence proofs and the power estimate in
+the make files, passed in 425 seconds.
 
 Equivalence to release 1.1
 --------------------------

@@ -106,6 +106,7 @@ ci-11         placement    5efa229  0.000     0.000     not run   not run   n/a 
 equiv-1       proof        b0fb55a  n/a       n/a       n/a       n/a       n/a    n/a
 est-power-0   power        tree     n/a       n/a       n/a       n/a       n/a    n/a
 est-power-1   power        tree     n/a       n/a       n/a       n/a       n/a    n/a
+ci-12         placement    4aeed3c  0.000     0.000     not run   not run   n/a    883,078
 ============  ===========  =======  ========  ========  ========  ========  =====  ==================
 
 Timing is setup at the slow corner in func mode, and hold is the worse of
@@ -267,4 +268,6 @@ failing. est-power-0 and est-power-1 are the
 project's power estimate before the route (checks/placed_power.py): the
 first run directly on the placement database of lp-3 in a scratch folder
 (13.28 mW with ideal clocks), the second make lp-placed-power-selftest on
-lp-3's and lp-4's clock tree database, 21.39 mW, self-test passed.
+lp-3's and lp-4's clock tree database, 21.39 mW, self-test passed. ci-12
+is .ci/run on a clean clone of 4aeed3c with an empty HOME, which passed in
+425 seconds.

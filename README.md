@@ -425,8 +425,8 @@ cell-list audit, `signoff run --early` on the placed database, and the
 floorplan check with its deliberately broken input. The function checks run
 in one lane and the flow's checks in another, side by side (two make jobs).
 `.ci/run` installs what it needs and calls it; on a clean clone with an empty
-HOME it passed in 542 seconds (run ci-11, on commit 5efa229, release 1.2 with
-its sizing stage).
+HOME it passed in 425 seconds (run ci-12, on commit 4aeed3c, release 1.2 with
+its sizing stage, equivalence proofs and power estimate).
 
 `make signoff` signs off one release from a clean checkout: the newest (1.2)
 by default, and `make signoff RELEASE=1.0` or `RELEASE=1.1` an earlier one.
