@@ -162,8 +162,10 @@ $(BUILD)/4_pdn.odb: $(BUILD)/4_pdn.stamp
 # Release 1.2 places on fixed pins with its own copy of the stage
 # (PLACE_SCRIPT=place_lp)
 PLACE_SCRIPT ?= place
+# Release 1.3 places spare cells from files of its own (PLACE_INPUTS)
+PLACE_INPUTS ?=
 
-$(BUILD)/5_place.stamp: flow/scripts/$(PLACE_SCRIPT).tcl flow/$(DESIGN)/place.tcl flow/$(DESIGN)/channels.tcl \
+$(BUILD)/5_place.stamp: flow/scripts/$(PLACE_SCRIPT).tcl $(PLACE_INPUTS) flow/$(DESIGN)/place.tcl flow/$(DESIGN)/channels.tcl \
 		flow/$(DESIGN)/regions.tcl flow/scripts/layout_image.py $(FLOW_LIB) $(SDC_FUNC) $(BUILD)/4_pdn.odb FORCE
 	$(call stamp,$(OPENROAD_VERSION) regions=$(PLACE_REGIONS))
 
@@ -328,6 +330,7 @@ eco-sources: $(ECO_SRC)/design.json
 
 include flow/eco.mk
 include flow/lp.mk
+include flow/spare.mk
 
 # The frozen placement's exceptions are the released cells that the ECO
 # removed or moved, taken from the two final DEFs. The output is committed,
@@ -414,15 +417,16 @@ include flow/checks.mk
 include tests/loop.mk
 
 # One release per run: make signoff signs off the newest release, and
-# RELEASE=1.0 or RELEASE=1.1 an earlier one. Each builds only what it needs
+# RELEASE=1.0, 1.1 or 1.2 an earlier one. Each builds only what it needs
 # (release 1.1 starts from release 1.0's final database, not its GDS or
-# views, and release 1.2 builds its own stages from its patched RTL), then
+# views, and releases 1.2 and 1.3 build their own stages from release 1.2's
+# patched RTL), then
 # runs the sign-off command beside the project's own checks
 # (make -k -j2): the command reads only the GDS, database and netlist, so
 # the views and checks need not wait for it. A failure does not stop the
 # other checks, and the target fails at the end. RECORD=--record renews
 # runs/signoff.csv.
-RELEASE     ?= 1.2
+RELEASE     ?= 1.3
 RECORD      ?=
 SIGNOFF_OUT ?= build/signoff/full
 OWN_CHECKS  := audit audit-selftest check-layout check-layout-selftest check-scan check-scan-selftest \
@@ -431,7 +435,7 @@ OWN_CHECKS  := audit audit-selftest check-layout check-layout-selftest check-sca
 SIGNOFF_ECO_OUT ?= build/signoff/eco
 ECO_OWN_CHECKS  := eco-audit eco-checks eco-check-views
 
-RELEASES := 1.0 1.1 1.2
+RELEASES := 1.0 1.1 1.2 1.3
 ifeq ($(filter $(RELEASE),$(RELEASES)),)
 $(error RELEASE=$(RELEASE) is not one of $(RELEASES))
 endif
