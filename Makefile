@@ -398,7 +398,7 @@ signoff-eco-function: $(ECO_SRC)/design.json
 # both configurations run beside the flow through placement, each lane in
 # turn: one after the other, they took 1,472 s in run ci-7.
 CI_FUNCTION := signoff-function signoff-eco-function check-loop check-loop-selftest
-CI_LAYOUT   := ci-flow signoff-early check-floorplan check-floorplan-selftest
+CI_LAYOUT   := ci-flow signoff-early check-floorplan check-floorplan-selftest signoff-spare-early
 
 ci:
 	@$(MAKE) --no-print-directory -j2 ci-function ci-layout

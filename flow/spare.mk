@@ -105,3 +105,9 @@ signoff-1.3-own: spare-release
 	@$(MAKE) --no-print-directory spare-views
 	$(call own_checks,spare-audit spare-checks spare-check-views spare-report spare-report-selftest,1.3)
 
+
+# Continuous integration: release 1.3 through placement, spares included,
+# and its constraints before routing
+.PHONY: signoff-spare-early
+signoff-spare-early: spare-place
+	$(SIGNOFF_SPARE) --early $(SPARE_BUILD)/5_place.odb --out build/signoff/ci-spare-early

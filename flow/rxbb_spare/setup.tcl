@@ -46,15 +46,17 @@ set spare_plan        flow/rxbb_spare/spare_plan.tcl
 # Repair buffers
 # ----------------------------------------------------------------------------
 
-# No repair of release 1.3 inserts or sizes down to the smallest buffer.
-# In release 1.2, 6,362 buf_1 came from the repairs (run lp-4-buffers):
-# 4,353 from the design repair inside timing-driven global placement, 1,449
-# from the stitching stage's repair of the scan enable tree, 528 sized down
-# later from larger buffers; 1,022 switched slower than 0.4 ns on the
-# routed extraction at the slow corner, the worst at 1.50 ns into 238 fF
-# (a buffer of the routed repair, which estimates its nets on their
-# placement). Each stage's dont-use list is the approved list's removed
-# cells, as in release 1.2, and this cell.
+# No design, setup or power repair of release 1.3 inserts buf_1 or sizes a
+# cell down to it. In release 1.2 (run lp-4-buffers, the routed extraction
+# at the slow corner), 1,022 of its 6,362 buf_1 switched slower than
+# 0.4 ns, the worst at 1.50 ns into 238 fF: 576 of them came from the
+# design repair inside timing-driven global placement, which buffers high
+# fanout with the smallest buffer while the cells still lie in a heap, 171
+# from the stitching stage's repair of the scan enable tree, and 272 were
+# larger buffers that the clock stage's power recovery sized down. Most
+# drove eight loads, the fanout limit. Each stage's dont-use list is the
+# approved list's removed cells, as in release 1.2, and this cell; the clock
+# stage lifts it for hold repair alone (flow/scripts/cts_spare.tcl).
 set repair_dont_use {sg13g2_buf_1}
 
 proc apply_dont_use {} {

@@ -4,10 +4,11 @@
 # ============================================================================
 
 # A copy of flow/scripts/cts_lp.tcl that reads release 1.3's copy of the
-# block's clock script (flow/rxbb_spare/clock.tcl). Release 1.0's script
-# puts every clock pin in a west channel behind a mouth buffer, the spare
-# flops' and clock gates' tied pins too, which stopped the stage on the
-# first dont_touch spare (ODB-0370). The copy leaves spares out.
+# block's clock script (flow/rxbb_spare/clock.tcl) and lets the hold repair
+# use buf_1 (marked "Release 1.3" below). Release 1.0's clock script puts
+# every clock pin in a west channel behind a mouth buffer, the spare flops'
+# and clock gates' tied pins too, which stopped the stage on the first
+# dont_touch spare (ODB-0370). The copy leaves spares out.
 
 source flow/lib/stage.tcl
 
@@ -161,7 +162,13 @@ unset_case_analysis $test_inputs
 estimate_parasitics -placement
 
 repair_setup
+
+# Release 1.3: hold buffers may be of the smallest size, since each drives
+# one nearby load; the size is barred again before power recovery, so that
+# no buffer is sized down to it
+unset_dont_use $repair_dont_use
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
+set_dont_use $repair_dont_use
 
 # Cells on paths with room to spare are sized down again, which gave back
 # 0.09 points of utilization at global route (run exp-7)

@@ -1,20 +1,13 @@
 # ============================================================================
 # place_spare.tcl
-# Release 1.3's placement: release 1.2's, with spare cells and without heap buffers
+# Release 1.3's placement: release 1.2's, with spare cells
 # ============================================================================
 
 # A copy of flow/scripts/place_lp.tcl (release 1.2's placement on fixed
-# pins) with two changes, each marked "Release 1.3" below:
-# - the spare clusters of the plan are created and fixed after global
-#   placement and the block moves, ahead of repair and legalization
-#   (flow/scripts/spares.tcl);
-# - timing-driven global placement keeps none of its own buffers. In
-#   release 1.2 it kept every change of the design repair that it runs
-#   inside (keep resizer changes at overflow 1): 5,033 buffers inserted at
-#   an overflow of 0.63, while the cells still lay in a heap, each of the
-#   smallest size; 4,353 of lp-4's 6,362 buf_1 date from it. The design
-#   repair after placement buffers on the legal places instead, and none
-#   of release 1.3's repairs uses buf_1 (flow/rxbb_spare/setup.tcl).
+# pins) in which the spare clusters of the plan are created and fixed after
+# global placement and the block moves, ahead of repair and legalization
+# (flow/scripts/spares.tcl), and which reports the weak buffers. No repair
+# of release 1.3 uses buf_1 (flow/rxbb_spare/setup.tcl).
 
 source flow/lib/stage.tcl
 source flow/scripts/transitions.tcl
@@ -50,10 +43,8 @@ global_placement -skip_io -density $place_density \
 # stopped on a slicer net (RSZ-2008, wire step options empty), so a region
 # floorplan is placed for routability only.
 set drive_modes [expr {$place_regions eq "" ? {-timing_driven -routability_driven} : {-routability_driven}}]
-# Release 1.3: the timing-driven passes weight nets but keep no buffer
 global_placement {*}$drive_modes -density $place_density \
-    -pad_left $place_pad_sites -pad_right $place_pad_sites \
-    -keep_resize_below_overflow 0
+    -pad_left $place_pad_sites -pad_right $place_pad_sites
 
 if {$place_regions ne ""} {
     release_regions
