@@ -53,6 +53,7 @@ if {abs($ratio - 2.0) > 0.002} {
 set cell_area  0.0
 set macro_area 0.0
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -63,6 +64,11 @@ foreach inst [$block getInsts] {
     if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} continue
     if {[string match "sg13g2_fill_*" [$master getName]] || [string match "sg13g2_decap_*" [$master getName]]} continue
     set cell_area [expr {$cell_area + $area}]
+    # Release 1.3's spare flops are tied off and belong to no chain
+    if {[string match spare_* [$inst getName]] && [$inst isDoNotTouch]} {
+        incr spare_flops [expr {[$master isSequential] && ![string match "*lgcp*" [$master getName]]}]
+        continue
+    }
     if {[$master isSequential] && ![string match "*lgcp*" [$master getName]]} {
         lappend flops $inst
     }
@@ -304,7 +310,7 @@ foreach inst $flops {
 if {$plain} {
     miss "$plain flops are not scan flops"
 } else {
-    ok "[llength $flops] flops, all scan flops"
+    ok "[llength $flops] flops, all scan flops, $spare_flops spare flops aside"
 }
 if {$scan_chains ne {clk_core 8 clk_cfg 1}} {
     miss "the flow plans scan chains $scan_chains, not eight on clk_core and one on clk_cfg"

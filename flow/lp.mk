@@ -52,12 +52,15 @@ LP_STAGE   ?= gds
 # The last setup misses of the routed block on its own extraction with the
 # kit's cell Liberty are sized away in place (flow/scripts/size_lp.tcl),
 # and the result is extracted and reported in a session of its own.
-$(BUILD)/8_size.stamp: flow/scripts/size_lp.tcl flow/scripts/size_report_lp.tcl $(FLOW_LIB) $(SDC_FUNC) \
+# Release 1.3 sizes with its own copy of the stage (SIZE_SCRIPT=size_spare)
+SIZE_SCRIPT ?= size_lp
+
+$(BUILD)/8_size.stamp: $(sort flow/scripts/size_lp.tcl flow/scripts/$(SIZE_SCRIPT).tcl) flow/scripts/size_report_lp.tcl $(FLOW_LIB) $(SDC_FUNC) \
 		$(BUILD)/8_eco.odb FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 
 $(BUILD)/8_size.odb: $(BUILD)/8_size.stamp
-	$(call openroad_stage,size_lp)
+	$(call openroad_stage,$(SIZE_SCRIPT))
 	@$(OPENROAD) -log $(BUILD)/logs/8_size_report.log flow/scripts/size_report_lp.tcl \
 	    > $(BUILD)/logs/8_size_report.out 2>&1 || { tail -20 $(BUILD)/logs/8_size_report.out; exit 1; }
 	@cat $(BUILD)/reports/size_summary.txt

@@ -12,8 +12,8 @@ SPARE_BUILD ?= build/$(DESIGN)_spare
 SPARE_MAKE   = $(MAKE) --no-print-directory BUILD=$(SPARE_BUILD) BLOCK=$(DESIGN)_spare RTL="$(LP_RTL)" \
                ECO_SCRIPT=eco_lp FLOORPLAN_SCRIPT=floorplan_lp FLOORPLAN_INPUTS=signoff/$(DESIGN)_spare_start.def \
                PLACE_SCRIPT=place_spare PLACE_INPUTS="flow/scripts/spares.tcl flow/scripts/transitions.tcl flow/$(DESIGN)_spare/spare_plan.tcl" \
-               CTS_SCRIPT=cts_spare CTS_INPUTS="flow/$(DESIGN)_lp/clock.tcl flow/$(DESIGN)_spare/clock.tcl" \
-               FILL_SCRIPT=fill_lp FILL_INPUT=8_size SKEW_SPEF=$(SPARE_BUILD)/8_size
+               CTS_SCRIPT=cts_spare CTS_INPUTS="flow/$(DESIGN)_lp/clock.tcl flow/$(DESIGN)_spare/clock.tcl flow/scripts/transitions.tcl" \
+               SIZE_SCRIPT=size_spare FILL_SCRIPT=fill_lp FILL_INPUT=8_size SKEW_SPEF=$(SPARE_BUILD)/8_size
 SPARE_STAGE ?= gds
 
 .PHONY: spare-stage spare-release spare-place spare-plan spare-start-def
@@ -104,6 +104,9 @@ signoff-1.3-command: spare-release
 signoff-1.3-own: spare-release
 	@$(MAKE) --no-print-directory spare-views
 	$(call own_checks,spare-audit spare-checks spare-check-views spare-report spare-report-selftest,1.3)
+
+include flow/spare_checks.mk
+include flow/spare_reach.mk
 
 
 # Continuous integration: release 1.3 through placement, spares included,

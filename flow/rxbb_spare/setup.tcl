@@ -46,20 +46,19 @@ set spare_plan        flow/rxbb_spare/spare_plan.tcl
 # Repair buffers
 # ----------------------------------------------------------------------------
 
-# No design, setup or power repair of release 1.3 inserts buf_1 or sizes a
-# cell down to it. In release 1.2 (run lp-4-buffers, the routed extraction
-# at the slow corner), 1,022 of its 6,362 buf_1 switched slower than
-# 0.4 ns, the worst at 1.50 ns into 238 fF: 576 of them came from the
-# design repair inside timing-driven global placement, which buffers high
-# fanout with the smallest buffer while the cells still lie in a heap, 171
-# from the stitching stage's repair of the scan enable tree, and 272 were
-# larger buffers that the clock stage's power recovery sized down. Most
-# drove eight loads, the fanout limit. Each stage's dont-use list is the
-# approved list's removed cells, as in release 1.2, and this cell; the clock
-# stage lifts it for hold repair alone (flow/scripts/cts_spare.tcl).
-set repair_dont_use {sg13g2_buf_1}
-
-proc apply_dont_use {} {
-    set_dont_use [approved_list removed]
-    set_dont_use $::repair_dont_use
-}
+# In release 1.2 (run lp-4-buffers, the routed extraction at the slow
+# corner), 1,022 of its 6,362 buf_1 switched slower than 0.4 ns, the worst
+# at 1.50 ns into 238 fF. 576 of them came from the design repair inside
+# timing-driven global placement, which buffers high fanout with the
+# smallest buffer while the cells still lie in a heap, 171 from the
+# stitching stage's repair of the scan enable tree, and 272 were larger
+# buffers that the clock stage's power recovery sized down. Most drove
+# eight loads, the fanout limit. Release 1.3 sizes up each buf_1 over
+# 0.3 ns on the placement estimate at the placement and clock stages, where
+# the estimate reads about half the routed transition, and keeps power
+# recovery from sizing any buffer down to buf_1. Barring buf_1 from every
+# repair instead took the block to 53.30% at the clock tree (run t1).
+set weak_buffer_slew  0.3
+# The sizing stage sizes each buf_1 still over 0.4 ns on the routed
+# extraction at the slow corner (flow/scripts/size_spare.tcl)
+set routed_buffer_slew 0.4

@@ -4,13 +4,15 @@
 # ============================================================================
 
 # A copy of flow/scripts/cts_lp.tcl that reads release 1.3's copy of the
-# block's clock script (flow/rxbb_spare/clock.tcl) and lets the hold repair
-# use buf_1 (marked "Release 1.3" below). Release 1.0's clock script puts
-# every clock pin in a west channel behind a mouth buffer, the spare flops'
-# and clock gates' tied pins too, which stopped the stage on the first
-# dont_touch spare (ODB-0370). The copy leaves spares out.
+# block's clock script (flow/rxbb_spare/clock.tcl), sizes the weak buffers
+# that the stitching added and keeps power recovery off buf_1 (each change
+# marked "Release 1.3" below). Release 1.0's clock script puts every clock
+# pin in a west channel behind a mouth buffer, the spare flops' and clock
+# gates' tied pins too, which stopped the stage on the first dont_touch
+# spare (ODB-0370). The copy leaves spares out.
 
 source flow/lib/stage.tcl
+source flow/scripts/transitions.tcl
 
 load_stage 6_stitch
 read_kit_libraries $repair_corners
@@ -27,6 +29,15 @@ source flow/scripts/clocks.tcl
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
+
+# Release 1.3: the stitching's weak buffers (the scan enable tree) sized on
+# the placement estimate, with the test inputs free
+set test_inputs [get_ports $test_ports]
+unset_case_analysis $test_inputs
+estimate_parasitics -placement
+set weak_sized [size_weak_buffers $weak_buffer_slew]
+set_case_analysis 0 $test_inputs
+puts "cts  $weak_sized weak buffers sized"
 
 estimate_parasitics -placement
 source flow/rxbb_spare/clock.tcl
@@ -162,17 +173,14 @@ unset_case_analysis $test_inputs
 estimate_parasitics -placement
 
 repair_setup
-
-# Release 1.3: hold buffers may be of the smallest size, since each drives
-# one nearby load; the size is barred again before power recovery, so that
-# no buffer is sized down to it
-unset_dont_use $repair_dont_use
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
-set_dont_use $repair_dont_use
 
 # Cells on paths with room to spare are sized down again, which gave back
 # 0.09 points of utilization at global route (run exp-7)
+# Release 1.3: no buffer is sized down to buf_1
+set_dont_use sg13g2_buf_1
 repair_timing -recover_power 100 -setup_margin $recover_setup_margin
+unset_dont_use sg13g2_buf_1
 
 set_case_analysis 0 $test_inputs
 

@@ -6,8 +6,8 @@
 # A copy of flow/scripts/place_lp.tcl (release 1.2's placement on fixed
 # pins) in which the spare clusters of the plan are created and fixed after
 # global placement and the block moves, ahead of repair and legalization
-# (flow/scripts/spares.tcl), and which reports the weak buffers. No repair
-# of release 1.3 uses buf_1 (flow/rxbb_spare/setup.tcl).
+# (flow/scripts/spares.tcl), and in which each buf_1 over the transition
+# threshold of flow/rxbb_spare/setup.tcl is sized up after the repairs.
 
 source flow/lib/stage.tcl
 source flow/scripts/transitions.tcl
@@ -82,6 +82,13 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 $test_inputs
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
+# Release 1.3: weak buffers sized on the placement estimate, with the test
+# inputs free so that the scan enable tree counts too
+unset_case_analysis $test_inputs
+estimate_parasitics -placement
+set weak_sized [size_weak_buffers $weak_buffer_slew]
+set_case_analysis 0 $test_inputs
+
 # ----------------------------------------------------------------------------
 # Detailed placement
 # ----------------------------------------------------------------------------
@@ -116,7 +123,7 @@ set summary   [open [report_file place_summary.txt] w]
 puts $summary [format "place  corner %s  WNS %.3f ns  TNS %.3f ns  instances %d  utilization %.2f%%  cells %.0f um2  macros %.0f um2  unmatched constraints %d  spares %d" \
     $timing_corner [expr {min(0.0, $wns) * 1e9}] [expr {$tns * 1e9}] [llength [[ord::get_db_block] getInsts]] \
     [dict get $figures percent] [dict get $figures cells] [dict get $figures macros] $unmatched $spare_cells]
-puts $summary [weak_buffers 0.4]
+puts $summary "[weak_buffers 0.4]  sized $weak_sized"
 close $summary
 
 report_tns

@@ -35,3 +35,21 @@ proc weak_buffers {threshold} {
     return [format "buffers  buf_1 %d, %d over %.2f ns  worst signal transition %.3f ns at %s" \
         $count $slow $threshold $worst $worst_pin]
 }
+
+# Every buf_1 whose output transition at the current corner and parasitics
+# is over the threshold is replaced by the next size, buf_2 and then buf_4,
+# until it meets the threshold; spares (dont_touch) are left alone. Returns
+# the count of cells replaced.
+proc size_weak_buffers {threshold} {
+    set sized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_buf_1" || [$inst isDoNotTouch]} continue
+        set cell [get_cells [$inst getName]]
+        foreach larger {sg13g2_buf_2 sg13g2_buf_4} {
+            if {[get_property [get_pins [$inst getName]/X] slew_max] <= $threshold} break
+            replace_cell $cell $larger
+            incr sized
+        }
+    }
+    return $sized
+}
