@@ -27,13 +27,15 @@ gds   = "$trial/final.gds"
 # Modes
 # ----------------------------------------------------------------------------
 
+# As release 1.3's configuration, transition limit included
+
 [[mode]]
 name = "func"
-sdc  = ["constraints/rxbb_func.sdc"]
+sdc  = ["constraints/rxbb_func.sdc", "spare/rxbb_max_transition.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/rxbb_shift.sdc"]
+sdc  = ["constraints/rxbb_shift.sdc", "spare/rxbb_max_transition.sdc"]
 
 # ----------------------------------------------------------------------------
 # Memories
@@ -120,35 +122,4 @@ start  = "build/rxbb_spare/final.odb"
 keep   = ["base_layers", "outline", "pins", "pin_order", "ports"]
 reason = "a metal-only change reuses release 1.3's base layers: only routing layers and vias may differ"
 
-# ----------------------------------------------------------------------------
-# Targets of the power recovery
-# ----------------------------------------------------------------------------
-
-# Power of the sustained workload at the typical corner with the activity of
-# the sign-off command's own simulation, as for release 1.1's 33.2 mW (run
-# signoff-e1): 20% below it.
-[[goal]]
-figure = "power_mw"
-max = 26.5
-
-# Decision latency, search span and search overhead as released
-[[goal]]
-figure = "bench_decision_latency"
-min = 4
-max = 4
-
-[[goal]]
-figure = "bench_search_cycles"
-min = 4096
-max = 4096
-
-[[goal]]
-figure = "search_overhead_cycles"
-min = 106
-max = 106
-
-# Utilization as for release 1.1 (specification, section 10)
-[[goal]]
-figure = "utilization_pct"
-value = "100 * (cell_area_um2 + 849302) / core_area_um2"
-max = 53.5
+# No goals: the trial runs only the checks of a metal-only change.

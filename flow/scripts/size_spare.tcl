@@ -7,8 +7,10 @@
 # misses on the routed extraction) with one step more, marked "Release 1.3"
 # below: each buf_1 that still switches slower than the threshold on the
 # extraction at the slow corner is sized up, where no setup or hold figure
-# gets worse. The routed repair buffers on the placement estimate, and one
-# of its buf_1 read 1.50 ns on release 1.2's route.
+# gets worse, and every signal net whose transition there is over the
+# target gets a buffer at its driver. The routed repair buffers on the
+# placement estimate, and one of its buf_1 read 1.50 ns on release 1.2's
+# route.
 
 source flow/lib/stage.tcl
 
@@ -192,6 +194,43 @@ foreach inst [$block getInsts] {
 }
 lappend summary_lines [format "size %d weak buffers sized over %.2f ns, %d left" \
     [expr {[llength $moves] - $setup_moves}] $routed_buffer_slew $weak_left]
+
+# Release 1.3: every signal net whose transition on the extraction at slow
+# is over the target at its driver or any load gets a buffer at its driver.
+# In run full-1.3 the sign-off's 1.0 ns bar failed on 49 pins, with 1.59 ns
+# at the worst: mux4_1 gates, flops and hold delay cells driving long wires,
+# none of which has a larger approved size. The test inputs are free, so
+# that the scan enable tree is judged too.
+set test_inputs [get_ports $test_ports]
+unset_case_analysis $test_inputs
+set slew_drivers {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [is_filler $master] || [$inst isDoNotTouch]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getNet] getSigType] ne "SIGNAL"} continue
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[get_property $pin is_clock]} continue
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew] || $slew < $routed_transition_target / 2} continue
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+            set load_slew [get_property $load slew_max]
+            if {[string is double -strict $load_slew] && $load_slew > $slew} {
+                set slew $load_slew
+            }
+        }
+        if {$slew > $routed_transition_target} {
+            lappend slew_drivers [list [$inst getName] [[$iterm getMTerm] getName] $slew]
+        }
+    }
+}
+set_case_analysis 0 $test_inputs
+lappend summary_lines [format "size %d nets over %.2f ns get a %s at their driver" \
+    [llength $slew_drivers] $routed_transition_target $transition_buffer]
+foreach entry $slew_drivers {
+    lappend summary_lines [format "size   %s/%s %.3f ns" {*}$entry]
+}
 lappend summary_lines [format "size %d cells sized, %d endpoints left below %.3f ns" \
     [llength $moves] [llength [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
         -slack_max $size_target]] $size_target]
@@ -217,6 +256,33 @@ foreach move $moves {
     replace_cell [get_cells $name] $larger
 }
 set sized [lmap move $moves {lindex $move 0}]
+
+# Release 1.3: the transition buffers, each placed on its driver and
+# legalized with the sized cells; the driver takes a new short net to it
+set buffer_master [[ord::get_db] findMaster $transition_buffer]
+set buffer_index 0
+foreach entry $slew_drivers {
+    lassign $entry inst_name mterm_name slew
+    set inst [$block findInst $inst_name]
+    set driver [$inst findITerm $mterm_name]
+    set net [$driver getNet]
+    incr buffer_index
+    while {[$block findInst transition_buffer_$buffer_index] ne "NULL"} {
+        incr buffer_index
+    }
+    set name transition_buffer_$buffer_index
+    set input_net [odb::dbNet_create $block ${name}_in]
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    $driver disconnect
+    $driver connect $input_net
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm X] connect $net
+    lassign [$inst getLocation] x y
+    $buffer setOrient [$inst getOrient]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend sized $name
+}
 set before [dict create]
 set locked {}
 foreach inst [$block getInsts] {
@@ -272,6 +338,67 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     detailed_route -output_drc $drc_report -save_guide_updates -verbose 1
 }
 set antennas [check_antennas -report_file [report_file 8_size_antenna.rpt]]
+
+# Release 1.3: a weak buffer's new size whose nets still break an antenna
+# rule after the rounds is taken back. The larger cell moved in
+# legalization, its nets were routed anew, and in run full-1.3 the input
+# net of one such buffer, 600 um long, kept a Metal2 run at a ratio of 238
+# against 200 through both rounds of diodes. The buffer goes back to buf_1
+# at its place in the ECO's database, where its nets were routed clean, and
+# its nets are routed again.
+set weak_taken_back 0
+if {$antennas > 0} {
+    set bad_nets {}
+    set handle [open [report_file 8_size_antenna.rpt]]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^Net: (.+)$} [string trim $line] -> name]} {
+            lappend bad_nets $name
+        }
+    }
+    close $handle
+    set back {}
+    foreach move [lrange $moves $setup_moves end] {
+        set inst [sta::sta_to_db_inst [get_cells [lindex $move 0]]]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getName] in $bad_nets} {
+                lappend back $move
+                break
+            }
+        }
+    }
+    if {[llength $back]} {
+        global_route -start_incremental
+        set back_nets [dict create]
+        foreach move $back {
+            lassign $move name master larger
+            set inst [sta::sta_to_db_inst [get_cells $name]]
+            replace_cell [get_cells $name] $master
+            lassign [dict get $before [$inst getName]] x y orient
+            $inst setLocation $x $y
+            $inst setOrient $orient
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set back_nets [$net getName] $net
+                }
+            }
+            set moves [lsearch -all -inline -not -exact $moves $move]
+            incr weak_taken_back
+        }
+        dict for {name net} $back_nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        check_placement -verbose
+        global_route -end_incremental
+        global_connect
+        detailed_route -output_drc $drc_report -save_guide_updates -verbose 1
+        set antennas [check_antennas -report_file [report_file 8_size_antenna.rpt]]
+    }
+}
+lappend summary_lines [format "size %d weak buffer sizes taken back for antenna rules" $weak_taken_back]
 
 # ----------------------------------------------------------------------------
 # Save and reports
