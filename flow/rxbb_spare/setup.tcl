@@ -62,9 +62,3 @@ set weak_buffer_slew  0.3
 # The sizing stage sizes each buf_1 still over 0.4 ns on the routed
 # extraction at the slow corner (flow/scripts/size_spare.tcl)
 set routed_buffer_slew 0.4
-# and buffers each signal net over 0.9 ns there, at its driver or any load,
-# 10% inside the sign-off's transition bar of 1.0 ns. The repairs before it
-# read the placement estimate, which in run full-1.3 left 49 pins over the
-# bar on the route (1.59 ns at the worst, a mux4_1 driving a long wire).
-set routed_transition_target 0.9
-set transition_buffer sg13g2_buf_4

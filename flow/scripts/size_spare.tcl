@@ -41,6 +41,14 @@ set size_target   $setup_margin
 set size_min_gain 0.001
 set size_max_moves 200
 
+# Release 1.3: each signal net over 0.9 ns on the extraction at slow, at its
+# driver or any load, 10% inside the sign-off's transition bar of 1.0 ns,
+# gets this buffer at its driver. The repairs before this stage read the
+# placement estimate, which in run full-1.3 left 49 pins over the bar on
+# the route (1.59 ns at the worst, a mux4_1 driving a long wire).
+set routed_transition_target 0.9
+set transition_buffer sg13g2_buf_4
+
 proc corner_slacks {label} {
     set line $label
     foreach corner $::repair_corners {
