@@ -57,6 +57,14 @@ transition-report:
 	    > $(dir $(TRANSITIONS_STAGE))logs/transitions.log 2>&1 || { tail $(dir $(TRANSITIONS_STAGE))logs/transitions.log; exit 1; }
 	@cat $(dir $(TRANSITIONS_STAGE))reports/transitions.txt
 
+# The final layout without fill, the spares in red (runs/spare_route.png)
+.PHONY: spare-image
+spare-image:
+	@klayout -zz -r flow/scripts/spare_image.py -rd def_file=$(SPARE_BUILD)/final.def \
+	    -rd png_file=$(SPARE_BUILD)/reports/spare_layout.png > $(SPARE_BUILD)/logs/spare_image.log 2>&1 || \
+	    { tail $(SPARE_BUILD)/logs/spare_image.log; exit 1; }
+	@grep '^wrote' $(SPARE_BUILD)/logs/spare_image.log
+
 # ----------------------------------------------------------------------------
 # Views, own checks and sign-off
 # ----------------------------------------------------------------------------

@@ -64,3 +64,25 @@ rxbb-lp,synth_cells,36409
 rxbb-lp,timed_endpoints,47293
 rxbb-lp,utilization_pct,52.8491
 rxbb-lp,wire_length_um,3.39917e+06
+rxbb-spare,bench_decision_latency,4
+rxbb-spare,bench_lanes,32
+rxbb-spare,bench_search_cycles,4096
+rxbb-spare,bench_search_total_cycles,4202
+rxbb-spare,bench_workload_end_ns,255145
+rxbb-spare,bench_workload_start_ns,1575
+rxbb-spare,cell_area_um2,998553
+rxbb-spare,core_area_um2,3.45783e+06
+rxbb-spare,die_area_um2,3.54845e+06
+rxbb-spare,excepted_endpoints,15478
+rxbb-spare,exceptions,8
+rxbb-spare,hold_slack_ns,0.038491
+rxbb-spare,max_delays_ns,8.333
+rxbb-spare,period_ns,8.333
+rxbb-spare,power_mw,37.9216
+rxbb-spare,search_lane_cycles,131072
+rxbb-spare,search_overhead_cycles,106
+rxbb-spare,setup_slack_ns,0.323134
+rxbb-spare,synth_cells,36409
+rxbb-spare,timed_endpoints,47281
+rxbb-spare,utilization_pct,53.4398
+rxbb-spare,wire_length_um,3.40121e+06
