@@ -21,7 +21,13 @@ reasons given. The others are fixed in the specification. DR-41 to DR-55 come fr
 of release 1.2's clock gates by a reviewer with no part in them, on the
 patched RTL against release 1.1. DR-50 is fixed in section 6.1, DR-55 has a
 port-level bench run and a formal equivalence check per module, and DR-51
-and DR-52 are open. Sections cited are those of the
+and DR-52 were left open. DR-52 is closed in section 6.4 with the frame
+window's power of both releases (runs frame-1.1 and frame-1.2). DR-56 to
+DR-64 come from a check of release 1.3's spare-cell plan (section 7.6) by a
+reviewer with no part in it, worked on the plan, on probes of release 1.2's
+database with the clusters added, and on release 1.3's first runs. DR-56 to
+DR-58 are fixed in release 1.3's flow and checks, and the other findings
+did not hold or need no change. Sections cited are those of the
 specification unless another document is named.
 
 =====  ========================================  =========  ========================================  ==================================
@@ -412,10 +418,10 @@ DR-51  With the delimiter search on, the marker  minor      State in section 6.2
        configuration.
 DR-52  The workload run has 63,581 clk_core      minor      Give the power run the frame window       Confirmed by simulation for the
        cycles, of which 33,165 lie outside the              (workload_start_ns to workload_end_ns,    gate open counts. Power itself was
-       frame (setup and the code table load),               which the testbench prints) and measure   not run.
-       and release 1.2 power takes no window,               both releases there, or state in section
-       so the idle half earns full gating                   6.2 that the figure averages a run that
-       credit. In the frame the control gate is             is half idle.
+       frame (setup and the code table load),               which the testbench prints) and measure   not run at first. Closed: runs
+       and release 1.2 power takes no window,               both releases there, or state in section  frame-1.1 and frame-1.2 give 48.80
+       so the idle half earns full gating                   6.2 that the figure averages a run that   and 37.80 mW in the frame (33.22
+       credit. In the frame the control gate is             is half idle.                             and 21.21 mW whole), section 6.4.
        open in every cycle, the loop gate in
        54%, the accumulator timing gate in 57%
        and the word gate in 16%. Back-to-back
@@ -448,4 +454,64 @@ DR-55  Section 6.1 says the simulation checks    minor      A port-level bench r
                                                             on an input relation that the top's
                                                             wiring and the driving module's own
                                                             miter prove.
+DR-56  Release 1.0's clock script puts every     serious    Release 1.3's copy of the clock script    Run full-1.3 builds the trees, and
+       clock pin of a west channel behind the               (flow/rxbb_spare/clock.tcl) leaves every  the spare-cell report finds no
+       channel's mouth buffer, the tied clock               dont_touch instance out, and its clock    spare pin on a clock net.
+       pins of the spare flops and clock gates              stage reads that copy (section 7.6).
+       too. The clock stage stopped on the
+       first dont_touch spare (ODB-0370) in run
+       spare-1.
+DR-57  The floorplan check counts every          serious    The check leaves dont_touch spare flops   Floorplan check on run full-1.3
+       sequential cell that is not a scan flop              out of the scan-flop count and prints     (spare flops aside). Its
+       as a plain flop and fails, so the 43                 how many it left aside (section 6). The   broken-input self-test still fails
+       tied spare flops, which have no scan                 spare-cell report checks that no spare    as before.
+       input by design, fail it.                            is on a scan net.
+DR-58  Barring buf_1 from every repair, as the   serious    Size only the weak buffers at their       Run t3: placement at 51.23% (t1:
+       first plan did, trades each small buffer             cause: each buf_1 over 0.3 ns on the      51.49%). The sign-off's
+       for buf_2 or buf_4 across the block:                 placement estimate after the placement    utilization goal on run full-1.3.
+       53.76% at the clock tree and 54.03% at               and stitching repairs, each over 0.4 ns
+       global route (run spare-1), 53.30% at                on the routed extraction where no setup
+       the tree with the placement buffers kept             or hold figure worsens, and no buffer
+       (run t1), against the 53.5% goal.                    sized down to buf_1 by power recovery
+                                                            (section 7.6,
+                                                            flow/rxbb_spare/setup.tcl).
+DR-59  Spares in congested routing. Read on      minor      None in the plan beyond the keep-outs of  The reach trial (run reach-1) and
+       release 1.2's global route, cluster c09              the mouths and SRAM halos. The reach      its DRC and LVS.
+       lies in a window at the 99th percentile              trial takes one net in each west
+       of routing occupancy and c32 and c33                 channel, the correlator and the east
+       near it, and the two busiest channel                 half through spares and routes it in the
+       mouths are at the 94th and 92nd                      metal layers alone.
+       percentiles. A metal-only fix in such a
+       window may find no free track.
+DR-60  A tie cell shared with logic. The         none       Each cluster has six sg13g2_tielo of its  The spare-cell report checks every
+       synthesized logic ties its own constant              own that drive only its spares, at most   tie net's loads on the final
+       inputs with 146 sg13g2_tiehi, and a                  eight inputs each. This held.             database; its self-test fails on a
+       spare tied from one of them, or logic                                                          tie net with a logic load and on a
+       tied from a spare's tie, could not be                                                          spare input on a logic net.
+       freed by a metal-only fix without
+       touching the logic.
+DR-61  A stage that removes, resizes, moves or   none       Spares are FIRM and dont_touch from       The spare-cell report compares
+       buffers a spare: the repairs, buffer                 placement on. OpenROAD refuses to change  every spare's master, place and
+       removal, the sizing stage, legalization              the master, origin or orientation of a    orientation in the final database
+       and fill.                                            dont_touch cell or to destroy it, and     and the GDS with the placement
+                                                            the repairs skip it. The sizing stage     stage's; its self-test fails on a
+                                                            sets fixed cells LOCKED and back, which   moved, a resized and a removed
+                                                            keeps their place. This held.             spare.
+DR-62  Spares cost timing or displacement at     none       None needed: the same placement with and  Two placements of the plan's probe
+       placement, since they are fixed before               without the clusters gave a setup WNS of  (review-place).
+       repair and legalization.                             -0.478 and -0.486 ns on the estimate and
+                                                            the same mean displacement. This held.
+DR-63  A spare read as a fault: floating         none       None needed. This held for every check    Run spare-probe (release 1.2's
+       outputs and tied inputs in the                       that was run.                             database with unrouted spares):
+       structure, equivalence, crossing or                                                            structure, equivalence, crossings,
+       gate-level checks, the reset X-check or                                                        electrical, constraints and clocks
+       the scan shift.                                                                                pass. Run review-sim: RTL and
+                                                                                                      gate-level benches pass; the reset
+                                                                                                      X-check and the scan shift pass on
+                                                                                                      the stitched netlist. LVS and DRC
+                                                                                                      with routed spares: run full-1.3.
+DR-64  A spare flop taken into a clock tree or   none       None needed: both follow the clocks and   Scan shift through the nine chains
+       a scan chain.                                        scan flops from the ports, and the spare  (7,698 flops, as release 1.2); the
+                                                            flop's clock pin is on a tie net and it   spare-cell report finds no spare
+                                                            has no scan input. This held.             on a clock or scan net.
 =====  ========================================  =========  ========================================  ==================================

@@ -15,3 +15,4 @@ decides the payload bits with a fixed latency at 120 MHz.
    interface
    integration
    design_review
+   release_history

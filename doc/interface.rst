@@ -58,10 +58,10 @@ ignored. In functional mode scan_en and scan_mode are held at 0. The scan chains
 are stitched in the layout, so scan_out is 0 in RTL simulation. Drivers and
 loads assumed at the ports are given in the integration notes, section 5.
 
-Releases 1.1 and 1.2 keep every port, budget and pin of this table. Release
-1.2 builds new clock trees, so its mean clock arrival at the port registers,
-from which the budgets count, is given with its views (integration notes,
-section 13).
+Releases 1.1, 1.2 and 1.3 keep every port, budget and pin of this table.
+Releases 1.2 and 1.3 build new clock trees, so their mean clock arrival at
+the port registers, from which the budgets count, is given with their views
+(integration notes, sections 13 and 14).
 
 ================================
 2. Sample input and phase output

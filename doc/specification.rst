@@ -859,7 +859,8 @@ shift  1        1          both 25 MHz     scan ports budgeted at 10 ns each way
 ========================
 
 Every flop is a scan flop with an asynchronous reset (sg13g2_sdfrbpq_2 or
-sg13g2_sdfrbp_2). The synchronizer flops have their reset tied inactive. The
+sg13g2_sdfrbp_2), but for the tied-off spare flops of release 1.3 (section
+7.6). The synchronizer flops have their reset tied inactive. The
 flops form nine chains, eight on clk_core and one on clk_cfg, with scan_in and
 scan_out bit 8 on the clk_cfg chain. No chain crosses a clock domain, because
 the approved list has no lockup latch, and no chain ends on the first stage of a
@@ -1003,7 +1004,9 @@ on the clock tree database reads 21.39 mW (run est-power-1). The sign-off
 command's power figure is split by cell kind below. The SRAM figure rests on the typical-only SRAM model and is
 an estimate. The first implementation of release 1.2 (run lp-1-signoff) drew
 20.90 mW. The leaf buffers and port register delay chains that its clock slew
-and port skew needed add 0.31 mW.
+and port skew needed add 0.31 mW. These figures average the whole workload
+run, about half of which lies outside the frame; section 6.4 gives both
+releases' power in the frame window.
 
 =====================  ===========  ===========
 Part                   1.1 (mW)     1.2 (mW)
@@ -1191,6 +1194,48 @@ Clock tree   12.267    7.967
 Other cells  4.909     4.753
 Total        33.224    21.209
 ===========  ========  ========
+
+6.4 Power in the frame
+----------------------
+
+The workload bench run prints FIGURE workload_start_ns and FIGURE
+workload_end_ns, the first and last instants of the frame that it receives.
+In the sign-off command's simulation of the run they are 1,575 ns and
+255,145 ns of 529,967 ns, so 48% of the run lies in the frame; the rest is
+set-up, the code table load and idle time after the frame (DR-52). The power
+check of each release was run again with that window, on release 1.1's
+database (run frame-1.1) and release 1.2's (run frame-1.2, on lp-4's
+database), beside their whole-run figures. The parts are taken from each
+run's instance power by checks/power_parts.py. The SRAMs are read and
+written in the frame only, so their estimate grows most.
+
+=====================  ============  ============  ============  ============  ============  ============
+Part                   1.1 whole     1.1 frame     1.2 whole     1.2 frame     1.3 whole     1.3 frame
+                       (mW)          (mW)          (mW)          (mW)          (mW)          (mW)
+=====================  ============  ============  ============  ============  ============  ============
+Flops                  16.05         20.87         8.49          13.70         8.50          13.72
+Clock buffers          12.18         14.31         7.86          10.61         7.90          10.67
+Clock gates            0.08          0.10          0.11          0.13          0.11          0.13
+Logic                  2.38          3.07          2.23          2.91          2.27          2.95
+Spares                 none          none          none          none          below 0.01    below 0.01
+SRAMs                  2.52          10.45         2.52          10.45         2.52          10.45
+Total                  33.22         48.80         21.21         37.80         21.31         37.92
+=====================  ============  ============  ============  ============  ============  ============
+
+In the frame, release 1.2 saves 22.5% against release 1.1 (48.80 to
+37.80 mW), against 36.2% over the whole run: the gated groups load more
+often while a frame is received, and the idle half of the run earned full
+gating credit. From release 1.3 on, the sign-off's power figure is the
+frame's, since that is the power that the chip sees while the block
+receives. Release 1.3's target is release 1.2's frame figure (37.802 mW,
+run frame-1.2) and 4% for the spares' leakage and the transition repair, at
+most 39.31 mW. Its whole-run figure is given beside it against release
+1.2's 21.21 mW (runs signoff-s3 and whole-1.3). It draws 37.92 mW in the
+frame, 0.3% over release 1.2, and 21.31 mW over the whole run, 0.5% over;
+the spares and their tie cells draw 0.17 uW of leakage. The rest comes
+from the new clock trees (0.04 mW over the whole run, 0.06 mW in the frame)
+and from the logic's larger and added buffers, which hold every net to the
+transition bar (0.04 mW in either).
 
 ============
 7. Floorplan
@@ -1499,7 +1544,16 @@ routing layers and vias change. The reach of the plan is the largest
 distance from any logic cell of release 1.2 to the nearest cluster's
 center. Every cluster holds every kind, so it is the same for each kind:
 223 um, or 282 um along x and y. The spare-cell report gives the figure on
-the final database of release 1.3.
+the final database of release 1.3, from every logic cell's center to the
+nearest spare of each kind: 219.0 um (sg13g2_xor2_1) to 237.4 um
+(sg13g2_inv_1), or 280.9 to 291.4 um along x and y, and 220.6 um to the
+nearest cluster's center (run spare-3, make spare-report). A metal-only
+change was tried on a copy of that database (run reach-1): one net in each
+west channel, in the correlator and in the east half was taken through a
+spare inverter pair and routed in the metal layers alone, with no cell
+changed, no DRC violation and no antenna violation, and the sign-off's
+frozen (base layers kept), equivalence, DRC and LVS checks passed on it
+(run reach-1-sig).
 
 =============
 8. Power grid
@@ -1599,6 +1653,26 @@ Utilization                at most 53.5% (release 1.0: 51.95%)                 s
 Cells added                at most 8,000 over release 1.0's database           sign-off goal
 Decision latency, search   4 cycles, 4,096 cycles and 106 cycles, as released  sign-off goals, bench
 span and overhead
+=========================  ==================================================  ================================
+
+Release 1.3 is signed off against the same limits with its own configuration
+(signoff/rxbb_spare.toml) and the targets below. Its function is release 1.2's,
+and its outline and pins are release 1.2's, which are release 1.1's.
+
+=========================  ==================================================  ================================
+Target                     Limit                                               Checked by
+=========================  ==================================================  ================================
+Frozen layout              outline, pins, pin order and ports of release 1.2   sign-off frozen
+Signal transition          at most 1.0 ns on every net, in both modes          sign-off electrical
+Power in the frame         at most 39.31 mW, release 1.2's 37.80 mW in the     sign-off goal
+                           same window and 4% (section 6.4)
+Utilization                at most 53.5%, spares included                      sign-off goal, own layout check
+Decision latency, search   4 cycles, 4,096 cycles and 106 cycles, as released  sign-off goals, bench
+span and overhead
+Spare cells                the clusters of section 7.6, each spare in the      the project's spare-cell report
+                           final database and the GDS as placed, tied to its
+                           own cluster's tie cells, in no chain and on no
+                           clock net
 =========================  ==================================================  ================================
 
 The workload bench run prints FIGURE search_cycles, FIGURE search_total_cycles,

@@ -107,6 +107,25 @@ equiv-1       proof        b0fb55a  n/a       n/a       n/a       n/a       n/a 
 est-power-0   power        tree     n/a       n/a       n/a       n/a       n/a    n/a
 est-power-1   power        tree     n/a       n/a       n/a       n/a       n/a    n/a
 ci-12         placement    4aeed3c  0.000     0.000     not run   not run   n/a    883,078
+frame-1.1     power        fe9b9ae  n/a       n/a       n/a       n/a       n/a    n/a
+frame-1.2     power        fe9b9ae  n/a       n/a       n/a       n/a       n/a    n/a
+spare-probe   probe        tree     n/a       n/a       n/a       n/a       n/a    not recorded
+review-sim    probe        tree     n/a       n/a       n/a       n/a       n/a    n/a
+review-place  placement    tree     -0.486    not rec.  not run   not run   n/a    not recorded
+spare-1       ECO route    fe9b9ae  -0.501    not rec.  not rec.  0         0      not recorded
+t1            clock tree   tree     not rec.  not rec.  not rec.  not run   n/a    not recorded
+t2            stopped      tree     not run   not run   not run   not run   n/a    not recorded
+spare-2       global rt.   6eb859b  not rec.  not rec.  not rec.  not run   n/a    not recorded
+t3            placement    tree     0.000     0.000     not run   not run   n/a    922,009
+full-1.3      sign-off     9f69754  +0.313    0.000     +0.039    0         0      998,158
+s1            sizing       tree     not rec.  not rec.  not rec.  n/a       0      not recorded
+s2            stopped      tree     not run   not run   not run   n/a       n/a    not recorded
+s3            sizing       d9e6b4b  +0.103    0.000     +0.008    n/a       0      not recorded
+spare-3       ECO GDS      c9fd3fe  +0.103    0.000     +0.008    0         0      998,553
+signoff-s3    sign-off     c9fd3fe  +0.323    0.000     +0.038    n/a       0      998,553
+whole-1.3     power        1452490  n/a       n/a       n/a       n/a       n/a    n/a
+reach-1       metal ECO    c9fd3fe  n/a       n/a       n/a       n/a       0      998,553
+reach-1-sig   sign-off     1452490  n/a       n/a       n/a       n/a       0      n/a
 ============  ===========  =======  ========  ========  ========  ========  =====  ==================
 
 Timing is setup at the slow corner in func mode, and hold is the worse of
@@ -271,3 +290,43 @@ first run directly on the placement database of lp-3 in a scratch folder
 lp-3's and lp-4's clock tree database, 21.39 mW, self-test passed. ci-12
 is .ci/run on a clean clone of 4aeed3c with an empty HOME, which passed in
 425 seconds.
+
+frame-1.1 and frame-1.2 are the power check alone, with the frame window
+(the bench's workload_start_ns to workload_end_ns), on release 1.1's
+database and on lp-4's (signoff/rxbb_eco_frame.toml and
+signoff/rxbb_lp_frame.toml): 48.803 and 37.802 mW, against 33.224 and
+21.210 mW over the whole run. spare-probe is the sign-off command's
+structure, equivalence, crossings, electrical, constraints and clocks checks
+on lp-4's database with the spare clusters added and not routed (all
+passed); review-sim and review-place are the spare plan's review probes:
+the RTL and gate-level benches, the reset X-check and the scan shift on the
+stitched netlist with spares (all passed), and the same placement with and
+without the clusters (setup WNS -0.478 and -0.486 ns on the estimate, the
+same mean displacement). spare-1 is release 1.3's first flow, buf_1 barred
+from every repair and no buffer of the timing-driven global placement kept:
+its clock stage first stopped on a spare (ODB-0370, DR-56), then it reached
+53.76% at the clock tree and 54.03% at global route, routed with 0 DRC at
+-0.501 ns on its extraction, and was cut off in the ECO stage with the
+session. t1 (a trial folder) and spare-2 (a clean clone) kept the
+placement's buffers with buf_1 still barred: 51.49% at placement and 53.30%
+at the clock tree; spare-2 was stopped at global route. t2 was stopped
+before its results were read. t3 placed with the weak buffer sizing of the
+final flow (51.23%, 75 buf_1 over 0.4 ns on the estimate) and was cut off
+with the session. full-1.3 is make signoff on a clean clone of 9f69754 with
+an empty build folder (1 h 44 min at eight threads): SIGNOFF FAIL on
+antenna, electrical (49 pins over the 1.0 ns bar) and record, with 27
+checks and every own check passing; its timing is the sign-off command's.
+s1, s2 and s3 ran the sizing stage on copies of full-1.3's ECO database: s1
+with an antenna repair on the incremental global route (five violations
+after the detailed route, not kept), s2 stopped when its script was edited
+under it, s3 the stage of d9e6b4b (flow timing with the kit's Liberty,
+slow setup and fast hold). spare-3 is make spare-release at eight threads on
+full-1.3's stages with the sizing stage of c9fd3fe, which reran only the
+sizing stage, fill and GDS; signoff-s3 is `signoff run
+signoff/rxbb_spare.toml --record` on it (SIGNOFF PASS, 30 checks) and
+whole-1.3 the power check alone without the window (21.308 mW). reach-1 is
+make spare-reach-trial on a copy of spare-3's final database: four nets
+through spare inverter pairs, 20 nets rerouted, 0 DRC and antenna
+violations, no cell changed; reach-1-sig is make spare-reach-signoff on it (frozen with
+the base layers, equivalence, DRC and LVS: all four passed). All are recorded in "Run record:
+release 1.3, spare cells, transition bar, frame power".
