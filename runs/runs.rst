@@ -126,6 +126,9 @@ signoff-s3    sign-off     c9fd3fe  +0.323    0.000     +0.038    n/a       0   
 whole-1.3     power        1452490  n/a       n/a       n/a       n/a       n/a    n/a
 reach-1       metal ECO    c9fd3fe  n/a       n/a       n/a       n/a       0      998,553
 reach-1-sig   sign-off     1452490  n/a       n/a       n/a       n/a       0      n/a
+release-1.3   sign-off     1452490  +0.323    0.000     +0.038    n/a       0      998,553
+full-1.3b     sign-off     1452490  +0.323    0.000     +0.038    n/a       0      998,553
+ci-13         placement    e98ea58  0.000     0.000     not run   not run   n/a    883,078
 ============  ===========  =======  ========  ========  ========  ========  =====  ==================
 
 Timing is setup at the slow corner in func mode, and hold is the worse of
@@ -328,5 +331,10 @@ whole-1.3 the power check alone without the window (21.308 mW). reach-1 is
 make spare-reach-trial on a copy of spare-3's final database: four nets
 through spare inverter pairs, 20 nets rerouted, 0 DRC and antenna
 violations, no cell changed; reach-1-sig is make spare-reach-signoff on it (frozen with
-the base layers, equivalence, DRC and LVS: all four passed). All are recorded in "Run record:
+the base layers, equivalence, DRC and LVS: all four passed). release-1.3 is `signoff run
+signoff/rxbb_spare.toml --release` on spare-3 after the record was committed
+(SIGNOFF PASS, 31 checks). full-1.3b is make signoff on a clean clone of
+1452490 with an empty build folder and HOME: SIGNOFF PASS, every own check
+passing, final DEF and netlist byte for byte spare-3's. ci-13 is .ci/run
+on a clean clone of e98ea58 with an empty HOME, passed in 590 seconds. All are recorded in "Run record:
 release 1.3, spare cells, transition bar, frame power".

@@ -341,3 +341,24 @@ equivalence with release 1.3's synthesis, DRC and LVS; SIGNOFF PARTIAL, as
 a run of four checks is (runs/excerpts/reach-1-sig_command.txt). Nothing
 failed. The trial ran the flow's own antenna check, not the command's.
 
+Release and clean runs
+----------------------
+
+release-1.3 is ``signoff run signoff/rxbb_spare.toml -j 6 --release`` on
+spare-3, after the record of signoff-s3 was committed in 1452490: SIGNOFF
+PASS, 31 checks passed, the lock and the record (24 of 24 figures) included,
+in 1,170 s. Its DRC left out the kit's extra rules, as the command does for
+a release of over 10,000 cells; signoff-s3 ran 862 rules on the same GDS
+(runs/excerpts/release-1.3_command.txt).
+
+full-1.3b is ``make signoff`` on a clean clone of 1452490 with an empty
+build folder and an empty HOME, at eight threads: every stage built again,
+the command and the own checks beside each other, 1 h 51 min. SIGNOFF PASS
+on rxbb-spare, 30 checks passed (the lock not applicable outside the
+project's folder), every own check passing, and the final DEF and netlist
+byte for byte those of spare-3 (frame power 37.922 mW, setup +0.323 ns,
+hold +0.038 ns, 53.44%; runs/excerpts/full-1.3b_command.txt).
+
+ci-13 is .ci/run on a clean clone of e98ea58 with an empty HOME and a bare
+environment: passed in 590 s, release 1.3's flow through placement and
+its early sign-off included (ci-12: 425 s without them).

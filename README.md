@@ -61,7 +61,7 @@ unchanged):
 Signed off: `signoff run signoff/rxbb_spare.toml --record` on run spare-3
 (signoff-s3) ended with SIGNOFF PASS, 30 checks passed, DRC with 862 of
 the kit's KLayout rules among them, and every own check passed on the same
-database. The release run (`--release`) and the clean run of `make signoff` were not finished when this was written. The records are "Run record: release 1.3, spare
+database. The release run release-1.3 (`signoff run signoff/rxbb_spare.toml --release` on the same database, after the record of signoff-s3 was committed in 1452490) ended with SIGNOFF PASS, 31 checks passed, the lock and the record included; its DRC left out the kit's extra rules, as the command does above 10,000 cells. `make signoff` then ran in one go on a clean clone of commit 1452490 with an empty build folder and an empty HOME (run full-1.3b, 1 h 51 min at eight threads): SIGNOFF PASS on rxbb-spare with 30 checks passed (the lock not applicable outside the project's folder), every own check passing, and a final netlist and DEF byte for byte those of spare-3. The records are "Run record: release 1.3, spare
 cells, transition bar, frame power" and the run table.
 
 The first clean build of this flow (run full-1.3, on commit 9f69754) ended
@@ -222,7 +222,7 @@ through placement, spares included, with `signoff run
 signoff/rxbb_spare.toml --early` on its placed database. The function checks run
 in one lane and the flow's checks in another, side by side (two make jobs).
 `.ci/run` installs what it needs and calls it; on a clean clone with an empty
-HOME it passed in 425 seconds for release 1.2 (run ci-12, on commit 4aeed3c); release 1.3's CI run was not finished when this was written.
+HOME it passed in 590 seconds (run ci-13, on commit e98ea58, with release 1.3's flow through placement).
 
 ## Hand-off
 
