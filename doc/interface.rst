@@ -78,13 +78,14 @@ The cycle count c is 0 in the first cycle after the core reset ends and wraps at
 registered at the edge that begins cycle 1, the third rising edge of clk_core
 after rst_core_n rises. While the core is in reset the samples are ignored.
 
-adc_phase is 0 after a core reset and is cleared at frame start. It changes only
-during acquisition with CTRL.loop_enable set, and with the frame marker on also
-through the delimiter search, up to the update that starts at or before the
-decision that ends it (specification, section 2.9), at the edges A + 256k + 254 for the acquisition start A of
-section 5, and holds at all other times. The ADC must
-apply a new phase to the samples registered from the second rising edge after
-the edge at which adc_phase changed, as shown below for a change at edge E.
+adc_phase is 0 after a core reset and is cleared at the edge that begins F + 1,
+for the frame start F of section 5. It changes only during acquisition with
+CTRL.loop_enable set, and with the frame marker on also through the delimiter
+search, up to the update that starts at or before the decision that ends it
+(specification, section 2.9), at the edges A + 256k + 254 for the acquisition
+start A of section 5, and holds at all other times. The ADC must apply a new
+phase to the samples registered from the second rising edge after the edge at
+which adc_phase changed, as shown below for a change at edge E.
 
 =====  ========================  ==================================
 Edge   adc_phase after the edge  Samples registered at the edge use
@@ -136,8 +137,8 @@ Type  Word          Fields
 5     payload       [55:0] decisions 56w to 56w + 55 of the frame for the w-th payload
                     word (w from 0), first decision in bit 0
 15    end of frame  [59] truncated, [58] aborted, [57] detection timeout, [56] delimiter
-                    timeout, [55] payload missed, [47:36] flagged PPM decisions, [35:24]
-                    decisions, [15:0] dropped words
+                    timeout, [55] payload missed (only with payload bits), [47:36]
+                    flagged PPM decisions, [35:24] decisions, [15:0] dropped words
 ====  ============  ====================================================================
 
 A frame gives the words in the order 1, 2, 3, 4, then its payload words, then
@@ -146,21 +147,26 @@ decision. A frame without payload bits gives 1, 2, 3, 4 and 15. A frame that
 ends in a detection timeout gives only 15. With the delimiter search on
 (specification, section 2.9), a frame whose delimiter is not found in time
 gives 1 and then 15 with delimiter timeout, and a frame whose payload start has
-passed when its first path is done gives 1, 2, 3, 4 and 15 with payload missed.
+passed when its first path is done gives 1, 2, 3, 4 and 15 with payload missed
+(only with payload bits).
 An aborted frame gives the words it had produced and then 15 with the aborted
 flag.
 
 With the FIFO empty, a report word (types 1 to 4) pushed by the sequencer in
 cycle t is on rpt_data from cycle t + 2, and an end-of-frame word from t + 3. A
 payload word is finished by the dec_valid of its 56th decision, in cycle d, and
-is on rpt_data from d + 3. The last, partial payload word is flushed after the
-last decision. A report word pushed in the cycle in which a payload word is
+is on rpt_data from d + 3. The last, partial payload word is pushed in cycle
+d + 4 for the last dec_valid in cycle d, and is on rpt_data from d + 6 with the
+FIFO empty. A report word pushed in the cycle in which a payload word is
 finished goes first, and the payload word follows one cycle later. The
 end-of-frame word waits for a finished or flushed payload word and for room in
 the FIFO, and for nothing else, so it is always the last word of its frame.
 
 The FIFO has eight entries. A word on rpt_data occupies its entry until it is
-transferred. A full FIFO is handled as follows:
+transferred, and the next stored word is on rpt_data in the cycle after the
+transfer. A finished payload word is accepted or dropped on the entries free in
+cycle d + 1, with d the cycle of its 56th dec_valid. A full FIFO is handled as
+follows:
 
 * A word other than end of frame is accepted only while at least two entries are
   free. Free entries are counted before the word that leaves in the same cycle,
@@ -189,11 +195,22 @@ new frame.
 The sequencer acts at fixed cycles, so the samples of every symbol and the
 cycle of every report word follow from the write that starts the frame. The
 steps themselves are described in the specification, section 2. The cycles are
-clk_core cycles, numbered as in section 2, and are listed below. N is
+clk_core cycles, numbered as in section 2. N is
 det_symbols, M is acq_symbols and W is the search-back window. R is the cycle
 that ends a search, the later of the correlator's search done and the last
-result-memory write, which is the search start + 4,201 for a full search at 32
-lanes.
+result-memory write. It is a fixed number of cycles after the search start,
+the same on every try, as listed below with the search_total_cycles that the
+SEARCH_CYCLES register reports for a full search.
+
+=====  ====================  ====================  ===================
+Lanes  R, detection search   R, full search        search_total_cycles
+=====  ====================  ====================  ===================
+32     search start + 4,200  search start + 4,201  4,202
+64     search start + 2,152  search start + 2,153  2,154
+96     search start + 1,640  search start + 1,513  1,514
+=====  ====================  ====================  ===================
+
+The frame's events are listed below.
 
 ==========================================  ==============================================================
 Event                                       Cycle
@@ -215,7 +232,8 @@ First path start                            R + 1
 First path done                             T = R + 17 + W, which is R + 46 at the default window
 Search, peak and timestamp words pushed     T + 1, T + 2 and T + 3
 End-of-frame word pushed, no payload bits   T + 4
-End-of-frame word pushed, with payload      after tx_trigger and the flush of the last payload word
+End-of-frame word pushed, with payload      the later of d + 4 and t + 2, after the last payload word, with d
+                                            the cycle of the last dec_valid and t that of tx_trigger
 ==========================================  ==============================================================
 
 With the frame marker on (specification, section 2.9), the cycles from the
@@ -336,7 +354,11 @@ Offset  Register          Bits   Field                Access  Reset       Descri
                                                                           abort)
 0x08    STATUS            5      report_dropped       W1C     0           a report word was dropped
 0x08    STATUS            8      busy                 RO      0           sequencer not idle, or an end-of-frame
-                                                                          word still to be written
+                                                                          word still to be written. Falls two
+                                                                          cycles after the end-of-frame word is
+                                                                          written, t + 3 for a word pushed in
+                                                                          cycle t with room in the FIFO, for
+                                                                          every frame end
 0x08    STATUS            11:9   state                RO      0           0 idle, 1 detect, 2 acquire, 3 search, 4
                                                                           first path, 5 payload, 6 end
 0x0C    IRQ_MASK          5:0    mask                 RW      0           irq = OR(STATUS[5:0] & IRQ_MASK[5:0]),
@@ -351,7 +373,9 @@ Offset  Register          Bits   Field                Access  Reset       Descri
                                                                           symbols)
 0x1C    CODE              6:0    code_index           RW      0           preamble code, 0 to 127
 0x20    FIRST_PATH        7:0    fraction             RW      26          c of the threshold, in 1/256
-0x20    FIRST_PATH        21:16  window               RW      28          search-back window, less 1 (1 to 64 lags)
+0x20    FIRST_PATH        21:16  window               RW      28          search-back window, less 1 (1 to 64 lags,
+                                                                          at most 30 in use, specification, section
+                                                                          2.3)
 0x24    LOOP              3:0    kp                   RW      2           proportional gain shift
 0x24    LOOP              7:4    ki                   RW      9           integral gain shift
 0x28    PAYLOAD           7:0    bit_cycles           RW      32          cycles a bit, 4 to 255, even for PPM
@@ -524,6 +548,11 @@ Cycle          Behavior
 U + 1          STATUS.state reads 0. dec_valid, dec_bit and tx_trigger can still be high, because
                they were launched before. Every dec_valid up to U + 1 is packed and counted.
                adc_phase makes its last change at the edge that begins U + 1 and then holds.
+               A word whose push falls in U itself is still pushed: the peak word at T + 2 = U,
+               an end-of-frame word due in U, or a delimiter timeout end-of-frame word at
+               x + 3 = U of a give-up decided before U. After such an end-of-frame word the
+               abort pushes none. A delimiter match, a give-up or a first path start in U or
+               later loses to the abort.
 U + 2 onwards  No dec_valid and no tx_trigger, and a running turnaround is cancelled. STATUS bits
                0 to 3 take no event of a cycle from U on, and no timestamp is logged.
 U + 2          With an open payload, the partial payload word is flushed. Otherwise the end-of-frame
@@ -532,6 +561,12 @@ U + 3          With an open payload, the end-of-frame word, flagged aborted, is 
 U + 5          STATUS.busy is 0 from here without an open payload, if the FIFO has room.
 U + 6          STATUS.busy is 0 from here with an open payload, if the FIFO has room.
 =============  ====================================================================================
+
+A payload is open from the cycle after first path done, in a frame with payload
+bits that is not flagged payload missed, until the flush after its last
+decision. The flush at U + 2 pushes a word only when a decision is packed in
+it. With an open payload the end-of-frame word comes at U + 3 and busy falls at
+U + 6 either way.
 
 The aborted end-of-frame word sets frame_done like any other. When the FIFO is
 full it waits for an entry, STATUS.busy stays 1 and the next frame waits for it.

@@ -60,8 +60,8 @@ the register defaults and 32 lanes is given below.
 =======================  =================================  ============
 Step                     Cycles                             Time
 =======================  =================================  ============
-Detection, one try       1,024 to accumulate, about 4,200   about 44 us
-                         to search
+Detection, one try       1,024 to accumulate, 4,200 to      about 44 us
+                         search
 Alignment                0 to 255                           up to 2.1 us
 Acquisition, 64 symbols  16,384, with the fine search in    136.5 us
                          the first three symbols
@@ -293,6 +293,15 @@ The search-back window W is 1 to 64 lags (default 29, about 30 ns). Lags
 memories in that order, one a cycle, and the first with C >= threshold is the
 first path (fp). When none qualifies, the first path is the peak.
 
+W must be at most 30. Lag peak - 32 holds the correlation of the code with the
+pulse train one chip off, which an energy detector cannot cancel, and a pulse
+spreads it to lags peak - 33 and peak - 31. A window of 30 lags keeps all three
+out. With a longer window, lag peak - 32 can pass the threshold, and the first
+path, the timestamp and the payload grid then come out one chip (32 windows,
+about 33 ns) early. A random 64-chip ternary code with one path, the default
+fraction 26/256 and W from 33 to 40 is such a case. Windows longer than 30 lags
+are not to be used.
+
 The timestamp marks the first path in the last acquired symbol. Let S be the
 first cycle of that symbol, and o_L and phase_L the offset and ADC phase in
 force for its samples, which are constant from the end of acquisition. The
@@ -320,11 +329,13 @@ pipeline.
 2.4 Timing loop
 ---------------
 
-The timing loop runs during acquisition when CTRL.loop_enable is set, and
-with the frame marker on also through the delimiter search (section 2.9). At
-every other time, and when loop_enable is clear, o and the phase hold. Both are 0 at
-frame start and the loop is frozen during payload. Acquisition starts at cycle
-A with A mod 256 = 0.
+The timing loop runs during acquisition when CTRL.loop_enable is set, and with
+the frame marker on also through the delimiter search (section 2.9). At every
+other time, and when loop_enable is clear, o and the phase hold. loop_enable is
+read in cycle 252 of a period, the first cycle of an update, and when it is
+clear the whole update is skipped, so integ and acc hold as well. Both are 0 at
+frame start and the loop is frozen during payload. Acquisition starts at cycle A
+with A mod 256 = 0.
 
 Loop window k covers the samples registered in cycles A + 256k - 4 to
 A + 256k + 251, and window 0 starts at A. The +1 chip mask (chips j with
@@ -413,8 +424,9 @@ window sum is at most 2,040 × 63 = 128,520, which fits 17 bits.
 
 OOK compares the window sum against an adaptive threshold, half the sum of the
 smoothed one and zero levels. The levels start at lvl1 = OOK_LEVEL and lvl0 = 0
-at payload start and are updated after every decision, in signed 19-bit
-arithmetic with k = ook_shift::
+at payload start and are updated after every decision with k = ook_shift. Both
+levels are kept as 18-bit unsigned values, and the threshold is half of their
+full 19-bit sum::
 
     decision = sum > ((lvl1 + lvl0) >> 1)
     lvl1 += (sum - lvl1) >>> k      after a 1
@@ -637,16 +649,16 @@ the period edge moves the timestamp by a symbol, and n_fp follows as in section
 Payload grid. The first path is done at most 80 cycles after fp_go, at least 38
 cycles before the first path of the next symbol. The base cycle c_b of section
 2.5 is therefore in the marker symbol when the delimiter was found at the
-decision that starts the first path. When it was found earlier, because the
-full search had not ended, e counts the decisions after the one that found it
-up to the one that starts the first path, c_b is e symbols later, and the
-slicer counts start_symbols - e symbols from c_b. The first payload bit is thus
-start_symbols symbols after the marker's base cycle in every case. When
-e > start_symbols that start has passed. The payload is then not sliced, no
-payload word and no trigger follow, and the end-of-frame word carries payload
-missed. The full search ends R - A - 256M = 4,203 cycles, about 16.4 symbols,
-after acquisition, so a frame keeps its payload when its delimiter ends no
-more than start_symbols symbols before that.
+decision that starts the first path. When it was found earlier, because the full
+search had not ended, e counts the decisions after the one that found it up to
+the one that starts the first path, c_b is e symbols later, and the slicer
+counts start_symbols - e symbols from c_b. The first payload bit is thus
+start_symbols symbols after the marker's base cycle in every case. When e >
+start_symbols that start has passed. The payload is then not sliced, no payload
+word and no trigger follow, and the end-of-frame word carries payload missed
+(only with payload bits). The full search ends R - A - 256M = 4,203 cycles,
+about 16.4 symbols, after acquisition, so a frame keeps its payload when its
+delimiter ends no more than start_symbols symbols before that.
 
 Giving up, abort and resets. After a delimiter timeout the frame ends once the
 full search has ended. The first path and payload are not run, the sequencer
