@@ -97,8 +97,9 @@ flow/scripts/transitions.tcl):
    builds the trees, and bars buf_1 from power recovery alone, so that no
    buffer is sized down to it (flow/scripts/cts_spare.tcl).
 3. The sizing stage sizes each buf_1 still over 0.4 ns on the routed
-   extraction at slow, keeping a step only where no setup or hold figure
-   gets worse (flow/scripts/size_spare.tcl).
+   extraction at slow, keeping a step unless it takes the worst setup or
+   hold slack below zero, or below its value before where that was already
+   negative (flow/scripts/size_spare.tcl).
 
 t3 (a trial folder, eight threads) ran the placement of this flow: 51.23%
 (t1: 51.49%), slow setup WNS 0.000 ns on the estimate, 1,666 buf_1 sized,

@@ -9,9 +9,10 @@
 # the slow corner with the kit's cell Liberty (u_timing_loop/positive_limit_q
 # from upper_lane_q[1], with two buf_1 on the path at 0.24 and 0.28 ns of
 # slew). This stage reads that extraction, sizes up cells on each path below
-# the target, one step at a time and only where the endpoint gains and no
-# other setup or hold figure gets worse, and routes the touched nets again
-# in place. It adds no cell and moves no cell that it does not size.
+# the target, one step at a time and only where the endpoint gains, the
+# block's worst setup slack gets no worse and its worst hold slack stays at
+# or above zero (or at its value before, where that was negative), and
+# routes the touched nets again in place. It adds no cell and moves no cell that it does not size.
 
 source flow/lib/stage.tcl
 
@@ -121,8 +122,10 @@ proc worst_setup {} { return [sta::worst_slack_cmd max] }
 proc worst_hold {}  { return [sta::worst_slack_cmd min] }
 
 # Each round takes the worst endpoint below the target and tries one size
-# step on each cell of its worst path; the step that gains the most on the
-# endpoint is kept if the block's worst setup and hold slack get no worse.
+# step on each cell of its worst path. The step that gains the most on the
+# endpoint is kept if the block's worst setup slack gets no worse and its
+# worst hold slack stays at or above zero, or at its value before where that
+# was negative.
 set moves {}
 set stuck {}
 while {[llength $moves] < $size_max_moves} {

@@ -6,9 +6,10 @@
 # A copy of flow/scripts/size_lp.tcl (release 1.2's sizing of the last setup
 # misses on the routed extraction) with one step more, marked "Release 1.3"
 # below: each buf_1 that still switches slower than the threshold on the
-# extraction at the slow corner is sized up, where no setup or hold figure
-# gets worse, and every signal net whose transition there is over the
-# target gets a buffer at its driver. The routed repair buffers on the
+# extraction at the slow corner is sized up, unless that takes the block's
+# worst setup or hold slack below zero, or below its value before where it
+# was already negative, and every signal net whose transition there is over
+# the target gets a buffer at its driver. The routed repair buffers on the
 # placement estimate, and one of its buf_1 read 1.50 ns on release 1.2's
 # route.
 
@@ -128,8 +129,10 @@ proc worst_setup {} { return [sta::worst_slack_cmd max] }
 proc worst_hold {}  { return [sta::worst_slack_cmd min] }
 
 # Each round takes the worst endpoint below the target and tries one size
-# step on each cell of its worst path; the step that gains the most on the
-# endpoint is kept if the block's worst setup and hold slack get no worse.
+# step on each cell of its worst path. The step that gains the most on the
+# endpoint is kept if the block's worst setup slack gets no worse and its
+# worst hold slack stays at or above zero, or at its value before where that
+# was negative.
 set moves {}
 set stuck {}
 while {[llength $moves] < $size_max_moves} {
