@@ -331,6 +331,7 @@ eco-sources: $(ECO_SRC)/design.json
 include flow/eco.mk
 include flow/lp.mk
 include flow/spare.mk
+include flow/rst.mk
 
 # The frozen placement's exceptions are the released cells that the ECO
 # removed or moved, taken from the two final DEFs. The output is committed,
@@ -395,10 +396,10 @@ signoff-eco-function: $(ECO_SRC)/design.json
 	$(SIGNOFF_ECO) --only design,bench,coverage,mutants --out build/signoff/ci-eco-function
 
 # The test command of the README, run by .ci/run. The function checks of
-# both configurations run beside the flow through placement, each lane in
-# turn: one after the other, they took 1,472 s in run ci-7.
-CI_FUNCTION := signoff-function signoff-eco-function check-loop check-loop-selftest
-CI_LAYOUT   := ci-flow signoff-early check-floorplan check-floorplan-selftest signoff-spare-early
+# release 1.0's RTL, release 1.1's patched copy and the released RTL
+# (release 1.4's) run beside the flow through placement, each lane in turn.
+CI_FUNCTION := signoff-function signoff-eco-function signoff-rst-function check-loop check-loop-selftest
+CI_LAYOUT   := ci-flow signoff-early check-floorplan check-floorplan-selftest signoff-rst-early
 
 ci:
 	@$(MAKE) --no-print-directory -j2 ci-function ci-layout
@@ -417,16 +418,16 @@ include flow/checks.mk
 include tests/loop.mk
 
 # One release per run: make signoff signs off the newest release, and
-# RELEASE=1.0, 1.1 or 1.2 an earlier one. Each builds only what it needs
-# (release 1.1 starts from release 1.0's final database, not its GDS or
-# views, and releases 1.2 and 1.3 build their own stages from release 1.2's
-# patched RTL), then
+# RELEASE=1.0, 1.1, 1.2 or 1.3 an earlier one. Each builds only what it
+# needs (release 1.1 starts from release 1.0's final database, not its GDS
+# or views, releases 1.2 and 1.3 build their own stages from release 1.2's
+# patched RTL, and release 1.4 from that RTL with the reset patch), then
 # runs the sign-off command beside the project's own checks
 # (make -k -j2): the command reads only the GDS, database and netlist, so
 # the views and checks need not wait for it. A failure does not stop the
 # other checks, and the target fails at the end. RECORD=--record renews
 # runs/signoff.csv.
-RELEASE     ?= 1.3
+RELEASE     ?= 1.4
 RECORD      ?=
 SIGNOFF_OUT ?= build/signoff/full
 OWN_CHECKS  := audit audit-selftest check-layout check-layout-selftest check-scan check-scan-selftest \
@@ -435,7 +436,7 @@ OWN_CHECKS  := audit audit-selftest check-layout check-layout-selftest check-sca
 SIGNOFF_ECO_OUT ?= build/signoff/eco
 ECO_OWN_CHECKS  := eco-audit eco-checks eco-check-views
 
-RELEASES := 1.0 1.1 1.2 1.3
+RELEASES := 1.0 1.1 1.2 1.3 1.4
 ifeq ($(filter $(RELEASE),$(RELEASES)),)
 $(error RELEASE=$(RELEASE) is not one of $(RELEASES))
 endif

@@ -49,6 +49,14 @@ proc read_constraints {files} {
             }
         }
     }
+
+    # A block that times reset assertion enables the clear arcs and reads its
+    # exceptions after the func constraints, except where the constraints
+    # are written out for the views
+    if {[info exists ::reset_assertion_sdc] && ![info exists ::writing_views] && $::env(SDC_FUNC) in $files} {
+        sta::set_preset_clr_arcs_enabled 1
+        incr unmatched [read_constraints [list $::reset_assertion_sdc]]
+    }
     return $unmatched
 }
 

@@ -16,6 +16,7 @@ read_spef $view_dir/${design}_typ.spef
 # sign-off package. Written back, each budget names its reference register,
 # and the chip's tools need neither that package nor the tree flag.
 set ::clock_tree_built 1
+set ::writing_views 1
 set unmatched [read_constraints $::env(SDC_[string toupper $mode])]
 if {$unmatched} {
     utl::error FLW 44 "$unmatched objects of the $mode constraints not found"
