@@ -173,6 +173,9 @@ foreach {domain facts} $domains {
                 if {![string is double -strict $slack]} continue
                 # Recovery and removal at a cleared flop's own RESET_B are timed without the clear arcs
                 if {![catch {get_property $pin lib_pin_name} name] && $name eq "RESET_B"} continue
+                # An antenna diode's pin ends a path bound by the ports' max delay, but samples nothing
+                set cell [get_cells -quiet -of_objects $pin]
+                if {$cell ne "" && [string match sg13g2_antenna* [get_property $cell ref_name]]} continue
                 set slack [expr {$slack * 1e9}]
                 if {[get_ports -quiet [get_full_name $pin]] ne ""} {
                     set category ports

@@ -6,6 +6,17 @@
 source flow/rxbb_rst/reset_domain.sdc
 
 # ----------------------------------------------------------------------------
+# Reset ports
+# ----------------------------------------------------------------------------
+
+# The repairs leave scan_mode free, and the ports then reach the cleared
+# flops through the synchronizer bypass, within the ports' 8.333 ns bound.
+# In func mode the bypass is off, and in shift mode the tester holds both
+# resets steady while it shifts and compares, so a clear launched from a
+# port is never captured or observed (reset_shift.sdc).
+set_false_path -from [get_ports {rst_core_n rst_cfg_n}] -through [concat $core_clear $cfg_clear]
+
+# ----------------------------------------------------------------------------
 # Core reset at the SRAMs and ports
 # ----------------------------------------------------------------------------
 
