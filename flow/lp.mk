@@ -54,8 +54,10 @@ LP_STAGE   ?= gds
 # and the result is extracted and reported in a session of its own.
 # Release 1.3 sizes with its own copy of the stage (SIZE_SCRIPT=size_spare)
 SIZE_SCRIPT ?= size_lp
+# and release 1.4 with a block file of its own (SIZE_INPUTS)
+SIZE_INPUTS ?=
 
-$(BUILD)/8_size.stamp: $(sort flow/scripts/size_lp.tcl flow/scripts/$(SIZE_SCRIPT).tcl) flow/scripts/size_report_lp.tcl $(FLOW_LIB) $(SDC_FUNC) \
+$(BUILD)/8_size.stamp: $(sort flow/scripts/size_lp.tcl flow/scripts/$(SIZE_SCRIPT).tcl) flow/scripts/size_report_lp.tcl $(FLOW_LIB) $(SDC_FUNC) $(SIZE_INPUTS) \
 		$(BUILD)/8_eco.odb FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 

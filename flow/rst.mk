@@ -35,7 +35,7 @@ RST_MAKE   = $(MAKE) --no-print-directory BUILD=$(RST_BUILD) BLOCK=$(DESIGN)_rst
              ECO_SCRIPT=eco_lp FLOORPLAN_SCRIPT=floorplan_lp FLOORPLAN_INPUTS=signoff/$(DESIGN)_spare_start.def \
              PLACE_SCRIPT=place_spare PLACE_INPUTS="flow/scripts/spares.tcl flow/scripts/transitions.tcl flow/$(DESIGN)_spare/spare_plan.tcl" \
              CTS_SCRIPT=cts_spare CTS_INPUTS="flow/$(DESIGN)_lp/clock.tcl flow/$(DESIGN)_spare/clock.tcl flow/scripts/transitions.tcl" \
-             SIZE_SCRIPT=size_spare FILL_SCRIPT=fill_lp FILL_INPUT=8_size SKEW_SPEF=$(RST_BUILD)/8_size \
+             SIZE_SCRIPT=size_spare SIZE_INPUTS=flow/$(DESIGN)_rst/size.tcl FILL_SCRIPT=fill_lp FILL_INPUT=8_size SKEW_SPEF=$(RST_BUILD)/8_size \
              SPARE_BUILD=$(RST_BUILD)
 RST_STAGE ?= gds
 

@@ -242,6 +242,33 @@ lappend summary_lines [format "size %d nets over %.2f ns get a %s at their drive
 foreach entry $slew_drivers {
     lappend summary_lines [format "size   %s/%s %.3f ns" {*}$entry]
 }
+
+# Release 1.4 (a block file flow/DESIGN/size.tcl sets sram_output_load):
+# every SRAM output whose net on the extraction loads it with more than that
+# gets the same buffer, beside the pin
+set sram_drivers {}
+if {[file exists flow/$::env(DESIGN)/size.tcl]} {
+    source flow/$::env(DESIGN)/size.tcl
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [get_nets -of [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+            set load 0.0
+            foreach scene [sta::scenes] {
+                set load [expr {max($load, [$net capacitance $scene max])}]
+            }
+            if {$load > $sram_output_load} {
+                lappend sram_drivers [list [$inst getName] [[$iterm getMTerm] getName] [expr {$load * 1e15}]]
+            }
+        }
+    }
+    lappend summary_lines [format "size %d SRAM outputs over %.0f fF get a %s beside the pin" \
+        [llength $sram_drivers] [expr {$sram_output_load * 1e15}] $transition_buffer]
+    foreach entry $sram_drivers {
+        lappend summary_lines [format "size   %s/%s %.2f fF" {*}$entry]
+    }
+}
 lappend summary_lines [format "size %d cells sized, %d endpoints left below %.3f ns" \
     [llength $moves] [llength [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
         -slack_max $size_target]] $size_target]
@@ -272,7 +299,7 @@ set sized [lmap move $moves {lindex $move 0}]
 # legalized with the sized cells; the driver takes a new short net to it
 set buffer_master [[ord::get_db] findMaster $transition_buffer]
 set buffer_index 0
-foreach entry $slew_drivers {
+foreach entry [concat $slew_drivers $sram_drivers] {
     lassign $entry inst_name mterm_name slew
     set inst [$block findInst $inst_name]
     set driver [$inst findITerm $mterm_name]
@@ -288,8 +315,13 @@ foreach entry $slew_drivers {
     $driver connect $input_net
     [$buffer findITerm A] connect $input_net
     [$buffer findITerm X] connect $net
-    lassign [$inst getLocation] x y
-    $buffer setOrient [$inst getOrient]
+    if {[[$inst getMaster] isBlock]} {
+        lassign [$driver getAvgXY] found x y
+        $buffer setOrient R0
+    } else {
+        lassign [$inst getLocation] x y
+        $buffer setOrient [$inst getOrient]
+    }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     lappend sized $name
