@@ -64,6 +64,28 @@ rxbb-lp,synth_cells,36409
 rxbb-lp,timed_endpoints,47293
 rxbb-lp,utilization_pct,52.8491
 rxbb-lp,wire_length_um,3.39917e+06
+rxbb-rst,bench_decision_latency,4
+rxbb-rst,bench_lanes,32
+rxbb-rst,bench_search_cycles,4096
+rxbb-rst,bench_search_total_cycles,4202
+rxbb-rst,bench_workload_end_ns,255145
+rxbb-rst,bench_workload_start_ns,1575
+rxbb-rst,cell_area_um2,996015
+rxbb-rst,core_area_um2,3.45783e+06
+rxbb-rst,die_area_um2,3.54845e+06
+rxbb-rst,excepted_endpoints,15492
+rxbb-rst,exceptions,8
+rxbb-rst,hold_slack_ns,0.039745
+rxbb-rst,max_delays_ns,8.333
+rxbb-rst,period_ns,8.333
+rxbb-rst,power_mw,37.5497
+rxbb-rst,search_lane_cycles,131072
+rxbb-rst,search_overhead_cycles,106
+rxbb-rst,setup_slack_ns,0.361405
+rxbb-rst,synth_cells,36512
+rxbb-rst,timed_endpoints,47288
+rxbb-rst,utilization_pct,53.3664
+rxbb-rst,wire_length_um,3.38934e+06
 rxbb-spare,bench_decision_latency,4
 rxbb-spare,bench_lanes,32
 rxbb-spare,bench_search_cycles,4096
