@@ -27,8 +27,10 @@ DR-64 come from a check of release 1.3's spare-cell plan (section 7.6) by a
 reviewer with no part in it, worked on the plan, on probes of release 1.2's
 database with the clusters added, and on release 1.3's first runs. DR-56 to
 DR-58 are fixed in release 1.3's flow and checks, and the other findings
-did not hold or need no change. Sections cited are those of the
-specification unless another document is named.
+did not hold or need no change. DR-65 to DR-67 come from a check of release
+1.3 against the requirements' timing and CI rules, and are fixed in release
+1.4. Sections cited are those of the specification unless another document
+is named.
 
 =====  ========================================  =========  ========================================  ==================================
 ID     Failing case                              Severity   Fix or reason for none                    Test or run
@@ -514,4 +516,27 @@ DR-64  A spare flop taken into a clock tree or   none       None needed: both fo
        a scan chain.                                        scan flops from the ports, and the spare  (7,698 flops, as release 1.2); the
                                                             flop's clock pin is on a tie net and it   spare-cell report finds no spare
                                                             has no scan input. This held.             on a clock or scan net.
+DR-65  Reset assertion untimed. A cleared        serious    Release 1.4 ANDs every SRAM enable and    The reset assertion report
+       flop's Q changes through its RESET_B to              the strobes and adc_phase with the core   (make check-reset-assertion) on
+       Q arc after a reset tree about a period              synchronizer output, selects the reset    release 1.3's routed database
+       deep, which OpenSTA times only when its              values of the deep configuration fields   (run before-1.3) fails at slow;
+       clear arcs are enabled, and neither the              with the configuration one, and times     on release 1.4 it passes in both
+       flow nor the sign-off command enables                the clear arcs in the flow and the        modes at slow and fast (run rst-1).
+       them. On release 1.3 the clears missed               report (section 5.2).
+       at the SRAM pins (-4.42 ns), the ports
+       (-1.26 ns), clk_cfg (-1.35 ns) and the
+       core from the configuration fields
+       (-1.12 ns).
+DR-66  Reset gates that reach the ports in       serious    The gates and multiplexers are open in    The report in shift mode on release
+       shift mode. ANDed with the bypassed                  shift mode (ORed with scan_mode).         1.4's placement; the sign-off
+       reset, the strobes took a combinational                                                        timing in shift mode (run
+       path from rst_core_n to the outputs in                                                         rst-1-signoff).
+       shift mode, against the reset port's
+       8.333 ns bound and the outputs' 16 ns
+       budgets (-10.98 ns at placement).
+DR-67  CI ran the function checks of release     serious    CI's function lane runs design, bench,    CI run ci-14.
+       1.0's RTL and of release 1.1's patched               coverage and mutants of the released
+       copy, not of the released RTL, so a                  configuration (signoff/rxbb_rst.toml).
+       change to a patch could break the
+       released block with CI passing.
 =====  ========================================  =========  ========================================  ==================================

@@ -852,6 +852,38 @@ Both                 Both of the above. The AXI slave accepts no transfer while 
 
 The SRAMs have no reset and keep their contents through either reset.
 
+A flop clears through its reset pin (the RESET_B to Q arc), after the
+synchronizer's edge and the reset tree, which is about one clk_core period
+deep at the slow corner. These clear arcs are timed like data arcs in release
+1.4's flow and by the project's reset assertion report
+(checks/reset_assertion.tcl), in func mode by the rules below and in both modes
+at the slow and fast corners. The sign-off command leaves them out (section 10).
+
+* Inside a domain the clear of a flop's fan-in has two cycles. The flop is
+  itself in reset at the first edge after the synchronizer output falls,
+  because the recovery check holds the reset tree under a period, and it
+  samples again no earlier than the second edge, when a reset of one cycle is
+  released.
+* Into the other domain a clear is an ordinary single-cycle path, which must
+  meet timing.
+* The configuration fields that the core reads through deep logic (CTRL,
+  DETECT_THRESHOLD, ACQUIRE, FIRST_PATH.window, PAYLOAD.payload_bits and
+  PAYLOAD.start_symbols, SLICER.ppm_threshold, DELIMITER.pattern and
+  DELIMITER.length) reach the core through multiplexers that select their
+  reset values while the configuration synchronizer output is low. The core
+  therefore sees the reset values from the edge at which the domain enters
+  reset, on a timed path, and never sees the later clear of the fields' flops.
+* Every SRAM enable (A_MEN, B_MEN) is ANDed with the core synchronizer output,
+  so a macro is off from the first edge after the core domain enters reset and
+  ignores the clears of its address, data and write flops.
+* dec_valid, tx_trigger, rpt_valid and adc_phase are ANDed with the core
+  synchronizer output in the same way. rpt_data and dec_bit count only with
+  their strobes, and scan_out is read only in shift mode.
+* In shift mode the gates and multiplexers are open and the ports drive the
+  cleared flops directly. Every scan flop samples SCD while scan_en is 1, and
+  the tester holds both resets steady while it shifts and compares, so no clear
+  is captured or observed.
+
 5.3 Modes
 ---------
 
@@ -1687,10 +1719,28 @@ Spare cells                the clusters of section 7.6, each spare in the      t
                            clock net
 =========================  ==================================================  ================================
 
+Release 1.4 is signed off against the same limits and release 1.3's targets
+with its own configuration (signoff/rxbb_rst.toml), and adds the target
+below. Its function at the ports is release 1.3's, with the reset gates of
+section 5.2, and its outline, pins and spare clusters are release 1.3's.
+
+=========================  ==================================================  ================================
+Target                     Limit                                               Checked by
+=========================  ==================================================  ================================
+Reset assertion            every clear path into the other clock, the SRAM     the project's reset assertion
+                           pins and the ports met, and every clear inside a    report, both modes, slow and fast
+                           domain met in two cycles, by the rules of section
+                           5.2
+=========================  ==================================================  ================================
+
+The sign-off command leaves the clear arcs out of its timing, so the reset
+assertion target is the project's own figure and stands as an open item of
+the sign-off list (signoff/pending) with it.
+
 The workload bench run prints FIGURE search_cycles, FIGURE search_total_cycles,
 FIGURE lanes and FIGURE decision_latency. The project's scripts measure
 utilization, the outline, skew, insertion delay, the scan chains, the four-state
-reset check and the cell-list audit.
+reset check, reset assertion and the cell-list audit.
 
 ================
 11. Verification

@@ -129,6 +129,14 @@ reach-1-sig   sign-off     1452490  n/a       n/a       n/a       n/a       0   
 release-1.3   sign-off     1452490  +0.323    0.000     +0.038    n/a       0      998,553
 full-1.3b     sign-off     1452490  +0.323    0.000     +0.038    n/a       0      998,553
 ci-13         placement    e98ea58  0.000     0.000     not run   not run   n/a    883,078
+s3-slack      sign-off     fc6d04b  +0.323    0.000     +0.038    n/a       n/a    n/a
+before-1.3    reset rep.   83eaafd  -4.416    not rec.  not rec.  n/a       n/a    n/a
+rst-1         sizing GDS   66d2664  +0.144    0.000     +0.008    0         0      not recorded
+ci-14         placement    66d2664  0.000     0.000     not run   not run   n/a    883,078
+rst-1-signoff sign-off     66d2664  not rec.  not rec.  not rec.  n/a       0      not recorded
+rst-2         sizing GDS   2b221dc  +0.145    0.000     +0.007    0         0      996,010
+rst-2-signoff sign-off     2b221dc  +0.361    0.000     +0.040    n/a       0      996,010
+rst-formal-1  proof        83eaafd  n/a       n/a       n/a       n/a       n/a    n/a
 ============  ===========  =======  ========  ========  ========  ========  =====  ==================
 
 Timing is setup at the slow corner in func mode, and hold is the worse of
@@ -338,3 +346,19 @@ signoff/rxbb_spare.toml --release` on spare-3 after the record was committed
 passing, final DEF and netlist byte for byte spare-3's. ci-13 is .ci/run
 on a clean clone of e98ea58 with an empty HOME, passed in 590 seconds. All are recorded in "Run record:
 release 1.3, spare cells, transition bar, frame power".
+
+s3-slack is the slack check alone on release 1.3's final database, rebuilt
+in this session from fc6d04b's flow, whose timing script shows that the
+sign-off command enables no clear arc. before-1.3 is make
+check-reset-assertion on that build's sizing stage with the in-domain rule
+only (worst slack, SRAM pins at slow). rst-1 is make rst-release (release
+1.4) at eight threads: its first clock stage was stopped when the repairs
+chased clears launched from the reset ports, and the stages from synthesis
+ran again after reset_func.sdc made those false. rst-1-signoff is make
+signoff-1.4 with RECORD on it: SIGNOFF FAIL on electrical alone (A_DOUT[62]
+of the code table at 69.12 fF), every own check passing. rst-2 reran the
+sizing stage with its SRAM output step, fill and GDS; rst-2-signoff is make
+signoff-1.4 with RECORD on it (SIGNOFF PASS, 30 checks, every own check
+passing). ci-14 is .ci/run on a clean clone of 66d2664 with an empty HOME,
+passed in 862 seconds beside rst-1. rst-formal-1 is make rst-formal. All are
+recorded in "Run record: release 1.4, reset assertion timed and gated".
