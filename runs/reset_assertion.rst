@@ -121,7 +121,9 @@ Configuration into clk_core        -1.118 (143 ends)   +0.891
 Configuration to ports             +4.360              +3.703
 =================================  ==================  ==================
 
-The fast corner and shift mode passed on both releases. The rest of the
+The fast corner and shift mode passed on both releases. The release run
+release-1.4 (``--release`` on rst-2 after the record was committed) ended
+with SIGNOFF PASS, 31 checks, the lock and the record included. The rest of the
 block against release 1.3 is listed below.
 
 =============================  ================  ================

@@ -136,6 +136,7 @@ ci-14         placement    66d2664  0.000     0.000     not run   not run   n/a 
 rst-1-signoff sign-off     66d2664  not rec.  not rec.  not rec.  n/a       0      not recorded
 rst-2         sizing GDS   2b221dc  +0.145    0.000     +0.007    0         0      996,010
 rst-2-signoff sign-off     2b221dc  +0.361    0.000     +0.040    n/a       0      996,010
+release-1.4   sign-off     6a47d5d  +0.361    0.000     +0.040    n/a       0      996,010
 rst-formal-1  proof        83eaafd  n/a       n/a       n/a       n/a       n/a    n/a
 ============  ===========  =======  ========  ========  ========  ========  =====  ==================
 
@@ -359,6 +360,8 @@ signoff-1.4 with RECORD on it: SIGNOFF FAIL on electrical alone (A_DOUT[62]
 of the code table at 69.12 fF), every own check passing. rst-2 reran the
 sizing stage with its SRAM output step, fill and GDS; rst-2-signoff is make
 signoff-1.4 with RECORD on it (SIGNOFF PASS, 30 checks, every own check
-passing). ci-14 is .ci/run on a clean clone of 66d2664 with an empty HOME,
+passing). release-1.4 is ``signoff run signoff/rxbb_rst.toml --release`` on
+rst-2 after its record was committed (SIGNOFF PASS, 31 checks, lock and
+record included). ci-14 is .ci/run on a clean clone of 66d2664 with an empty HOME,
 passed in 862 seconds beside rst-1. rst-formal-1 is make rst-formal. All are
 recorded in "Run record: release 1.4, reset assertion timed and gated".

@@ -34,8 +34,8 @@ exceptions of flow/rxbb_rst (two cycles for a clear inside its own domain),
 and the project's reset assertion report (checks/reset_assertion.tcl, `make
 check-reset-assertion`) lists the worst path from each synchronizer through
 the cleared flops into the other clock, the SRAM pins and the ports, in both
-modes at slow and fast. Where release 1.3's clears lacked margin, the design
-now changes what the other side sees on a clock edge (specification,
+modes at slow and fast. Where a clear would reach the other side without
+margin, what that side sees changes on a clock edge instead (specification,
 section 5.2):
 
 - every SRAM enable is ANDed with the core synchronizer output;
@@ -64,7 +64,12 @@ Signed off: `make signoff-1.4 RECORD=--record` on run rst-2
 (rst-2-signoff) ended with SIGNOFF PASS, 30 checks passed, DRC with 862 of
 the kit's KLayout rules among them, and every own check passed on the same
 database, the reset assertion report in both modes at slow and fast among
-them. {RELEASE_SENTENCE} The records are "Run record: release 1.4, reset
+them. The release run release-1.4 (`signoff run signoff/rxbb_rst.toml
+--release` on the same database, after the record of rst-2-signoff was
+committed in 6a47d5d) ended with SIGNOFF PASS, 31 checks passed, the lock
+and the record included; its DRC left out the kit's extra rules, as the
+command does above 10,000 cells, and the pending row of the project's own
+did not stop it. The records are "Run record: release 1.4, reset
 assertion timed and gated" and the run table.
 
 The first sign-off of this flow (rst-1-signoff, on run rst-1, commit
