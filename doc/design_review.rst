@@ -530,7 +530,7 @@ DR-65  Reset assertion untimed. A cleared        serious    Release 1.4 ANDs eve
 DR-66  Reset gates that reach the ports in       serious    The gates and multiplexers are open in    The report in shift mode on release
        shift mode. ANDed with the bypassed                  shift mode (ORed with scan_mode).         1.4's placement; the sign-off
        reset, the strobes took a combinational                                                        timing in shift mode (run
-       path from rst_core_n to the outputs in                                                         rst-1-signoff).
+       path from rst_core_n to the outputs in                                                         rst-1-sig).
        shift mode, against the reset port's
        8.333 ns bound and the outputs' 16 ns
        budgets (-10.98 ns at placement).

@@ -129,9 +129,9 @@ rst-spare-report:
 	@$(MAKE) --no-print-directory spare-report SPARE_BUILD=$(RST_BUILD)
 
 # The measured tables of the integration notes' release 1.4 section, e.g.
-# make rst-integration-tables RUN=rst-1-signoff
+# make rst-integration-tables RUN=rst-1-sig
 rst-integration-tables:
-	@[ -n "$(RUN)" ] || { echo "rst-integration-tables: name the run, e.g. RUN=rst-1-signoff"; exit 1; }
+	@[ -n "$(RUN)" ] || { echo "rst-integration-tables: name the run, e.g. RUN=rst-1-sig"; exit 1; }
 	@$(PYTHON) checks/integration_tables.py --run $(RUN) --views $(RST_BUILD)/views --signoff $(SIGNOFF_RST_OUT) \
 	    --checks $(RST_BUILD)/checks/views --config $(DESIGN)-rst --prefix 'rst ' \
 	    --blocks clocks hold model decisions drop power

@@ -87,7 +87,7 @@ Clears launched from the ports are now false (in func mode the bypass is
 off, and in shift mode the tester holds the resets steady), and the stage
 ended at 53.10% with setup and hold met.
 
-The first sign-off of run rst-1 (rst-1-signoff, commit 66d2664) then ended
+The first sign-off of run rst-1 (rst-1-sig, commit 66d2664) then ended
 SIGNOFF FAIL on electrical alone, 29 checks and every own check passing::
 
     fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_correlator_bank/u_code_table/u_macro/A_DOUT[62] 69.12 fF (at most 64)
@@ -102,10 +102,10 @@ outputs buffered (four of the code table, one of the timestamp log, 48.55 to
 Result
 ------
 
-rst-2-signoff (``make signoff-1.4 RECORD=--record`` on rst-2, commit
+rst-2-sig (``make signoff-1.4 RECORD=--record`` on rst-2, commit
 2b221dc) ended with SIGNOFF PASS, 30 checks passed, and every own check
 passed, the reset assertion report among them (excerpts in
-runs/excerpts/rst-2-signoff_summary.txt and rst-2_reset_assertion.txt). The
+runs/excerpts/rst-2-sig_summary.txt and rst-2_reset_assertion.txt). The
 worst clear paths at slow, func, before and after, are listed below.
 
 =================================  ==================  ==================
@@ -128,7 +128,7 @@ block against release 1.3 is listed below.
 
 =============================  ================  ================
 Figure                         Release 1.3       Release 1.4
-                               (signoff-s3)      (rst-2-signoff)
+                               (signoff-s3)      (rst-2-sig)
 =============================  ================  ================
 Setup, sign-off (ns)           +0.323            +0.361
 Hold, sign-off (ns)            +0.038            +0.040

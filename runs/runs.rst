@@ -133,9 +133,9 @@ s3-slack      sign-off     fc6d04b  +0.323    0.000     +0.038    n/a       n/a 
 before-1.3    reset rep.   83eaafd  -4.416    not rec.  not rec.  n/a       n/a    n/a
 rst-1         sizing GDS   66d2664  +0.144    0.000     +0.008    0         0      not recorded
 ci-14         placement    66d2664  0.000     0.000     not run   not run   n/a    883,078
-rst-1-signoff sign-off     66d2664  not rec.  not rec.  not rec.  n/a       0      not recorded
+rst-1-sig     sign-off     66d2664  not rec.  not rec.  not rec.  n/a       0      not recorded
 rst-2         sizing GDS   2b221dc  +0.145    0.000     +0.007    0         0      996,010
-rst-2-signoff sign-off     2b221dc  +0.361    0.000     +0.040    n/a       0      996,010
+rst-2-sig     sign-off     2b221dc  +0.361    0.000     +0.040    n/a       0      996,010
 release-1.4   sign-off     6a47d5d  +0.361    0.000     +0.040    n/a       0      996,010
 rst-formal-1  proof        83eaafd  n/a       n/a       n/a       n/a       n/a    n/a
 ============  ===========  =======  ========  ========  ========  ========  =====  ==================
@@ -355,10 +355,10 @@ check-reset-assertion on that build's sizing stage with the in-domain rule
 only (worst slack, SRAM pins at slow). rst-1 is make rst-release (release
 1.4) at eight threads: its first clock stage was stopped when the repairs
 chased clears launched from the reset ports, and the stages from synthesis
-ran again after reset_func.sdc made those false. rst-1-signoff is make
+ran again after reset_func.sdc made those false. rst-1-sig is make
 signoff-1.4 with RECORD on it: SIGNOFF FAIL on electrical alone (A_DOUT[62]
 of the code table at 69.12 fF), every own check passing. rst-2 reran the
-sizing stage with its SRAM output step, fill and GDS; rst-2-signoff is make
+sizing stage with its SRAM output step, fill and GDS; rst-2-sig is make
 signoff-1.4 with RECORD on it (SIGNOFF PASS, 30 checks, every own check
 passing). release-1.4 is ``signoff run signoff/rxbb_rst.toml --release`` on
 rst-2 after its record was committed (SIGNOFF PASS, 31 checks, lock and

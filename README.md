@@ -61,18 +61,18 @@ setting (flow/rxbb_rst/size.tcl): each SRAM output loaded with more than 48 fF
 on the extraction gets a buf_4 beside the pin.
 
 Signed off: `make signoff-1.4 RECORD=--record` on run rst-2
-(rst-2-signoff) ended with SIGNOFF PASS, 30 checks passed, DRC with 862 of
+(rst-2-sig) ended with SIGNOFF PASS, 30 checks passed, DRC with 862 of
 the kit's KLayout rules among them, and every own check passed on the same
 database, the reset assertion report in both modes at slow and fast among
 them. The release run release-1.4 (`signoff run signoff/rxbb_rst.toml
---release` on the same database, after the record of rst-2-signoff was
+--release` on the same database, after the record of rst-2-sig was
 committed in 6a47d5d) ended with SIGNOFF PASS, 31 checks passed, the lock
 and the record included; its DRC left out the kit's extra rules, as the
 command does above 10,000 cells, and the pending row of the project's own
 did not stop it. The records are "Run record: release 1.4, reset
 assertion timed and gated" and the run table.
 
-The first sign-off of this flow (rst-1-signoff, on run rst-1, commit
+The first sign-off of this flow (rst-1-sig, on run rst-1, commit
 66d2664) ended SIGNOFF FAIL on electrical alone: the code table's A_DOUT[62]
 drove a placement buffer 232 um away, 69.12 fF against the SRAM view's
 64 fF. The sizing stage's SRAM step above comes from it, and only the
@@ -83,23 +83,23 @@ with release 1.4's measured figure and its run, and release 1.3's beside it.
 
 | Target | Limit | Release 1.4 | Release 1.3 | Run |
 |---|---|---|---|---|
-| clk_core, func | 8.333 ns; setup at slow, hold at slow and fast | setup +0.361 ns, hold +0.040 ns (the sign-off's cell Liberty); setup +0.145 ns at slow, hold +0.007 ns at fast with the kit's (flow) | +0.323 / +0.038 ns; flow +0.103 / +0.008 ns | rst-2-signoff, rst-2 |
-| clk_cfg, func; both clocks, shift | 16.667 ns (16.666 ns); 40 ns | met in both modes at every corner (39 of 39 slack items) | met | rst-2-signoff |
+| clk_core, func | 8.333 ns; setup at slow, hold at slow and fast | setup +0.361 ns, hold +0.040 ns (the sign-off's cell Liberty); setup +0.145 ns at slow, hold +0.007 ns at fast with the kit's (flow) | +0.323 / +0.038 ns; flow +0.103 / +0.008 ns | rst-2-sig, rst-2 |
+| clk_cfg, func; both clocks, shift | 16.667 ns (16.666 ns); 40 ns | met in both modes at every corner (39 of 39 slack items) | met | rst-2-sig |
 | Reset assertion (the project's report) | section 5.2, both modes, slow and fast | met: into clk_core +0.891 ns, into clk_cfg +0.921 ns, inside a domain +0.723 ns (two cycles), SRAM enables +1.270 ns, gated ports +2.239 ns at slow; hold +0.414 ns at fast | missed at slow: SRAM pins -4.416 ns, clk_cfg -1.350 ns, ports -1.263 ns, clk_core -1.118 ns, inside a domain -0.902 ns | rst-2, before-1.3 |
-| Uncertainty, derates, reset ports, port budgets, clock and other ports | the specification's section 10 | applied by the locked constraints; met | met | rst-2-signoff |
-| Outline | 2:1, 2,664 x 1,332 um die from RTL freeze | outline, pins, pin order and ports of release 1.2 kept | kept | rst-2-signoff (frozen), rst-2 (own layout check) |
-| Clock trees | section 5.1 | clock pins and port registers met; clk_cfg against clk_core at the crossings -0.032 ns slow, +0.049 ns fast (limit 0.15); port registers spread 0.274 ns (clk_core), 0.211 ns (clk_cfg) at slow | +0.010 / +0.060 ns; 0.295 / 0.202 ns | rst-2-signoff (clocks), rst-2 (own skew check) |
-| Cells | at most 62,000, reported against 31,000 | 36,512 synthesized; 46,651 instances without fill | 36,409; 46,803 | rst-2-signoff, rst-2 |
-| Layers | signals Metal1 to Metal5, supply up to TopMetal1 | met | met | rst-2-signoff (routing) |
-| Static IR drop | 3% (36 mV) on each rail at typ | VDD 1.67 mV (0.14%), VSS 0.50 mV | 1.70 / 0.56 mV | rst-2-signoff |
-| Decision latency, search span and overhead | at most 5 cycles, 139,264 lane-cycles, 256 cycles; 4, 4,096 x 32 and 106 as released | 4 cycles, 131,072, 106 cycles | the same | rst-2-signoff |
+| Uncertainty, derates, reset ports, port budgets, clock and other ports | the specification's section 10 | applied by the locked constraints; met | met | rst-2-sig |
+| Outline | 2:1, 2,664 x 1,332 um die from RTL freeze | outline, pins, pin order and ports of release 1.2 kept | kept | rst-2-sig (frozen), rst-2 (own layout check) |
+| Clock trees | section 5.1 | clock pins and port registers met; clk_cfg against clk_core at the crossings -0.032 ns slow, +0.049 ns fast (limit 0.15); port registers spread 0.274 ns (clk_core), 0.211 ns (clk_cfg) at slow | +0.010 / +0.060 ns; 0.295 / 0.202 ns | rst-2-sig (clocks), rst-2 (own skew check) |
+| Cells | at most 62,000, reported against 31,000 | 36,512 synthesized; 46,651 instances without fill | 36,409; 46,803 | rst-2-sig, rst-2 |
+| Layers | signals Metal1 to Metal5, supply up to TopMetal1 | met | met | rst-2-sig (routing) |
+| Static IR drop | 3% (36 mV) on each rail at typ | VDD 1.67 mV (0.14%), VSS 0.50 mV | 1.70 / 0.56 mV | rst-2-sig |
+| Decision latency, search span and overhead | at most 5 cycles, 139,264 lane-cycles, 256 cycles; 4, 4,096 x 32 and 106 as released | 4 cycles, 131,072, 106 cycles | the same | rst-2-sig |
 | Cell list | no unlisted master in any netlist or the GDS | 0 unlisted at every stage and in the GDS, spares included | 0 | rst-2 (make rst-audit) |
-| DRC and LVS | clean, without waivers | clean (862 rules), LVS matched | clean | rst-2-signoff |
-| Signal transition | at most 1.0 ns on every net, both modes | met; worst 0.884 ns at slow on the flow's extraction; 1 of 3,002 buf_1 over 0.4 ns | 0.916 ns; 3 of 3,111 | rst-2-signoff, rst-2 (make transition-report) |
-| Power in the frame | at most 39.31 mW | 37.55 mW | 37.92 mW | rst-2-signoff |
-| Utilization | at most 53.5%, spares included | 53.37% | 53.44% | rst-2-signoff, rst-2 |
+| DRC and LVS | clean, without waivers | clean (862 rules), LVS matched | clean | rst-2-sig |
+| Signal transition | at most 1.0 ns on every net, both modes | met; worst 0.884 ns at slow on the flow's extraction; 1 of 3,002 buf_1 over 0.4 ns | 0.916 ns; 3 of 3,111 | rst-2-sig, rst-2 (make transition-report) |
+| Power in the frame | at most 39.31 mW | 37.55 mW | 37.92 mW | rst-2-sig |
+| Utilization | at most 53.5%, spares included | 53.37% | 53.44% | rst-2-sig, rst-2 |
 | Spare cells | the clusters of section 7.6 | 903 spares and 258 tie cells in 43 clusters, all as placed in the final database and the GDS | the same | rst-2 (make rst-spare-report) |
-| Bench, coverage, mutants | as released | 16 of 16 bench items, coverage 99.2% lines and 98.3% branches, mutants 27 of 30 and 18 of 20 | 16 of 16; 99.2% / 98.3%; 28 of 30 and 18 of 20 | rst-2-signoff |
+| Bench, coverage, mutants | as released | 16 of 16 bench items, coverage 99.2% lines and 98.3% branches, mutants 27 of 30 and 18 of 20 | 16 of 16; 99.2% / 98.3%; 28 of 30 and 18 of 20 | rst-2-sig |
 
 `make rst-release` builds release 1.4, `make check-reset-assertion` runs the
 reset assertion report on it (on another database with `RESET_ODB`,
