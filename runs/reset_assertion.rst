@@ -123,7 +123,11 @@ Configuration to ports             +4.360              +3.703
 
 The fast corner and shift mode passed on both releases. The release run
 release-1.4 (``--release`` on rst-2 after the record was committed) ended
-with SIGNOFF PASS, 31 checks, the lock and the record included. The rest of the
+with SIGNOFF PASS, 31 checks, the lock and the record included. ``make
+signoff`` on a clean clone of f605190 with an empty build folder and HOME
+(full-1.4) rebuilt every stage to the GDS with a final DEF, netlist and
+sizing database byte for byte rst-2's; its sign-off part was stopped unread
+at the end of the session. The rest of the
 block against release 1.3 is listed below.
 
 =============================  ================  ================

@@ -138,6 +138,7 @@ rst-2         sizing GDS   2b221dc  +0.145    0.000     +0.007    0         0   
 rst-2-sig     sign-off     2b221dc  +0.361    0.000     +0.040    n/a       0      996,010
 release-1.4   sign-off     6a47d5d  +0.361    0.000     +0.040    n/a       0      996,010
 rst-formal-1  proof        83eaafd  n/a       n/a       n/a       n/a       n/a    n/a
+full-1.4      GDS          f605190  +0.145    0.000     +0.007    0         0      not recorded
 ============  ===========  =======  ========  ========  ========  ========  =====  ==================
 
 Timing is setup at the slow corner in func mode, and hold is the worse of
@@ -363,5 +364,9 @@ signoff-1.4 with RECORD on it (SIGNOFF PASS, 30 checks, every own check
 passing). release-1.4 is ``signoff run signoff/rxbb_rst.toml --release`` on
 rst-2 after its record was committed (SIGNOFF PASS, 31 checks, lock and
 record included). ci-14 is .ci/run on a clean clone of 66d2664 with an empty HOME,
-passed in 862 seconds beside rst-1. rst-formal-1 is make rst-formal. All are
+passed in 862 seconds beside rst-1. rst-formal-1 is make rst-formal.
+full-1.4 is make signoff on a clean clone of f605190 with an empty build
+folder and HOME: every stage to the GDS in about 1 h 32 min, final DEF,
+netlist and sizing database byte for byte rst-2's; its sign-off command and
+own checks were stopped unread at the end of the session. All are
 recorded in "Run record: release 1.4, reset assertion timed and gated".

@@ -69,7 +69,12 @@ them. The release run release-1.4 (`signoff run signoff/rxbb_rst.toml
 committed in 6a47d5d) ended with SIGNOFF PASS, 31 checks passed, the lock
 and the record included; its DRC left out the kit's extra rules, as the
 command does above 10,000 cells, and the pending row of the project's own
-did not stop it. The records are "Run record: release 1.4, reset
+did not stop it. `make signoff` on a clean clone of commit f605190 with an
+empty build folder and an empty HOME (run full-1.4) built every stage to the
+GDS in about 1 h 32 min at eight threads, with a final DEF, netlist and
+sizing database byte for byte those of rst-2; its sign-off command and own
+checks had started and were stopped unread at the end of the session, so
+that run gives no verdict. The records are "Run record: release 1.4, reset
 assertion timed and gated" and the run table.
 
 The first sign-off of this flow (rst-1-sig, on run rst-1, commit
