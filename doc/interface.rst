@@ -555,8 +555,8 @@ U + 1          STATUS.state reads 0. dec_valid, dec_bit and tx_trigger can still
                later loses to the abort.
 U + 2 onwards  No dec_valid and no tx_trigger, and a running turnaround is cancelled. STATUS bits
                0 to 3 take no event of a cycle from U on, and no timestamp is logged.
-U + 2          With an open payload, the partial payload word is flushed. Otherwise the end-of-frame
-               word, flagged aborted, is pushed.
+U + 2          With an open payload, the partial payload word is flushed (on rpt_data from U + 5
+               with the FIFO empty). Otherwise the end-of-frame word, flagged aborted, is pushed.
 U + 3          With an open payload, the end-of-frame word, flagged aborted, is pushed.
 U + 5          STATUS.busy is 0 from here without an open payload, if the FIFO has room.
 U + 6          STATUS.busy is 0 from here with an open payload, if the FIFO has room.

@@ -147,11 +147,8 @@ What is open for release 1.4:
   transition is 0.884 ns and one buf_1 is over 0.4 ns. Utilization is
   53.37% against 53.5%.
 - The power over the whole run was not measured for release 1.4.
-- Two gaps in the interface specification, found while a scratch bench of a
-  configuration reset was written and not kept: the cycle at which an
-  aborted frame's partial payload word appears on rpt_data (section 10 says
-  it is flushed at U + 2, and section 4's push-to-port delay would give
-  U + 4, where the block shows it at U + 5), and what happens to a status
+- A gap in the interface specification, found while a scratch bench of a
+  configuration reset was written and not kept: what happens to a status
   event that falls while the configuration domain is in reset.
 - As for release 1.3: the reach trial covers frozen, equivalence, DRC and
   LVS only; DR-51 and DR-59 stay open; the command may count each flop's
