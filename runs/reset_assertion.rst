@@ -127,7 +127,9 @@ with SIGNOFF PASS, 31 checks, the lock and the record included. ``make
 signoff`` on a clean clone of f605190 with an empty build folder and HOME
 (full-1.4) rebuilt every stage to the GDS with a final DEF, netlist and
 sizing database byte for byte rst-2's; its sign-off part was stopped unread
-at the end of the session. The rest of the
+at the end of the session, and make signoff run again in that clone
+(full-1.4-sig) ended with SIGNOFF PASS, 30 checks, every own check passing.
+The rest of the
 block against release 1.3 is listed below.
 
 =============================  ================  ================

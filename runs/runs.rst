@@ -139,6 +139,7 @@ rst-2-sig     sign-off     2b221dc  +0.361    0.000     +0.040    n/a       0   
 release-1.4   sign-off     6a47d5d  +0.361    0.000     +0.040    n/a       0      996,010
 rst-formal-1  proof        83eaafd  n/a       n/a       n/a       n/a       n/a    n/a
 full-1.4      GDS          f605190  +0.145    0.000     +0.007    0         0      not recorded
+full-1.4-sig  sign-off     f605190  +0.361    0.000     +0.040    n/a       0      996,010
 ============  ===========  =======  ========  ========  ========  ========  =====  ==================
 
 Timing is setup at the slow corner in func mode, and hold is the worse of
@@ -368,5 +369,9 @@ passed in 862 seconds beside rst-1. rst-formal-1 is make rst-formal.
 full-1.4 is make signoff on a clean clone of f605190 with an empty build
 folder and HOME: every stage to the GDS in about 1 h 32 min, final DEF,
 netlist and sizing database byte for byte rst-2's; its sign-off command and
-own checks were stopped unread at the end of the session. All are
+own checks were stopped unread at the end of the session. full-1.4-sig is
+make signoff run again in that clone with a new empty HOME, every stage up
+to date (signoff 1.6d): SIGNOFF PASS, 30 checks, record included and lock
+N/A (no lock beside the clone), every own check passing, figures as
+rst-2-sig's (excerpt full-1.4-sig_summary.txt). All are
 recorded in "Run record: release 1.4, reset assertion timed and gated".

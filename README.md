@@ -46,8 +46,8 @@ section 5.2):
 - all three are open in shift mode.
 
 The sign-off command leaves the clear arcs out of its timing (its timing
-script enables recovery, removal and gated-clock checks only), so reset
-assertion stands as an open item in signoff/pending under a key of the
+script enables recovery, removal and gated-clock checks only; still so with
+signoff 1.6d in run full-1.4-sig), so reset assertion stands as an open item in signoff/pending under a key of the
 project's own, with the report's figure, whose reason starts with "tool:".
 The report is the check that stands in for it.
 
@@ -72,10 +72,13 @@ command does above 10,000 cells, and the pending row of the project's own
 did not stop it. `make signoff` on a clean clone of commit f605190 with an
 empty build folder and an empty HOME (run full-1.4) built every stage to the
 GDS in about 1 h 32 min at eight threads, with a final DEF, netlist and
-sizing database byte for byte those of rst-2; its sign-off command and own
-checks had started and were stopped unread at the end of the session, so
-that run gives no verdict. The records are "Run record: release 1.4, reset
-assertion timed and gated" and the run table.
+sizing database byte for byte those of rst-2; its sign-off part was stopped
+unread. `make signoff` run again in that clone with a new empty HOME (run
+full-1.4-sig, signoff 1.6d; every stage was up to date, so only the sign-off
+part ran, in about 34 min) ended with SIGNOFF PASS, 30 checks passed, the
+record included (the lock is N/A there, as the clone has no lock beside it),
+and every own check passed, with rst-2-sig's figures. The records are "Run
+record: release 1.4, reset assertion timed and gated" and the run table.
 
 The first sign-off of this flow (rst-1-sig, on run rst-1, commit
 66d2664) ended SIGNOFF FAIL on electrical alone: the code table's A_DOUT[62]
